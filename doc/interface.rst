@@ -1,0 +1,454 @@
+Interface
+=========
+
+The delay engine terminates four CPRI links at 2457.6 Mbit/s and joins them
+to the radio's digital front end (DFE) through one sample port. This note
+fixes everything that can be seen at the top-level ports, at the register
+port and at the boundary of the link partition. The testbench and the
+reference model are written from it.
+
+Line format
+-----------
+
+Every link carries one 32-bit CPRI word per clock (61.44 Mword/s). A basic
+frame is 16 words, a hyperframe is 256 basic frames (4,096 words) and a
+10 ms radio frame is 150 hyperframes.
+
+SerDes word
+    ``serdes_rxN_data`` and ``serdes_txN_data`` hold four 10-bit 8b/10b
+    symbols. Symbol ``k`` (``k`` = 0 to 3) sits in bits ``10k+9:10k`` and
+    carries byte ``k`` of the CPRI word. Within a symbol, bit ``10k`` is
+    code bit ``a`` and bit ``10k+9`` is code bit ``j``. Symbol 0 is sent
+    first. On the receive side the symbols may arrive at any bit offset,
+    and comma alignment finds it.
+
+CPRI word
+    Byte ``k`` of a word is bits ``8k+7:8k``.
+
+Control word
+    Word 0 of basic frame ``X`` (``X`` = 0 to 255) is the control word
+    ``Z.X``. The block sends and expects the subchannel entries below. All
+    other control bytes are sent as 0x00 and ignored on receive.
+
+    ===========  ===========================================================
+    ``X``        bytes 0 to 3
+    ===========  ===========================================================
+    0            K28.5, D16.2, D16.2, D16.2
+    64           HFN (0 to 149), 0x00, 0x00, 0x00
+    128          BFN bits 7:0, 0x00, 0x00, 0x00
+    192          BFN bits 11:8 in bits 3:0, 0x00, 0x00, 0x00
+    ===========  ===========================================================
+
+IQ block
+    Words 1 to 15 of a basic frame form a 480-bit IQ block, word 1 in
+    bits 31:0 and word 15 in bits 479:448. The block is cut into sixteen
+    30-bit sample slots. Slot ``s`` is bits ``30s+29:30s`` and holds one
+    sample, I in its upper 15 bits and Q in its lower 15 bits, both two's
+    complement.
+
+Antenna-carrier container
+    A carrier owns ``count`` consecutive slots starting at slot ``first``
+    (packed positions). A 20 MHz carrier at 30.72 Msps owns 8 slots, so
+    a link carries two of them. A container never wraps past slot 15.
+
+DFE sample
+    At the DFE port a sample is 32 bits: I sign-extended to 16 bits in
+    bits 31:16 and Q sign-extended in bits 15:0. I is slot bits 29:15 and
+    Q is slot bits 14:0.
+
+Top-level ports
+---------------
+
+============================  =====  =========  ==============================
+port                          dir    clock      function
+============================  =====  =========  ==============================
+``core_clk``                  in     .          125 MHz core clock
+``rx_clk0`` to ``rx_clk3``    in     .          61.44 MHz recovered clock, lane N
+``tx_clk``                    in     .          61.44 MHz transmit clock, all lanes
+``scan_clk``                  in     .          scan shift clock
+``core_rst_n``                in     async      core reset, active low
+``rx_rst0_n`` to ``rx_rst3_n`` in    async      lane N receive reset, active low
+``tx_rst_n``                  in     async      transmit reset, active low
+``serdes_rxN_data[39:0]``     in     rx_clkN    received SerDes word, lane N
+``serdes_txN_data[39:0]``     out    tx_clk     transmitted SerDes word, lane N
+``dfe_dl_valid[1:0]``         out    core_clk   downlink sample valid, per lane
+``dfe_dl_ready``              in     core_clk   DFE accepts downlink samples
+``dfe_dl_iq0[31:0]``          out    core_clk   downlink sample, lane 0
+``dfe_dl_tag0[2:0]``          out    core_clk   carrier tag, lane 0
+``dfe_dl_iq1[31:0]``          out    core_clk   downlink sample, lane 1
+``dfe_dl_tag1[2:0]``          out    core_clk   carrier tag, lane 1
+``dfe_ul_valid[1:0]``         in     core_clk   uplink sample valid, per lane
+``dfe_ul_ready``              out    core_clk   block accepts uplink samples
+``dfe_ul_iq0[31:0]``          in     core_clk   uplink sample, lane 0
+``dfe_ul_tag0[2:0]``          in     core_clk   carrier tag, lane 0
+``dfe_ul_iq1[31:0]``          in     core_clk   uplink sample, lane 1
+``dfe_ul_tag1[2:0]``          in     core_clk   carrier tag, lane 1
+``reg_req``                   in     core_clk   register request
+``reg_wr``                    in     core_clk   1 for a write
+``reg_addr[15:0]``            in     core_clk   register address
+``reg_wdata[31:0]``           in     core_clk   write data
+``reg_ack``                   out    core_clk   request done, one cycle
+``reg_rdata[31:0]``           out    core_clk   read data, valid with ``reg_ack``
+``reg_irq``                   out    core_clk   interrupt, active high, level
+``frame_pulse``               in     core_clk   10 ms frame pulse
+``test_mode``                 in     static     0 in functional mode
+``scan_en``                   in     scan_clk   scan shift enable
+``scan_in[23:0]``             in     scan_clk   scan chain inputs
+``scan_out[23:0]``            out    scan_clk   scan chain outputs
+============================  =====  =========  ==============================
+
+DFE lanes
+    Lane 0 carries the carriers of links 0 and 1, lane 1 those of links 2
+    and 3, in both directions. Tags name the eight local carriers. The
+    tag of a context is programmed, so any tag may be used on either
+    lane, but a tag must be owned by at most one enabled context per
+    direction.
+
+Downlink port
+    A sample moves on lane ``L`` at a rising edge of ``core_clk`` where
+    ``dfe_dl_valid[L]`` and ``dfe_dl_ready`` are both high. The downlink
+    never stalls the links. Each lane has a two-entry skid buffer, which
+    is empty and bypassed while ``dfe_dl_ready`` is high. A sample that
+    reaches a lane whose skid buffer is full is dropped, the drop counter
+    of its tag counts it, and the tag's drop event is set. Samples of one
+    tag leave in their order on the link. The order between lanes is free.
+
+Uplink port
+    A sample moves on lane ``L`` at a rising edge where
+    ``dfe_ul_valid[L]`` and ``dfe_ul_ready`` are both high. It goes to
+    the enabled uplink context, on the lane's two links, whose source is
+    the DFE and whose tag equals the sample's tag. A tag owned on both
+    links of a lane is a programming error, and both links take the
+    sample. A sample
+    whose tag no such context owns is dropped and sets the unowned-tag
+    event of its tag. ``dfe_ul_ready`` is low while the core domain is in
+    reset and whenever the sample FIFO of some enabled DFE-fed context has
+    fewer than four free entries. The DFE may drive valid while ready is
+    low, and such a sample is not taken. Two samples of one link can never
+    arrive in one cycle, because each link is served by exactly one lane.
+
+Register port
+    The requester raises ``reg_req`` with ``reg_wr``, ``reg_addr`` and
+    ``reg_wdata`` and holds all four until it sees ``reg_ack``. The block
+    raises ``reg_ack`` for exactly one cycle, at most 16 cycles after the
+    request, with read data on ``reg_rdata`` in that cycle (0 otherwise).
+    The requester must drop ``reg_req`` in the cycle after ``reg_ack`` and
+    keep it low for at least one cycle before the next request. An address
+    that holds no register reads as 0, ignores writes, and is acknowledged
+    like any other.
+
+Frame pulse
+    ``frame_pulse`` is high for at least one core cycle at each 10 ms frame
+    start. Its rising edge is the event. Pulses closer than 1,000 core
+    cycles to the previous one are not supported.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously to its
+own clock through a reset synchronizer. Every flop of a domain is reset
+only by its own domain's reset. Where a domain must be cleared because
+another domain is reset (the two halves of a buffer, a toggle crossing),
+the other reset is carried in through a two-stage synchronizer on both
+edges and acts as a synchronous clear, so no running flop is disturbed
+between clock edges.
+
+==================  ==========  ================================================================
+reset               min length  clears
+==================  ==========  ================================================================
+``core_rst_n``      49 ns       the whole core domain: registers, contexts, skid buffers,
+                                frame timing, the core halves of both link buffers of every link
+``rx_rstN_n``       49 ns       lane N's receive domain and, by synchronous clear, the core half
+                                of its rx buffer
+``tx_rst_n``        49 ns       the transmit domain of all links and tx_timing and, by
+                                synchronous clear, the core half of every tx buffer
+==================  ==========  ================================================================
+
+The minimum length is three periods of the slowest clock that the reset
+must clear (3 x 16.276 ns), so the synchronous clear in the other domain
+is seen for at least one cycle at any phase. Every clock must run during a
+reset. All resets may be asserted together in any order.
+
+What other domains see while a reset is held:
+
+* ``core_rst_n``: no ``reg_ack``, ``dfe_ul_ready`` low, ``dfe_dl_valid``
+  low. ``reg_irq`` is low. The links keep their comma alignment and sync,
+  drop their receive words at the buffer and send frames with zero IQ.
+* ``rx_rstN_n``: link N loses sync. Its downlink contexts stop, and after
+  release they restart as after an enable. No other link is touched.
+* ``tx_rst_n``: every link sends all-zero words (not valid 8b/10b) while
+  the reset is held. The uplink contexts of every link drop their samples
+  and restart as after an enable once the transmit side runs again. The
+  downlink is not touched.
+
+After release, the first request at the register port and the first DFE
+transfer are accepted in the first cycle in which the block shows
+``dfe_ul_ready`` high or can acknowledge, with no further wait. A toggle
+that crosses between domains (the frame event into ``tx_clk``, the
+hyperframe marks of the buffers) is ignored while either of its domains is
+in reset, and after both releases the edge detector starts from the
+settled synchronizer output, so a release never looks like an event.
+
+Receive path
+------------
+
+Comma alignment
+    Until the link is in sync the receiver searches the 80-bit window of
+    the last two SerDes words for K28.5 (either disparity) at every one of
+    the 40 bit offsets. The first offset where it is found is taken, and
+    K28.5 becomes byte 0 of word 0.
+
+Hyperframe sync
+    The link enters sync when a second K28.5 is found at byte 0 exactly
+    4,096 words after the first. It leaves sync when two hyperframe starts
+    in a row lack K28.5 at byte 0, and then aligns afresh. Code and
+    disparity errors set events but do not end sync.
+
+Receive buffer
+    Only the 15 IQ words of each basic frame are written, so the 256-entry
+    buffer spans 17.07 basic frames (4.44 us). Pointers are 9-bit Gray
+    codes with two-stage synchronizers, and full and empty come from the
+    synchronized pointers (Synchronous FIFO and Gray-code asynchronous
+    FIFO, section "Asynchronous FIFO with Gray Synchronization"). The
+    write address of word 1 of basic frame 0 (the hyperframe mark)
+    crosses with the received HFN and BFN as held data behind a
+    synchronized toggle.
+
+Release and deskew
+    The core side holds the buffer flushed (reading nothing, read pointer
+    following the write pointer) until the link is released. Frame timing
+    gives one common hyperframe strobe to all links. At
+    ``RX_DESKEW`` core cycles after a common strobe, the link is armed.
+    It is released at the first core cycle, from arming on, in which its
+    latest hyperframe mark is readable: the read pointer jumps to the mark
+    and the fill at that cycle (write pointer less mark) is kept as the
+    link's deskew fill. From then on a word is read whenever the buffer
+    holds more than the deskew fill, so every word is read a fixed number
+    of words after it was written. A link whose mark has already been
+    overwritten at arming (more than 256 words early) sets the overflow
+    event and tries again at the next strobe. A link that leaves sync is
+    flushed and released again in the same way.
+
+    With ``RX_DESKEW`` set at or after the latest link's mark, all links
+    start their hyperframes in the same core cycle to within one word.
+    Two links 4.2 us apart need 242 IQ words of fill, which the buffer
+    holds.
+
+Demapper and downlink contexts
+    Each IQ word is cut into samples as its slots complete (at most two
+    samples finish in one word). A slot belongs to the lowest-numbered
+    enabled downlink context whose container covers it, and slots that no
+    context owns are discarded. A context writes each sample into its ring
+    (base ``RING_BASE``, ``RING_LEN`` entries of bank 2N) and, for each
+    sample written, reads the sample written ``DELAY`` samples before it.
+    The read sample goes to the DFE with the context's tag, to the hop
+    switch, or both, as ``CTX_CTRL`` says. No output is made until the
+    ring holds ``DELAY`` samples, counted from reset, enable or sync
+    regain.
+
+Rx latency
+    From the SerDes pin to the DFE port, excluding the programmed delay
+    and the deskew fill, the latency is at most 5 ``rx_clk`` plus 15
+    ``core_clk`` cycles (201.38 ns). It is measured from the ``rx_clk``
+    edge that samples the last bit of the sample that triggers the read
+    (the sample written ``DELAY`` samples later), so the programmed delay
+    drops out, with the deskew fill at zero. The stage count is in the
+    specification.
+
+Transmit path
+-------------
+
+Uplink contexts
+    A context takes samples from the DFE (tag match) or from the hop
+    switch (context number match), as ``CTX_CTRL`` says, into an
+    eight-entry sample FIFO, and writes them into its ring in bank 2N+1.
+    Once the ring holds ``DELAY`` samples, counted from reset, enable or
+    the release of the transmit side, the mapper reads one sample per
+    owned slot per basic frame. A context whose ring is empty when read
+    gives zeros and sets the underflow event. A sample that finds the FIFO
+    or the ring full is dropped and sets the overflow event.
+
+Mapper and transmit buffer
+    The mapper packs the slots of the enabled uplink contexts into the 15
+    IQ words of each basic frame (unowned slots are 0) and writes them into
+    the transmit buffer until it holds ``TX_FILL`` words. It counts its own
+    hyperframes of 3,840 IQ words. The write address of its first IQ word
+    of each hyperframe (the mark) crosses to ``tx_clk`` as held data
+    behind a synchronized toggle.
+
+Framer
+    ``tx_timing`` counts 4,096 words per hyperframe in ``tx_clk``, aligned
+    to the first frame event after reset or after ``TMG_CTRL`` re-arms it,
+    and strobes all four framers on word 0 of each hyperframe. A framer
+    inserts the control words and, at a hyperframe strobe where it is not
+    yet aligned, jumps its read pointer to the latest mark if that mark is
+    readable. From then on it reads one IQ word for each IQ word slot, so
+    IQ word ``i`` of each mapper hyperframe is sent in IQ word ``i`` of a
+    transmit hyperframe. Until it is aligned, and after any read that
+    finds the buffer empty (underflow event), it sends zero IQ words and
+    aligns again at a later strobe. The four framers start their
+    hyperframes on the same ``tx_clk`` edge. Before the first strobe after
+    reset, a framer sends words of four D0.0 characters with running
+    disparity. After ``tx_rst_n`` alone, transmit timing waits for the
+    next frame pulse to align again.
+
+Round-trip delay
+    ``rtd_capture`` stamps each transmit hyperframe start and each receive
+    hyperframe start (the ``rx_clk`` word that carries K28.5 at Z.0.0) on
+    the transmit word count. The receive event crosses into ``tx_clk``
+    through a two-stage synchronizer and the fixed crossing delay is taken
+    off. ``RTD`` reads the latest receive stamp less the latest transmit
+    stamp, modulo 4,096 words, to within one word.
+
+Hop forwarding
+    A downlink context with its hop bit set sends each delayed sample to
+    uplink context ``HOP_CTX`` of link ``HOP_LINK``, whose source must be
+    the hop switch. When the two link pairs address one link in the same
+    cycle, the sample from links 0 and 1 passes first and the other
+    follows in the next cycle. Up to four samples wait for each link, and
+    a sample that finds the queue full is dropped (hop event). A sample
+    sent to a context that is disabled or takes the DFE is dropped with
+    the same event. The delay from link to link is fixed to within one
+    word for a given set of registers.
+
+Register map
+------------
+
+``reg_addr[15:12]`` selects the block and ``reg_addr[11:0]`` the register.
+Every register is 32 bits, unused bits read 0, and "W1C" bits clear when a
+1 is written to them. When the hardware sets an event bit in the cycle in
+which a write clears it, the bit stays set.
+
+Link N (block N, N = 0 to 3)
+
+=========  ================  ====  =================================================================
+offset     name              type  fields
+=========  ================  ====  =================================================================
+0x000      ``LINK_STATUS``   RO    0 comma locked, 1 in sync, 2 released, 3 transmit aligned,
+                                   15:8 received HFN, 27:16 received BFN (both at the latest mark)
+0x001      ``LINK_EVENTS``   W1C   0 sync lost, 1 rx overflow, 2 code error, 3 disparity error,
+                                   4 tx underflow, 5 context underflow, 6 context overflow
+0x002      ``LINK_IRQ_MASK`` RW    1 enables the event of the same bit onto ``reg_irq``
+0x003      ``RX_DESKEW``     RW    12:0 arming point in core cycles after the common strobe (0)
+0x004      ``TX_FILL``       RW    7:0 transmit buffer fill in words, 8 to 240 (16)
+0x005      ``RTD``           RO    11:0 round-trip delay in words, 31 valid
+0x100+4c   ``DL_CTRL`` c     RW    0 enable, 1 to DFE, 2 to hop, 6:4 tag, 9:8 hop link, 15:12 hop
+                                   context
+0x101+4c   ``DL_POS`` c      RW    3:0 first slot, 8:4 slot count (1 to 16)
+0x102+4c   ``DL_RING`` c     RW    8:0 ring base, 24:16 ring length less one
+0x103+4c   ``DL_DELAY`` c    RW    8:0 delay in samples, 1 to ring length less one
+0x200+4c   ``UL_CTRL`` c     RW    0 enable, 1 source is the hop switch (0: the DFE), 6:4 tag
+0x201+4c   ``UL_POS`` c      RW    as ``DL_POS``
+0x202+4c   ``UL_RING`` c     RW    as ``DL_RING``
+0x203+4c   ``UL_DELAY`` c    RW    as ``DL_DELAY``
+=========  ================  ====  =================================================================
+
+Context ``c`` runs from 0 to ``CONTEXTS`` less one; higher context
+addresses hold no register. Reset values are 0 unless the table gives one
+in parentheses.
+
+Frame timing (block 4)
+
+=========  ================  ====  =================================================================
+0x000      ``TMG_STATUS``    RO    0 core timing aligned, 1 transmit timing aligned,
+                                   11:4 HFN, 27:16 BFN (core count)
+0x001      ``TMG_EVENTS``    W1C   0 frame pulse off the core count, 1 frame event off the
+                                   transmit count
+0x002      ``TMG_IRQ_MASK``  RW    as ``LINK_IRQ_MASK``
+0x003      ``TMG_CTRL``      RW    0 re-arm: the next frame pulse aligns both counts (self-clearing)
+=========  ================  ====  =================================================================
+
+Delay memory and DFE port (block 5)
+
+=========  ================  ====  =================================================================
+0x000      ``DFE_EVENTS``    W1C   7:0 downlink drop of tag t, 15:8 uplink unowned tag t
+0x001      ``DFE_IRQ_MASK``  RW    as ``LINK_IRQ_MASK``
+0x010+t    ``DROP_COUNT`` t  RW    15:0 downlink samples of tag t dropped (saturating), any write
+                                   clears it
+=========  ================  ====  =================================================================
+
+Hop switch (block 6)
+
+=========  ================  ====  =================================================================
+0x000      ``HOP_EVENTS``    W1C   3:0 hop sample dropped for link N
+0x001      ``HOP_IRQ_MASK``  RW    as ``LINK_IRQ_MASK``
+=========  ================  ====  =================================================================
+
+Programming rules and collisions
+--------------------------------
+
+* While a context is enabled, writes to its ``POS``, ``RING`` and
+  ``DELAY`` registers and to every ``CTRL`` bit but enable are ignored and
+  the registers keep their values. A context is reprogrammed by clearing
+  enable, writing, and setting enable again. Clearing enable stops its
+  output after at most 4 core cycles.
+* A context whose ``DELAY`` is 0 or not below its ring length, or whose
+  container passes slot 15, stays silent while enabled.
+* Rings of one link that overlap corrupt each other's samples, and the
+  block does not check for it.
+* ``RX_DESKEW`` and ``TX_FILL`` written while a link runs take effect at
+  its next release or alignment.
+* Event bits set by the hardware in the cycle of a W1C write stay set.
+  ``DROP_COUNT`` counts a drop in the cycle of a clearing write as 1.
+* ``reg_irq`` is the OR of every event bit and its mask bit, registered.
+
+Partition boundary
+------------------
+
+Every output of the partition leaves a register, and every input is
+registered on entry, except the uplink read data (below). Widths:
+
+==============================  =====  =========  ===========================================
+port                            dir    clock      function
+==============================  =====  =========  ===========================================
+``core_clk``, ``rx_clk``,       in     .          clocks
+``tx_clk``
+``core_rst_n``, ``rx_rst_n``,   in     async      raw resets from the pins
+``tx_rst_n``
+``test_mode``, ``scan_en``      in     static     test controls
+``scan_in[3:0]``,               in,    scan_clk   chains: 0 rx, 1 tx, 2 and 3 core
+``scan_out[3:0]``               out
+``serdes_rx_data[39:0]``        in     rx_clk     SerDes word of this lane
+``serdes_tx_data[39:0]``        out    tx_clk     SerDes word of this lane
+``tmg_hf``                      in     core_clk   common hyperframe strobe
+``tmg_dl_slot``                 in     core_clk   a downlink read may leave the partition two
+                                                  cycles after this input is high
+``tmg_tx_hf``                   in     tx_clk     transmit hyperframe strobe
+``tmg_tx_hfn[7:0]``,            in     tx_clk     HFN and BFN of the transmit hyperframe
+``tmg_tx_bfn[11:0]``
+``cfg_req``, ``cfg_wr``,        in     core_clk   register slice from the register port
+``cfg_addr[11:0]``,
+``cfg_wdata[31:0]``
+``cfg_ack``, ``cfg_rdata[31:0]`` out   core_clk   register slice answer
+``link_irq``                    out    core_clk   OR of the link's masked events
+``dl_wr_en``, ``dl_wr_addr[8:0]``, out core_clk   write port A of bank 2N
+``dl_wr_data[29:0]``
+``dl_rd_en``, ``dl_rd_addr[8:0]`` out  core_clk   read port B of bank 2N
+``dl_rd_dfe``, ``dl_rd_tag[2:0]``  out core_clk   the read sample goes to the DFE with this tag
+``dl_rd_hop``,                  out    core_clk   the read sample goes to this hop destination
+``dl_rd_hop_link[1:0]``,
+``dl_rd_hop_ctx[3:0]``
+``ul_wr_en``, ``ul_wr_addr[8:0]``, out core_clk   write port A of bank 2N+1
+``ul_wr_data[29:0]``
+``ul_rd_en``, ``ul_rd_addr[8:0]`` out  core_clk   read port B of bank 2N+1
+``ul_rd_data[29:0]``            in     core_clk   B_DOUT of bank 2N+1, straight from the macro
+``dfe_in_valid``,               in     core_clk   uplink sample of this link's lane
+``dfe_in_tag[2:0]``,
+``dfe_in_data[29:0]``
+``dfe_in_take``                 out    core_clk   the sample of two cycles before was taken
+``dfe_in_room``                 out    core_clk   every enabled DFE-fed context has room
+``hop_in_valid``,               in     core_clk   hop sample for this link
+``hop_in_ctx[3:0]``,
+``hop_in_data[29:0]``
+``link_rx_run``                 out    core_clk   the downlink of this link is released
+``link_tx_run``                 out    core_clk   the transmit side of this link is out of reset
+==============================  =====  =========  ===========================================
+
+Delay-memory banks store a sample as 30 bits in data bits 29:0, with bits
+31:30 written as 0. A downlink read issued in cycle ``t`` (``dl_rd_en``
+leaving the partition register at ``t``) is captured by the bank at edge
+``t+1``, and its data passes the pair's 2:1 select into the lane and hop
+registers at edge ``t+2``, with the tag and destination that the top
+carried along. Links 0 and 2 may read in even cycles and links 1 and 3 in
+odd ones (``tmg_dl_slot`` alternates, and the top drives it so), so each
+pair select follows the cycle parity.
