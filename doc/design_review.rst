@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed by reading before any design work, and read a second
+time after the first fixes. Each row is a case that failed on the plan as
+it then stood. No limit was eased to close a finding. The status column
+says whether the covering test or run has passed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 31 18 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 1
+     - Receive buffer too shallow. Two links 4.2 us apart need 258 line
+       words of buffer against 256 entries, and the write side, seeing a
+       read pointer two or three ``rx_clk`` old, calls it full at about 253.
+       The earlier link overflows in every basic frame.
+     - high
+     - Only the 15 IQ words of a basic frame are stored, so 256 entries span
+       4.44 us and 4.2 us needs 242. The hyperframe mark crosses as held
+       data behind a toggle.
+     - ``test=sync_skew``
+     - planned
+   * - 2
+     - A reset of one domain breaks a Gray buffer. With ``rx_buf`` at write
+       pointer 100 and read pointer 60, ``rx_rst1_n`` alone drops the write
+       pointer to 0, four Gray bits change at once, and the core side sees
+       452 words and reads stale entries until ``core_rst_n``. ``tx_rst_n`` and
+       ``core_rst_n`` alone do the same to their buffers.
+     - high
+     - Either reset clears both halves of a buffer, the read half stays
+       cleared until the write half runs, and a link that loses sync is
+       flushed and released at a later hyperframe. Each reset lasts three
+       periods of the slowest clock it clears.
+     - ``test=reset_alone``, ``test=reset_all``
+     - planned
+   * - 3
+     - Frame event into ``tx_clk``. ``tx_clk`` sees an 8 ns core strobe in only
+       49% of phases. Four partitions that synchronize it apart can start
+       their transmit hyperframes a word apart, which breaks the fixed hop
+       delay, and realigning at every event slips a word because a
+       hyperframe is 8,333 1/3 core cycles.
+     - high
+     - The top carries the frame event into ``tx_clk`` once, as a toggle.
+       ``tx_timing`` counts 4,096 words per hyperframe, aligns once, checks at
+       later events and strobes all four framers.
+     - ``test=tx_phase``
+     - planned
+   * - 4
+     - First-cut outline. At 2.9 x 3.0 mm with a 1.2 x 1.45 mm notch, 1.55 mm
+       is left under the notch for a 1.56 mm stack, and the column east of
+       the notch needs 3.04 mm of 3.0.
+     - high
+     - Outline sized from the stacks at 2.86 x 3.06 mm with a 1.20 x 1.48 mm
+       notch (6.98 mm2), resized from the first synthesis.
+     - floorplan at both levels, ``checks/floorplan_check`` in CI
+     - planned
+   * - 5
+     - Orientation of the north-east partitions. R90 turns north to west
+       but east to north, so the core-side pins of ``u_link2`` and ``u_link3``
+       face the north edge, 1.46 mm from the elbow. About 350 signals and
+       lane 3 would need 208 tracks of a 50 um channel.
+     - high
+     - Orientation FW (north to west, east to south). The pin-order script
+       writes lanes 2 and 3 mirrored.
+     - ``checks/floorplan_check`` in CI (pin sides, orientation), floorplan at
+       both levels
+     - planned
+   * - 6
+     - Grid over turned instances. TopMetal1 runs vertically and TopMetal2
+       horizontally, so the FW partitions' TopMetal1 pins lie parallel to
+       the top's TopMetal2 grid and get no vias. Turned banks put their
+       Metal4 supply pins parallel to the Metal5 straps.
+     - high
+     - Partition TopMetal1 stripes on the top's TopMetal2 pitch, with
+       TopMetal2 laid on them over the FW copies. Turned banks joined by
+       TopMetal1 straps with stacked vias.
+     - the floorplan stage's via check on every supply stripe, the grid
+       check of sign-off at the top
+     - planned
+   * - 7
+     - Delay-memory read margin. 8.00 - 0.24 - 6.98 - 0.30 leaves 0.48 ns.
+       A 4:1 select across the bank cluster, with the buffer that the
+       0.064 pF pin limit demands, takes 0.61 ns, and a 0.4 ns early bank
+       clock is worth 0.13 ns once the common path is credited.
+     - medium
+     - Lanes by link pair, banks in facing pairs and a 2:1 select in each
+       pair's channel with its capture registers there, 0.18 ns slack with
+       no early clock.
+     - the delay-memory read slack reported by every run
+     - planned
+   * - 8
+     - DFE backpressure and lane dispatch. The lanes run at 245.76 of 250
+       Msps, so ready low for three cycles leaves about six samples waiting,
+       past the two-cycle wait in the latency count, and the rings cannot
+       stall. With the lane chosen by tag, one lane can get four samples in
+       one word and the last waits 17 cycles (28 of 15).
+     - medium
+     - Lane 0 carries links 0 and 1 and lane 1 links 2 and 3, two cycles'
+       wait at most. A two-entry skid per lane, bypassed while ready is
+       high. A sample with no room is dropped, counted per tag and raises
+       ``reg_irq``. A link in reset suppresses only its own tags.
+     - ``test=backpressure``, ``test=workload`` (``rx_latency_ns``)
+     - planned
+   * - 9
+     - Rings read before they are written. A context with a delay of 245
+       samples, enabled after ``core_rst_n``, reads unwritten slots for about
+       1,000 core cycles. In four-state simulation the SRAM model returns
+       X, which reaches the running disparity of ``tx_encode`` through the hop
+       path.
+     - medium
+     - A fill count per context holds its output until the ring holds its
+       delay, counted from reset, enable or a change of base or length,
+       which is allowed only while the context is disabled.
+     - ``test=contexts``, the four-state simulation after reset
+     - planned
+   * - 10
+     - Transmit buffer words not tied to basic-frame slots. The mapper wrote
+       a plain stream of IQ words and the framer read them in order. After
+       an underflow, or when the framer starts at another phase than the
+       mapper, every container moves by whole words, carriers leave in the
+       wrong slots and the hop delay changes.
+     - high
+     - The mapper counts hyperframes of 3,840 IQ words and sends the address
+       of the first as a mark behind a toggle. The framer jumps to the mark
+       at a strobe, reads one word per IQ word slot, sends zeros after an
+       underflow and realigns. The mapper holds the fill at ``TX_FILL``.
+     - ``test=tx_phase``, ``test=hop``
+     - planned
+   * - 11
+     - ``tx_rst_n`` release makes a false 10 ms event. After an odd number of
+       frame events the core's toggle stands at 1. ``tx_rst_n`` alone clears
+       the ``tx_clk`` synchronizer to 0, and after release its rise looks like
+       an event, so ``tx_timing`` aligns mid-frame and every transmit
+       hyperframe moves.
+     - high
+     - A toggle is ignored while either side is in reset, and the edge
+       detector starts from the settled synchronizer. After ``tx_rst_n`` alone
+       the transmit timing waits for the next frame pulse.
+     - ``test=reset_alone``, ``test=reset_all``
+     - planned
+   * - 12
+     - Asynchronous reset of the other domain's buffer half. With one reset
+       synchronizer per clock fed by both raw resets, ``rx_rst1_n`` clears
+       the core flops of the read half between core edges while the
+       demapper and contexts behind them keep running. Those flops can hand
+       a half-changed value to running logic, or leave it metastable, with
+       no timing check on the path.
+     - high
+     - Only a domain's own reset acts asynchronously. The other domain's
+       reset comes in through a two-stage synchronizer on both edges and
+       acts as a synchronous clear. The 49 ns minimum length covers that
+       synchronizer at any phase.
+     - ``test=reset_alone``, ``test=reset_all`` (resets swept over a
+       crossing), the crossing check of sign-off
+     - planned
+
+The reviews also recomputed the link and DFE rates, the hyperframe
+arithmetic, the bank port loads, the ring lengths, the macro sizes, the
+pins per edge, the partition SRAM read, the SerDes port budgets, the split
+of the IR drop, the pointer widths, the scan chains and the level sizes,
+and found them sound.

@@ -1,0 +1,726 @@
+Plan
+====
+
+The delay engine joins four CPRI links at 2457.6 Mbit/s to the radio's
+digital front end (DFE) and delays each antenna-carrier stream by a
+programmed amount in both directions. It is built in IHP SG13G2 as one top
+level, ``fde_top``, which holds four copies of one hardened link partition
+(``fde_link``, instances ``u_link0`` to ``u_link3``) and eight delay-memory
+banks. What is seen at the ports, at the registers and at the partition
+boundary is specified in Interface. This note gives the structure behind
+it, the floorplan and the clocking, and derives the main sizes and margins.
+
+========  ==========================================  ===============================  =============
+level     units                                       macros                           cells planned
+========  ==========================================  ===============================  =============
+fde_link  rx and tx datapaths, contexts, registers    2 x RM_IHPSG13_2P_256x32         28,000
+fde_top   frame timing, register port, crossbar,      8 x RM_IHPSG13_2P_512x32         24,000
+          DFE port, hop switch
+========  ==========================================  ===============================  =============
+
+The kit provides the RAMs as ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (702.83 x 136.97
+um) and ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (685.49 x 219.77 um). SRAMs,
+clock gates, clock muxes and synchronizers are only reached through their
+wrappers (``sram_2p_256x32``, ``sram_2p_512x32``, ``clk_gate``, ``clk_mux``,
+``sync_bit``, ``sync_gray``, ``rst_sync``).
+
+Data flow
+---------
+
+Downlink
+~~~~~~~~
+
+Each link delivers one 40-bit SerDes word per ``rx_clk`` (61.44 MHz). The
+partition aligns the words to the comma, decodes them, finds the
+hyperframe and writes the 15 IQ words of each basic frame into ``rx_buf``.
+The control word is used in ``rx_clk`` and not stored. The core side
+holds the buffer flushed until the link is released at its deskew point,
+then reads one word whenever the buffer holds more than the deskew fill of
+the link. ``rx_demap`` cuts the 30-bit slots out of the words and hands each
+sample to the context that owns the slot.
+
+Each downlink context writes its samples into its ring in bank 2N of the
+delay memory and, for each sample written, reads the sample written
+``DELAY`` samples earlier. A fill count holds back the output of the context
+until the ring holds ``DELAY`` samples, and no slot is read before it has
+been written. The read data passes the pair select in the top
+and goes to the DFE lane of its link pair, to the hop switch, or both. The
+downlink never stalls. A sample that finds its lane's skid buffer full is
+dropped and counted.
+
+Uplink
+~~~~~~
+
+``dfe_port`` takes up to two tagged samples per core cycle, one per lane,
+and offers each to both links of its lane. The uplink context that owns
+the tag takes it into its sample FIFO and writes it into its ring in bank
+2N+1. Hop samples reach the uplink contexts the same way, addressed by
+context number. ``tx_map`` reads one sample per owned slot and basic frame
+once the ring holds ``DELAY`` samples, packs the 15 IQ words and writes
+them into ``tx_buf``. ``tx_framer`` reads them in ``tx_clk``, inserts the
+control words and ``tx_encode`` adds the 8b/10b code.
+
+The transmit buffer ties each IQ word to its basic-frame slot. The mapper
+counts hyperframes of 3,840 IQ words and writes until the buffer
+holds ``TX_FILL`` words. The address of its first IQ word of each
+hyperframe (the mark) crosses to ``tx_clk`` as held data behind a toggle.
+At a hyperframe strobe the framer jumps its read pointer to the latest
+readable mark and from then on reads one IQ word per IQ word slot. IQ
+word ``i`` of a mapper hyperframe thus leaves in IQ word ``i`` of a
+transmit hyperframe. After a read that finds the buffer empty the framer
+sends zero IQ words and aligns again at a later strobe. The fixed fill
+keeps the delay through the buffer constant, which the fixed hop delay
+relies on.
+
+Hop forwarding
+~~~~~~~~~~~~~~
+
+A downlink context with its hop bit set sends each delayed sample through
+``hop_switch`` to one uplink context of a programmed link, at a delay fixed
+to within one word. Hop traffic cannot share the full-rate workload. Eight
+local 20 MHz carriers in each direction already fill all 16 slots of all
+four links (4 x 480 bits = 8 x 240 bits per basic frame), which leaves no
+container for a forwarded carrier. The testbench carries hop traffic in a
+separate run.
+
+Units and pipelines
+-------------------
+
+All partition outputs leave a register and all inputs are registered on
+entry, with one exception, the uplink read data (see
+`Downlink lanes and the delay-memory read`_).
+
+.. list-table:: Units of ``fde_link``
+   :header-rows: 1
+   :widths: 16 12 44 28
+
+   * - unit
+     - clock
+     - function
+     - pipeline
+   * - rx_align
+     - rx_clk
+     - K28.5 search at all 40 bit offsets of the 80-bit window of the last
+       two words, offset held while in sync
+     - input register, aligned word
+   * - rx_decode
+     - rx_clk
+     - four 8b/10b decoders, code and disparity errors
+     - decoded word
+   * - rx_frame
+     - rx_clk
+     - word and basic-frame position, hyperframe sync, HFN and BFN, control
+       word taken out, hyperframe mark on word 1 of basic frame 0
+     - framed word
+   * - rx_buf
+     - rx_clk, core_clk
+     - 256-entry elastic and deskew buffer, 9-bit Gray pointers, mark with
+       HFN and BFN behind a toggle, flush, release and deskew fill
+     - write with pointer (rx), two synchronizer stages, read issue, SRAM
+       read (core)
+   * - rx_demap
+     - core_clk
+     - slots cut from the IQ words, each given to the lowest-numbered enabled
+       context whose container covers it
+     - sample register
+   * - rx_ctx x CONTEXTS
+     - core_clk
+     - sample FIFO, ring write and read pointers, delay, fill count, tag and
+       hop destination
+     - FIFO register
+   * - dl_ring_port
+     - core_clk
+     - one write and one read per cycle on bank 2N, reads only in the
+       link's parity cycle
+     - partition output register
+   * - tx_ctx x CONTEXTS
+     - core_clk
+     - DFE (by tag) or hop (by context number) samples into an eight-entry
+       FIFO, ring in bank 2N+1, underflow and overflow
+     - FIFO register
+   * - ul_ring_port
+     - core_clk
+     - writes and mapper reads on bank 2N+1, read data captured at the pin
+     - output register, capture register
+   * - tx_map
+     - core_clk
+     - slots packed into 15 IQ words per basic frame, fill held at
+       ``TX_FILL``, 3,840-word hyperframe count and mark
+     - slot fetch, word register, buffer write with pointer
+   * - tx_buf
+     - core_clk, tx_clk
+     - 256-entry buffer, 9-bit Gray pointers, mark behind a toggle
+     - two synchronizer stages, read issue, SRAM read (tx)
+   * - tx_framer
+     - tx_clk
+     - word count from ``tmg_tx_hf``, control words, IQ words in their slots,
+       zero words until aligned
+     - word register
+   * - tx_encode
+     - tx_clk
+     - four 8b/10b encoders with running disparity
+     - encoded word, output register
+   * - rtd_capture
+     - tx_clk
+     - transmit and receive hyperframe starts stamped on the transmit word
+       count, ``RTD`` returned to core as held data
+     - stamp registers
+   * - link_regs
+     - core_clk
+     - register slice, context settings, events, masks, ``link_irq``
+     - request register, answer register
+
+.. list-table:: Units of ``fde_top``
+   :header-rows: 1
+   :widths: 16 12 44 28
+
+   * - unit
+     - clock
+     - function
+     - pipeline
+   * - frame_timing
+     - core_clk
+     - ``frame_pulse`` edge, 1,250,000-cycle frame count, hyperframe strobe
+       ``tmg_hf`` from a count of thirds (25,000 thirds make 8,333 1/3
+       cycles), ``tmg_dl_slot`` parity, frame toggle to ``tx_timing``
+     - input register, edge register, strobe register
+   * - tx_timing
+     - tx_clk
+     - 4,096-word hyperframe count with HFN and BFN, aligned to the first
+       frame event and checked at each later one, ``tmg_tx_hf`` to all four
+       partitions
+     - toggle synchronizer, edge register, strobe register
+   * - reg_port
+     - core_clk
+     - request and acknowledge protocol, block decode, ``cfg_`` slice per
+       link, answer select, ``reg_irq``
+     - input register, slice request, answer register
+   * - dm_xbar
+     - core_clk
+     - eight banks, a 2:1 select in each downlink pair's channel, lane and
+       hop registers with tag and destination carried along
+     - bank read, select into the lane and hop registers
+   * - dfe_port
+     - core_clk
+     - downlink skid of two entries per lane (bypassed while ready is high),
+       drop counters per tag, uplink dispatch by lane, ``dfe_ul_ready``
+     - skid, output register; input register, dispatch register
+   * - hop_switch
+     - core_clk
+     - hop registers to the uplink contexts of the destination link one
+       cycle later, links 0 and 1 first, four-entry queue per link
+     - queue register
+   * - clock muxes
+     - each clock
+     - one ``clk_mux`` behind each functional clock pin, ``scan_clk`` when
+       ``test_mode`` is 1
+     - none
+   * - reset synchronizers
+     - each clock
+     - one ``rst_sync`` per domain, ``sync_bit`` for each foreign reset
+     - two stages
+
+Rx latency
+----------
+
+From the SerDes pin to the DFE port, with the programmed delay and the
+deskew fill left out, the limit is 5 ``rx_clk`` plus 15 ``core_clk`` cycles,
+5 x 16.276 + 15 x 8.000 = 201.38 ns. The stages are spent as follows.
+Any stage added later must come out of the spare.
+
+====  =============================================  ========  ======  ===========
+step  stage                                          clock     cycles  total (ns)
+====  =============================================  ========  ======  ===========
+1     input register                                 rx_clk    1       16.28
+2     comma alignment                                rx_clk    1       32.55
+3     8b/10b decode                                  rx_clk    1       48.83
+4     frame position                                 rx_clk    1       65.10
+5     buffer write with its Gray pointer             rx_clk    1       81.38
+6     two synchronizer stages                        core_clk  2       97.38
+7     read issue                                     core_clk  1       105.38
+8     SRAM read                                      core_clk  1       113.38
+9     demap                                          core_clk  1       121.38
+10    context FIFO                                   core_clk  1       129.38
+11    partition output register                      core_clk  1       137.38
+12    delay-memory write, second of two samples      core_clk  2       153.38
+13    read issue                                     core_clk  1       161.38
+14    read with bank select                          core_clk  1       169.38
+15    DFE output register                            core_clk  1       177.38
+16    wait for the parity slot and in the skid       core_clk  2       193.38
+17    spare                                          core_clk  1       201.38
+====  =============================================  ========  ======  ===========
+
+The delay-memory write takes one cycle, and a second one for the second of
+two samples that finish in one IQ word, because bank port A writes one
+sample per cycle. Only IQ word 15 of a basic frame completes two slots (bits
+449 and 479 of the IQ block), and the control word that follows gives the
+ring port a free cycle to catch up.
+
+The fifth ``rx_clk`` period also carries the Gray write pointer to its first
+synchronizer flop. That takes at most 6.0 ns on the wire plus up to one core
+period of phase, 14.0 ns of the 16.28 ns, which is why the Gray-bus bound is
+also a latency bound. No stage may be added to the crossing.
+
+Memories
+--------
+
+Link buffers
+~~~~~~~~~~~~
+
+Each partition has two 256x32 SRAMs. ``rx_buf`` is written on port A in
+``rx_clk`` and read on port B in ``core_clk``. ``tx_buf`` is written on port A
+in ``core_clk`` and read on port B in ``tx_clk``. Pointers are 9-bit Gray codes
+through two-flop synchronizers, and full and empty come from the
+synchronized pointers, as in the reference "Synchronous FIFO and Gray-code
+asynchronous FIFO", section "Asynchronous FIFO with Gray Synchronization".
+
+The receive buffer is sized for the skew. Storing only the 15 IQ words of a
+basic frame, 256 entries span 256 / 15 = 17.07 basic frames, 4.44 us. A
+skew of 4.2 us is 4.2 us x 61.44 Mword/s = 258 line words, of which 15/16
+are IQ words. The earliest link then holds 242 entries more than the
+latest. The few words of fill on the latest link and the view of the read
+pointer on the write side, up to three ``rx_clk`` old, still fit in 256. The
+rules for release and deskew are in Interface, section "Receive path".
+
+Delay memory
+~~~~~~~~~~~~
+
+The delay memory is eight 512x32 banks, 4,096 samples in all. Each bank
+belongs to one link and one direction. No two requests meet on a bank
+port, because each bank has one writer on port A and one reader on port B,
+both driven by the partition of that link. A sample takes data bits 29:0.
+
+====  ============================  ==========================  ====================================
+bank  contents                      port A and port B           read data goes to
+====  ============================  ==========================  ====================================
+2p    downlink rings of link p      ``u_linkp`` dl_wr, dl_rd    pair select, DFE lane and hop register
+2p+1  uplink rings of link p        ``u_linkp`` ul_wr, ul_rd    ``u_linkp`` directly, no select
+====  ============================  ==========================  ====================================
+
+The contexts of a link share their bank by programmed base and length. Two
+20 MHz carriers fill a bank at 256 samples each, which at 30.72 Msps is
+8.33 us of delay. A link writes 61.44 Msps into its bank and reads the
+same, which keeps each port busy in 61.44 / 125 = 49% of the cycles.
+
+Sizing
+------
+
+``CONTEXTS`` (contexts per link and direction) is the one sizing constant,
+set in ``fde_pkg`` and not overridden at any instance. It is planned at 10
+and accepted from 2 to 12. The planning figures, 136,000 cells at 10 and
+88,000 at 2, put one context at (136,000 - 88,000) / (8 x 2 x 4) = 750
+cells. One step of ``CONTEXTS`` moves the block by 6,000 cells. After the
+first synthesis we count the cells of all levels and set
+``CONTEXTS`` to the value that comes nearest 136,000 in all. The count and
+the value chosen are kept in the run record of that synthesis.
+
+Clocks and modes
+----------------
+
+==============  =========  =========  ==================================  ==========  ======================
+clock           frequency  period     source and pin                      setup unc.  reaches
+==============  =========  =========  ==================================  ==========  ======================
+``core_clk``    125 MHz    8.000 ns   system PLL, south edge              0.240 ns    top, all partitions
+``rx_clkN``     61.44 MHz  16.276 ns  SerDes lane N, notch edge           0.488 ns    partition N
+``tx_clk``      61.44 MHz  16.276 ns  SerDes transmit PLL, notch corner   0.488 ns    top, all partitions
+``scan_clk``    25 MHz     40.000 ns  tester, south edge                  1.200 ns    everything, shift only
+==============  =========  =========  ==================================  ==========  ======================
+
+Hold uncertainty is 0.05 ns on all clocks, and cells and nets carry 5% OCV
+derates, early and late. The functional clocks are asynchronous to each
+other.
+
+There are two modes, set by case analysis.
+
+* ``func``: ``test_mode`` and ``scan_en`` are 0. The clock muxes pass the
+  functional clocks and the clock gates follow their enables.
+* ``shift``: ``test_mode`` and ``scan_en`` are 1. Each ``clk_mux`` selects
+  ``scan_clk``, the clock gates are open and the internal resets follow
+  their pins.
+
+The partition has no ``scan_clk`` port. Its constraints create ``core_clk``,
+``rx_clk`` and ``tx_clk`` on its clock ports in ``func`` and one clock,
+``scan_clk``, on all three ports in ``shift``.
+
+Crossings
+---------
+
+Most crossings lie inside a partition. The top has only the reset
+synchronizers and the four timing signals between ``frame_timing`` and
+``tx_timing``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - crossing
+     - direction
+     - scheme
+   * - ``rx_buf`` write pointer
+     - rx_clk to core_clk
+     - 9-bit Gray code, two-flop synchronizer
+   * - ``rx_buf`` read pointer
+     - core_clk to rx_clk
+     - 9-bit Gray code, two-flop synchronizer
+   * - receive mark with HFN and BFN
+     - rx_clk to core_clk
+     - held data behind a toggle
+   * - comma locked, in sync
+     - rx_clk to core_clk
+     - level, two-flop synchronizer
+   * - receive events
+     - rx_clk to core_clk
+     - toggle per event
+   * - ``tx_buf`` write pointer
+     - core_clk to tx_clk
+     - 9-bit Gray code, two-flop synchronizer
+   * - ``tx_buf`` read pointer
+     - tx_clk to core_clk
+     - 9-bit Gray code, two-flop synchronizer
+   * - transmit mark
+     - core_clk to tx_clk
+     - held data behind a toggle
+   * - transmit aligned, underflow event
+     - tx_clk to core_clk
+     - level and toggle
+   * - receive hyperframe start for ``RTD``
+     - rx_clk to tx_clk
+     - toggle
+   * - ``RTD`` value
+     - tx_clk to core_clk
+     - held data behind a toggle
+   * - frame event (top)
+     - core_clk to tx_clk
+     - toggle, carried once for all links
+   * - re-arm from ``TMG_CTRL`` (top)
+     - core_clk to tx_clk
+     - toggle
+   * - transmit timing aligned, frame event off the count (top)
+     - tx_clk to core_clk
+     - level and toggle
+   * - another domain's reset
+     - between any two domains
+     - two-flop synchronizer on both edges, synchronous clear
+
+Every Gray pointer bus must reach its first synchronizer flop within 6.0 ns
+of the launching edge, with at most 1.0 ns between its bits. The
+constraints bound each crossing and asynchronous input with
+``set_max_delay -ignore_clock_latency`` of at most 6.0 ns and remove its
+hold check with ``set_false_path -hold``. Clock groups and full
+false paths are not used because they would remove the bound. We measure
+the spread with our flat-timing script over both levels.
+
+A toggle receiver passes its toggle through two stages and detects the
+edge one stage later. Its events are gated off while either domain is in
+reset and until the synchronizer and the edge register have settled after
+the later release, so the first event after a reset is a real flip of the
+toggle. This keeps ``tx_rst_n`` alone from producing a false 10 ms event in
+``tx_timing``, whose synchronizer restarts from 0 while the core's toggle
+may stand at 1.
+
+A sender that enters reset can flip its toggle, because the toggle is
+cleared by that reset. The flip and the raw reset both reach the receiver
+within 6.0 ns, less than one period of any receiving clock, so the
+synchronized reset is seen at most one cycle after the flip. The extra
+edge stage covers that cycle, and the edge is dropped when the sender's
+reset is seen with it.
+
+Held data is written before its toggle flips and stays unchanged until the
+next flip, at least one hyperframe later.
+
+Resets
+------
+
+Each domain has one reset, asserted asynchronously and released through a
+``rst_sync`` on the second edge of the domain's clock. Only the domain's
+reset acts asynchronously on its flops. Where another domain's reset must clear
+something (the far half of a buffer, a toggle receiver), the raw reset is
+brought in through a two-stage ``sync_bit`` on both edges and acts as a
+synchronous clear, so that running logic is not disturbed between its
+clock edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - reset
+     - asynchronous on
+     - synchronous clear in other domains
+   * - ``core_rst_n``
+     - all core flops of the top and of the partitions, contexts, skid
+       buffers, frame timing, the core halves of all link buffers
+     - ``rx_clk`` half of each ``rx_buf`` with its read-pointer synchronizer
+       (words dropped at the buffer), ``tx_clk`` half of each ``tx_buf``
+       (zero IQ words), toggle receivers in ``tx_clk``
+   * - ``rx_rst0_n`` to ``rx_rst3_n``
+     - the receive domain of link N (align, decode, frame, write half of
+       ``rx_buf``)
+     - core half of link N's ``rx_buf`` and its other toggle receivers in
+       ``core_clk``, downlink contexts of link N, receive toggle of its
+       ``rtd_capture`` in ``tx_clk``
+   * - ``tx_rst_n``
+     - the transmit domain of all links (read half of ``tx_buf``, framer,
+       encoder, ``rtd_capture``) and ``tx_timing``
+     - core half of each ``tx_buf``, all uplink contexts, toggle
+       receivers in ``core_clk``
+
+The minimum length of each reset is three periods of the slowest clock it
+must clear. All three kinds clear something in a 16.276 ns domain, which
+gives 3 x 16.276 = 48.8 ns, rounded up to 49 ns. A two-stage synchronizer in that
+clock then samples the reset on at least two edges at any phase and holds
+its clear for at least one cycle. All clocks must run during a reset.
+
+In the two or three cycles before the synchronous clear arrives, the far
+half of a buffer can still act on a pointer that has jumped to zero. It
+moves at most three words of a stream that is about to stop. On the
+receive side the contexts restart from an empty ring and none of those
+words reaches the DFE. On the transmit side they are the next words of the
+stream that was running.
+What each port shows while a reset is held and after it ends is given in
+Interface, section "Resets".
+
+Downlink lanes and the delay-memory read
+----------------------------------------
+
+DFE lane 0 carries links 0 and 1, and lane 1 carries links 2 and 3. Links 0
+and 2 read their banks in even core cycles and links 1 and 3 in odd ones,
+paced by ``tmg_dl_slot``. Each link still gets 62.5 M reads/s against 61.44
+Msps. The banks stand in facing pairs with their pin edges towards a
+shared channel. The 2:1 select of each downlink pair sits in that channel,
+follows the cycle parity and feeds the pair's DFE lane register and hop
+register, both placed in the channel. Each lane then carries at most one
+sample per cycle, 122.88 of 125 Msps.
+
+The read from the bank clock to the lane register must complete in one
+core cycle at the slow corner.
+
+=====================================================  =======
+term                                                   ns
+=====================================================  =======
+clock period                                           8.00
+setup uncertainty                                      0.24
+B_DOUT clock-to-output into one buffer, 5% derate      6.98
+one buffer and the 2:1 select, 5% derate               0.30
+setup of the capturing scan flop                       0.30
+slack                                                  0.18
+=====================================================  =======
+
+The 6.98 ns holds for a B_DOUT load of about 0.03 pF. At the 0.064 pF
+limit of the pin the slow table of the kit gives 6.70 ns, 7.03 ns derated, which leaves
+0.13 ns. For that reason the select's buffer is placed at the macro pins.
+Nothing else may sit on this path and each run reports its slack. If a run needs more,
+the banks' clock is taken early from a leaf branch that splits no more than
+about 1.5 ns above their clock pins, within the 0.8 ns skew limit.
+
+The uplink read data enters its partition straight from B_DOUT. That path
+has 8.00 - 0.24 - 6.98 - 0.30 = 0.48 ns for the wire, one buffer and any
+lateness of the capture clock in the partition against the bank clock. To keep
+it short the capture flops sit at the partition pins and the uplink banks
+stand next to the core-side pins of the partitions. The 256x32 SRAMs give 5.25 to 5.57 ns, which
+leaves about 1.8 ns inside the partition.
+
+Floorplan
+---------
+
+All sizes in this section are a first cut. The outline is resized from the
+first synthesis.
+
+Outline
+~~~~~~~
+
+The outline is an L, the bounding rectangle less its north-west corner
+where the SerDes sits. The notch is a blockage on every layer, with no
+rows, cells, grid or wires. The bounding box is 2.86 mm (x) by 3.06 mm (y)
+and the notch 1.20 by 1.48 mm, 20.3% of it. The L is 8.75 - 1.78 = 6.98
+mm2, within the 7 mm2 allotment. It is sized from the stacks below rather than
+from the area sum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 56 14
+
+   * - stack
+     - parts (um)
+     - total (um)
+   * - under the notch, south to north
+     - 20 margin, 730 ``u_link0``, 50 channel, 730 ``u_link1``, 50 setback
+     - 1,580
+   * - east of the notch, south to north
+     - 20 margin, 730 ``u_link0``, 50 channel, 730 ``u_link1``, 20 channel,
+       1,460 ``u_link2``, 50 lane channel
+     - 3,060
+   * - north leg, west to east
+     - 1,200 notch, 50 setback, 730 ``u_link2``, 50 channel, 730 ``u_link3``,
+       100 top strip
+     - 2,860
+
+The first row plus the 1,480 um of the notch gives the 3,060 um height.
+
+Partitions
+~~~~~~~~~~
+
+A partition is 1,460 x 730 um. Its two SRAMs stand side by side along the
+south long side (2 x 702.83 = 1,405.7 um) with their pins facing north.
+The SerDes pins are on the west part of the north long side and the
+core-side pins on the south part of the east short side. The three clock
+domains meet in the band along the SRAM pins, and the Gray pointer
+registers and their synchronizers are placed in that band next to the
+ports they serve.
+
+``u_link0`` and ``u_link1`` sit in the south-west leg in orientation N,
+``u_link1`` under the notch. ``u_link2`` and ``u_link3`` stand in the
+north-east leg in orientation FW (north side to the west, east side to the
+south). This turns their SerDes pins towards the notch or the lane
+channel and their core-side pins towards the elbow. ``u_link2`` stands on the east end of
+``u_link1`` across a 20 um channel. Channels between partitions are 50 um at
+most.
+
+Elbow and pins
+~~~~~~~~~~~~~~
+
+All four partitions turn a short side to the elbow, the south-east region of
+the top (about 1.29 by 1.51 mm). The elbow holds the four bank pairs. A
+turned 512x32 bank is 219.77 um wide, and a pair with its channel is 0.50
+mm wide and 0.69 mm tall, and the four pairs two by two take about 1.02 by
+1.39 mm. The downlink pairs sit next to ``dfe_port`` on the east edge, and
+``reg_port``, ``frame_timing`` and ``tx_timing`` lie along the south edge.
+
+The lane pins follow lane order around the notch. Lane 0 is at the west
+end of the notch's south edge, lane 1 over ``u_link1``, ``tx_clk`` at the
+notch corner, lane 2 over ``u_link2`` and lane 3 at the north end of the
+notch's east edge. FW mirrors a partition's pin order, and the
+pin-order script writes lanes 2 and 3 mirrored to match. Lanes 0 and 3 reach their
+partitions through the top, along the 50 um channel at the west (north)
+die edge into the channel between the two partitions of their leg, which
+the far partition's SerDes side faces.
+
+================  ====================================================  =====
+edge              pins                                                  count
+================  ====================================================  =====
+notch             4 x (40 rx, 40 tx, ``rx_clkN``) and ``tx_clk``        325
+east              2 x 73 DFE pins                                       146
+south             register port 84, ``frame_pulse``, clocks and         143
+                  resets 8, test 50
+================  ====================================================  =====
+
+Utilization and area
+~~~~~~~~~~~~~~~~~~~~
+
+Utilization is standard-cell area (scan, clock and repair cells included,
+fill, decap and taps left out) over the core area left to standard cells
+(the core less macro and partition footprints with their halos, and less
+the notch). The outline is sized for 62% at placement. Counting the macros
+too would need (2.4 + 1.98) / 0.62 = 7.06 mm2 before any channel, more than
+the allotment. Our script measures utilization on the L,
+because the sign-off figures count the bounding box.
+
+At the planning estimate of 2.4 mm2 for 136,000 cells (17.6 um2 a cell):
+
+=================================  =======  =================================================
+region                             mm2      derivation
+=================================  =======  =================================================
+partitions                         4.26     4 x 1.460 x 0.730. Each holds 0.49 mm2 of cells
+                                            at 62% (0.80), 0.19 of SRAM and 0.07 of halos
+bank pairs                         1.38     4 x 0.50 x 0.69
+top logic                          0.68     24,000 cells, 0.42 mm2 at 62%
+channels, setbacks, margins        0.65     the rest
+L outline                          6.98     2.86 x 3.06 - 1.20 x 1.48
+=================================  =======  =================================================
+
+Only 0.02 mm2 remains under the allotment, and the first synthesis decides
+the outline. If it needs more than 7.0 mm2, area is recovered in the
+design and not by cutting function, and the miss stays listed until then.
+
+Power
+-----
+
+The block has one supply net and one ground net, ``VDD`` and ``VSS``. The
+SRAMs' array supply is joined to ``VDD``. In the kit Metal5 and TopMetal2 run horizontally and
+Metal4 and TopMetal1 vertically.
+
+* Partitions have Metal1 rails, Metal5 straps over the logic and over the
+  SRAMs (which reach their Metal4 supply pins), TopMetal1 straps, and
+  their supply pins on TopMetal1. Signals route on Metal1 to Metal5.
+* The top adds a TopMetal1 and TopMetal2 grid and joins the partitions from
+  TopMetal2. The partitions' TopMetal1 pin stripes sit on the top's
+  TopMetal2 pitch. Over the FW copies those stripes run east-west, so
+  TopMetal2 stripes are laid on them.
+* The turned banks' Metal4 supply pins run east-west, parallel to Metal5,
+  and are joined by TopMetal1 straps with stacked vias.
+* The floorplan stage checks each supply stripe of each instance for
+  vias.
+* The chip's grid feeds the TopMetal2 straps at their ends on the outer
+  edges, never in the notch.
+
+Static IR drop is shared out between the levels because their drops add.
+The top may drop 1.0% and each partition 2.0%, 3.0% per rail in all.
+
+Clock structure
+---------------
+
+``core_clk`` runs from its south pin to a point in the elbow and from there
+on a balanced trunk to the partitions' core-side clock pins and to the
+top's sinks. Insertion is at most 5.1 ns at the slow corner and skew at
+most 0.8 ns across the hierarchy, partition trees included, with any early
+clock given to the banks counted in it.
+
+Each ``rx_clkN`` enters beside its lane and feeds partition N only, with
+insertion at most 2.7 ns from the top pin and skew at most 0.5 ns. The
+receive data may change 1.0 ns after ``rx_clk`` at the pin, so each input
+path must be slower than the clock insertion to its register less 0.95
+ns. At the 2.7 ns insertion limit that is 1.75 ns of delay on each of 160
+inputs. We keep the input registers at the head of the rx tree and let
+the hold repair add the rest.
+
+``tx_clk`` comes from one pin at the notch corner over matched branches to
+the four partitions and ``tx_timing``, with at most 0.8 ns of skew across
+all four partitions. The transmit outputs have 16.276 - 0.488 - 6.5 = 9.29
+ns for insertion, clock-to-output and wire. The 0.8 ns hold is met once
+insertion and clock-to-output together pass 0.85 ns.
+
+Our scripts measure insertion, skew, utilization, the
+Gray-bus bounds and the rx latency on flat timing over both levels.
+
+Test
+----
+
+Every flop is a scan flop (``sg13g2_dfrbpq_1`` swapped for
+``sg13g2_sdfrbpq_1`` after the floorplan), and the chains are stitched by
+location after the first global placement. Chains follow clock domains and
+do not cross, and no chain ends on the first stage of a synchronizer.
+
+====================  ======  ================================================
+chains                count   domains
+====================  ======  ================================================
+``scan_in[4N+3:4N]``  4 x 4   partition N: 0 rx, 1 tx, 2 and 3 core
+``scan_in[23:16]``    8       top: core_clk and tx_clk flops, split by domain
+====================  ======  ================================================
+
+Scan ports are declared in the RTL, with the outputs tied low until
+stitching. Clock gating uses ``clk_gate`` on ``sg13g2_slgcp_1`` throughout,
+with its test enable on ``scan_en``.
+
+Risks
+-----
+
+* Each partition closes three clocks around two macros whose pins share
+  one edge, and that edge pulls logic towards it. We place the Gray pointer
+  registers and synchronizers in the pin band next to their ports, bound
+  the buses by ``set_max_delay`` and measure the spread in each run.
+* The L shape forces the core clock and the delay-memory spine around the
+  notch. We turn a short side of each partition to the elbow, put the banks
+  there and start the core trunk in the elbow, so that no branch goes round the
+  notch.
+* The fixed rx latency leaves no room to pad the crossing. The count above
+  has one spare core cycle, and any stage added must come out of it.
+* The delay-memory read has 0.18 ns of slack with nothing else on the
+  path. The select is placed in the pair channel, each run reports the
+  slack, and an early bank clock is held in reserve.
+* The uplink read data has 0.48 ns for its wire into the partition. The
+  capture flops sit at the pins and flat timing covers the path.
+* The rx inputs need hold delay that grows with the rx clock insertion.
+  The input registers are kept at the head of the tree.
+* Only 0.02 mm2 remains under the area allotment. The first synthesis sets
+  the outline.
+* The SRAMs' fast view is characterized at -55 C and the cells' at -40 C.
+  We take the fast view of each as the kit ships it.
