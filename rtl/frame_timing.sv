@@ -1,0 +1,232 @@
+// Core frame count from the 10 ms frame pulse and the common hyperframe strobe.
+module frame_timing
+  import fde_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic tx_rst_pin_n,            // raw transmit reset, for the crossing back
+  input  logic frame_pulse,
+
+  // FRAME EVENT TO TX_CLK
+  output logic event_toggle,
+  output logic event_align,             // held with the toggle, set when the pulse aligned the core
+  output logic [11:0] event_bfn,        // held with the toggle, BFN of the frame that starts
+
+  // ANSWER FROM TX_CLK
+  input  logic tx_off_toggle,
+  input  logic tx_aligned,
+
+  // LINKS
+  output logic tmg_hf,
+
+  // REGISTERS
+  input  logic reg_write,
+  input  logic [11:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic [31:0] reg_rdata,
+  output logic irq
+);
+
+  // PULSE EDGE
+  logic pulse_q;
+  logic pulse_prev;
+  logic pulse_edge;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pulse_q <= 1'b0;
+      pulse_prev <= 1'b0;
+    end else begin
+      pulse_q <= frame_pulse;
+      pulse_prev <= pulse_q;
+    end
+  end
+
+  assign pulse_edge = pulse_q & ~pulse_prev;
+
+  // ALIGNMENT
+  localparam logic [14:0] THIRDS_LAST = 15'(HF_THIRDS - 3);
+  localparam logic [14:0] THIRDS_WRAP = 15'(HF_THIRDS);
+  localparam logic [7:0] HFN_LAST = 8'(FRAME_HFS - 1);
+
+  logic aligned;
+  logic rearm;
+  logic align;
+  logic hf_end;
+  logic frame_end;
+  logic pulse_off;
+  logic ctrl_write;
+  logic [14:0] thirds;
+  logic [14:0] thirds_step;
+  logic [7:0] hfn;
+  logic [11:0] bfn;
+  logic [11:0] bfn_next;
+
+  assign ctrl_write = reg_write & (reg_addr == TMG_CTRL) & reg_wdata[0];
+  assign align = pulse_edge & (~aligned | rearm);
+  assign hf_end = aligned & (thirds >= THIRDS_LAST);
+  assign frame_end = hf_end & (hfn == HFN_LAST);
+  assign pulse_off = pulse_edge & aligned & ~rearm & ~frame_end;
+  assign thirds_step = thirds + 15'd3;
+  assign bfn_next = bfn + 12'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aligned <= 1'b0;
+      rearm <= 1'b0;
+      tmg_hf <= 1'b0;
+    end else begin
+      aligned <= aligned | align;
+      tmg_hf <= align | hf_end;
+      if (ctrl_write) begin
+        rearm <= 1'b1;
+      end else if (align) begin
+        rearm <= 1'b0;
+      end
+    end
+  end
+
+  // CORE COUNT
+  // A hyperframe is 8,333 1/3 cycles, so the count steps by three and wraps at 25,000.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      thirds <= '0;
+    end else if (align) begin
+      thirds <= '0;
+    end else if (hf_end) begin
+      thirds <= thirds_step - THIRDS_WRAP;
+    end else begin
+      thirds <= thirds_step;
+    end
+  end
+
+  logic count_clk;
+
+  clk_gate u_count_gate (
+    .clk    (clk),
+    .enable (align | hf_end),
+    .scan_en(scan_en),
+    .gclk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hfn <= '0;
+      bfn <= '0;
+    end else if (align) begin
+      hfn <= '0;
+      bfn <= '0;
+    end else if (frame_end) begin
+      hfn <= '0;
+      bfn <= bfn_next;
+    end else begin
+      hfn <= hfn + 8'd1;
+    end
+  end
+
+  // FRAME EVENT HELD DATA
+  logic event_clk;
+
+  clk_gate u_event_gate (
+    .clk    (clk),
+    .enable (pulse_edge),
+    .scan_en(scan_en),
+    .gclk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_toggle <= 1'b0;
+      event_align <= 1'b0;
+      event_bfn <= '0;
+    end else begin
+      event_toggle <= ~event_toggle;
+      event_align <= align;
+      event_bfn <= align ? 12'd0 : bfn_next;
+    end
+  end
+
+  // CROSSING BACK FROM TX_CLK
+  logic tx_run;
+  logic tx_run_q;
+  logic tx_live;
+  logic off_sync;
+  logic off_delay;
+  logic off_seen;
+  logic tx_aligned_sync;
+  logic tx_off;
+
+  sync_bit u_tx_run_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (tx_rst_pin_n),
+    .q    (tx_run)
+  );
+
+  sync_bit u_off_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (tx_off_toggle),
+    .q    (off_sync)
+  );
+
+  sync_bit u_aligned_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (tx_aligned),
+    .q    (tx_aligned_sync)
+  );
+
+  // The toggle is compared one stage after its synchronizer. A transmit reset clears the toggle
+  // and tx_run together, and the extra stage makes tx_run fall first at any resolution.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_run_q <= 1'b0;
+      tx_live <= 1'b0;
+      off_delay <= 1'b0;
+      off_seen <= 1'b0;
+    end else begin
+      tx_run_q <= tx_run;
+      tx_live <= tx_run & tx_run_q;
+      off_delay <= off_sync;
+      off_seen <= off_delay;
+    end
+  end
+
+  assign tx_off = tx_run & tx_live & (off_delay != off_seen);
+
+  // REGISTERS
+  logic [1:0] events;
+  logic [1:0] mask;
+  logic events_write;
+  logic mask_write;
+
+  assign events_write = reg_write & (reg_addr == TMG_EVENTS);
+  assign mask_write = reg_write & (reg_addr == TMG_IRQ_MASK);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      events <= '0;
+      mask <= '0;
+    end else begin
+      events <= (events & ~({2{events_write}} & reg_wdata[1:0])) | {tx_off, pulse_off};
+      if (mask_write) begin
+        mask <= reg_wdata[1:0];
+      end
+    end
+  end
+
+  assign irq = |(events & mask);
+
+  always_comb begin
+    case (reg_addr)
+      TMG_STATUS: reg_rdata = {4'd0, bfn, 4'd0, hfn, 2'd0, tx_aligned_sync, aligned};
+      TMG_EVENTS: reg_rdata = {30'd0, events};
+      TMG_IRQ_MASK: reg_rdata = {30'd0, mask};
+      TMG_CTRL: reg_rdata = {31'd0, rearm};
+      default: reg_rdata = '0;
+    endcase
+  end
+
+endmodule
