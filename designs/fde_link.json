@@ -1,0 +1,121 @@
+{
+  "top": "fde_link",
+  "files": [
+    "rtl/fde_pkg.sv",
+    "rtl/clk_gate.sv",
+    "rtl/rst_sync.sv",
+    "rtl/sync_bit.sv",
+    "rtl/sync_gray.sv",
+    "rtl/sram_2p_256x32.sv",
+    "rtl/decoder_8b10b.sv",
+    "rtl/dl_ring_port.sv",
+    "rtl/encoder_8b10b.sv",
+    "rtl/link_dl.sv",
+    "rtl/link_regs.sv",
+    "rtl/link_ul.sv",
+    "rtl/rtd_capture.sv",
+    "rtl/rx_align.sv",
+    "rtl/rx_buf.sv",
+    "rtl/rx_ctx.sv",
+    "rtl/rx_decode.sv",
+    "rtl/rx_demap.sv",
+    "rtl/rx_frame.sv",
+    "rtl/tx_buf.sv",
+    "rtl/tx_ctx.sv",
+    "rtl/tx_encode.sv",
+    "rtl/tx_framer.sv",
+    "rtl/tx_map.sv",
+    "rtl/ul_ring_port.sv",
+    "rtl/fde_link.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 16.276,
+      "target_ns": 16.276
+    },
+    {
+      "port": "tx_clk",
+      "period_ns": 16.276,
+      "target_ns": 16.276
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "fde_tb",
+    "files": [
+      "rtl/clk_mux.sv",
+      "rtl/sram_2p_512x32.sv",
+      "rtl/dfe_port.sv",
+      "rtl/dm_xbar.sv",
+      "rtl/frame_timing.sv",
+      "rtl/hop_switch.sv",
+      "rtl/reg_port.sv",
+      "rtl/tx_timing.sv",
+      "rtl/fde_top.sv",
+      "model/fde_model.sv",
+      "tb/fde_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_tx",
+      "+test=reset_rx",
+      "+test=reset_all",
+      "+test=sync",
+      "+test=backpressure",
+      "+test=contexts",
+      "+test=tx_phase",
+      "+test=hop",
+      "+test=registers"
+    ],
+    "instance": "dut.u_link0"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/fde_model.sv",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/fde_link.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_link_word_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
