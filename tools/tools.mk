@@ -3,7 +3,7 @@
 # openroad, and the simulator and equivalence checker get their own counts here.
 THREADS ?= 8
 GATESYN := gatesyn
-LAYPNR := laypnr
+PNR := laypnr
 OPENROAD := openroad
 POPPY := poppy sim --threads 4
 EQCHECK := eqcheck
@@ -12,7 +12,7 @@ EQCHECK_THREADS := 8
 # A missing command stops a run before any step starts.
 .PHONY: tools-present
 tools-present:
-	@for command in $(GATESYN) $(LAYPNR) $(OPENROAD) $(firstword $(POPPY)) $(EQCHECK) signoff python3; do \
+	@for command in $(GATESYN) $(PNR) $(OPENROAD) $(firstword $(POPPY)) $(EQCHECK) signoff python3; do \
 		command -v $$command > /dev/null || { echo "missing command: $$command"; exit 1; }; \
 	done
 
