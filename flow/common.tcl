@@ -1,0 +1,86 @@
+# KIT
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set corner_suffix(slow) slow_1p08V_125C
+set corner_suffix(typ) typ_1p20V_25C
+set corner_suffix(fast) fast_1p32V_m40C
+set memory_corner_suffix(slow) slow_1p08V_125C
+set memory_corner_suffix(typ) typ_1p20V_25C
+set memory_corner_suffix(fast) fast_1p32V_m55C
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_*}
+
+# RUN
+set level $::env(LEVEL)
+set out $::env(OUT)
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/$level/settings.tcl
+
+proc read_abstracts {} {
+    global kit tech_lef cell_lef memories partitions
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach memory $memories {
+        read_lef $kit/sg13g2_sram/lef/$memory.lef
+    }
+    foreach partition $partitions {
+        read_lef $::env(PARTITION_VIEWS)/$partition.lef
+    }
+}
+
+# Timing views of one corner: the kit, the memories and any hardened partitions.
+proc read_libraries {corner} {
+    global kit corner_suffix memory_corner_suffix memories partitions
+    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_suffix($corner).lib
+    foreach memory $memories {
+        read_liberty $kit/sg13g2_sram/lib/${memory}_$memory_corner_suffix($corner).lib
+    }
+    foreach partition $partitions {
+        read_liberty $::env(PARTITION_VIEWS)/${partition}_$corner.lib
+    }
+}
+
+# Port bits in the order of a list of names or patterns, each bus from bit 0 up.
+proc ports_in_order {patterns candidates} {
+    set ordered {}
+    foreach pattern $patterns {
+        set matched {}
+        foreach name $candidates {
+            regsub {\[[0-9]+\]$} $name {} base
+            if {[string match $pattern $base] && $name ni $ordered} {
+                lappend matched $name
+            }
+        }
+        foreach name [lsort -dictionary $matched] {
+            lappend ordered $name
+        }
+    }
+    return $ordered
+}
+
+# Options that only the installed tools take are kept with the tools. A hook sets the option
+# lists of its stage, which are empty otherwise.
+proc hook {name} {
+    if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)/$name.tcl]} {
+        uplevel #0 [list source $::env(PNR_HOOKS)/$name.tcl]
+    }
+}
+
+# Every stage starts from the checkpoint of the one before. Once the clock tree is built, the
+# constraints take the clocks as propagated.
+proc resume {name {clock_tree_built 0}} {
+    global out
+    set ::clock_tree_built $clock_tree_built
+    read_db $out/$name.odb
+    read_libraries slow
+    read_sdc $::env(SDC)
+    source $::rc_script
+}
+
+# Every stage ends with a database for the next stage and a DEF for the open tools.
+proc checkpoint {name} {
+    global out
+    write_db $out/$name.odb
+    write_def $out/$name.def
+}

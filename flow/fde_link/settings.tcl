@@ -1,0 +1,75 @@
+# DESIGN
+set memories {RM_IHPSG13_2P_256x32_c2_bm_bist}
+set partitions {}
+set test_clock_ports {}
+
+# FLOORPLAN
+set die_area {0 0 1460 730}
+set core_area {2.4 3.78 1457.28 725.76}
+set utilization_target 62.0
+set utilization_band {57.0 65.0}
+
+# MACROS
+# The SRAM signal pins all lie on the macro's south edge, so MX turns them north to the logic.
+set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set sram_orient MX
+set sram_gap 10.0
+set macro_halo {10.0 15.0}   ;# x y, kept free of standard cells
+
+# PINS
+set serdes_order {rx_clk serdes_rx_data serdes_tx_data tx_clk}
+set serdes_pin_start 300.0   ;# from the west end of the north side
+set serdes_pin_pitch 2.88
+set serdes_pin_layer Metal4
+# Uplink read data comes first, at the south end nearest the banks, because it arrives
+# straight from a bank output with little of the cycle left.
+set core_pin_order {ul_rd_data ul_* dl_* dfe_* hop_* core_clk tmg_* link_* cfg_* *_rst_n test_mode scan_*}
+set core_pin_start 151.2     ;# from the south end of the east side
+set core_pin_pitch 0.42
+set core_pin_layers {Metal3 Metal5}
+set pin_size {0.2 1.0}
+
+# POWER GRID
+set rail_width 0.44
+set strap_metal5 {1.6 15.12}      ;# width pitch, over the SRAMs only
+set strap_metal5_offset 4.0
+set strap_topmetal1 {3.0 60.0}    ;# width pitch; the top lays its TopMetal2 on this pitch
+set strap_topmetal1_offset 15.0
+set supply_pin_layer TopMetal1
+
+# ROUTING
+set signal_layers {Metal2 Metal5}   ;# Metal1 holds the cell pins and rails
+set clock_layers {Metal2 Metal5}
+
+# PLACEMENT
+set place_density 0.70
+
+# CLOCK TREE
+# The kit's fanout limit of 8 also binds the clock tree leaves.
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_max_skew 0.40   ;# ns, within a level
+set hold_margin 0.05
+
+# GLOBAL ROUTING
+# Less of Metal2 and Metal3 is offered to the global router, because the cell pins and the
+# detailed router's way into them crowd those layers.
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# PICTURE
+set image_width 640   ;# pixels
+
+# SCAN
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_1
+}
+set scan_enable_port scan_en
+set scan_chains {
+    0 rx_clk
+    1 tx_clk
+    2 core_clk
+    3 core_clk
+}

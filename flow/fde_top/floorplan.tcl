@@ -1,0 +1,70 @@
+source [file join [file dirname [info script]] .. common.tcl]
+
+read_abstracts
+read_libraries slow
+read_verilog $::env(NETLIST)
+link_design $level
+read_sdc $::env(SDC)
+source $rc_script
+
+# OUTLINE
+initialize_floorplan -die_area $die_area -core_area $core_area -site CoreSite
+source $flow_dir/tracks.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# NOTCH
+# The die outline already leaves the notch out. The blockages make sure that no later step
+# puts a cell, a strap or a wire there. The routing blockages stop short of the notch edges,
+# so that the lane pins on those edges keep their spacing to them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign [lmap value $notch {expr {round($value * $dbu)}}] x0 y0 x1 y1
+set clearance [expr {round($notch_clearance * $dbu)}]
+foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+        odb::dbObstruction_create $block $layer $x0 [expr {$y0 + $clearance}] [expr {$x1 - $clearance}] $y1
+    }
+}
+odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+
+# PARTITIONS
+foreach {name place} $partition_places {
+    lassign $place x y orient
+    if {[$block findInst $name] eq "NULL"} {
+        error "partition instance $name is missing"
+    }
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+}
+
+# DELAY MEMORY BANKS
+array set bank {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $bank_master} {
+        if {![regexp $bank_index_pattern [$inst getName] -> index]} {
+            error "no bank number in [$inst getName]"
+        }
+        set bank($index) [$inst getName]
+    }
+}
+if {[array size bank] != 8} {
+    error "expected 8 instances of $bank_master, found [array size bank]"
+}
+set turned_width [expr {double([[[ord::get_db] findMaster $bank_master] getHeight]) / $dbu}]
+foreach {pair origin} $bank_pairs {
+    lassign $pair west east
+    lassign $origin x y
+    place_macro -macro_name $bank($west) -location [list $x $y] -orientation R90 -exact
+    set x [expr {$x + $turned_width + $bank_channel}]
+    place_macro -macro_name $bank($east) -location [list $x $y] -orientation MXR90 -exact
+}
+
+# ROWS
+cut_rows -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
+
+# PINS
+source $flow_dir/$level/pins.tcl
+
+# SCAN FLOPS
+source $flow_dir/scan_replace.tcl
+
+checkpoint 1_floorplan
