@@ -307,8 +307,8 @@ Hop forwarding
     cycle, the sample from links 0 and 1 passes first and the other
     follows in the next cycle. Up to four samples wait for each link, and
     a sample that finds the queue full is dropped (hop event). A sample
-    sent to a context that is disabled or takes the DFE is dropped with
-    the same event. The delay from link to link is fixed to within one
+    sent to a context that is disabled or takes the DFE is dropped without
+    an event. The delay from link to link is fixed to within one
     word for a given set of registers.
 
 Register map
@@ -396,7 +396,7 @@ Partition boundary
 ------------------
 
 Every output of the partition leaves a register, and every input is
-registered on entry, except the uplink read data (below). Widths:
+registered on entry. Widths:
 
 ==============================  =====  =========  ===========================================
 port                            dir    clock      function
@@ -431,7 +431,7 @@ port                            dir    clock      function
 ``ul_wr_en``, ``ul_wr_addr[8:0]``, out core_clk   write port A of bank 2N+1
 ``ul_wr_data[29:0]``
 ``ul_rd_en``, ``ul_rd_addr[8:0]`` out  core_clk   read port B of bank 2N+1
-``ul_rd_data[29:0]``            in     core_clk   B_DOUT of bank 2N+1, straight from the macro
+``ul_rd_data[29:0]``            in     core_clk   read data of bank 2N+1, registered beside the bank
 ``dfe_in_valid``,               in     core_clk   uplink sample of this link's lane
 ``dfe_in_tag[2:0]``,
 ``dfe_in_data[29:0]``
@@ -449,6 +449,7 @@ Delay-memory banks store a sample as 30 bits in data bits 29:0, with bits
 leaving the partition register at ``t``) is captured by the bank at edge
 ``t+1``, and its data passes the pair's 2:1 select into the lane and hop
 registers at edge ``t+2``, with the tag and destination that the top
-carried along. Links 0 and 2 may read in even cycles and links 1 and 3 in
+carried along. An uplink read issued in cycle ``t`` returns on
+``ul_rd_data`` from edge ``t+2``, from a register beside the bank. Links 0 and 2 may read in even cycles and links 1 and 3 in
 odd ones (``tmg_dl_slot`` alternates, and the top drives it so), so each
 pair select follows the cycle parity.

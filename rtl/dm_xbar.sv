@@ -129,8 +129,37 @@ module dm_xbar
   );
 
   // UPLINK RETURN
+  // Read data is registered beside its bank, because B_DOUT leaves too little of the
+  // cycle to reach the partition's pins.
   for (genvar p = 0; p < LINKS; p++) begin : g_uplink
-    assign ul_rd_data[p] = bank_data[2*p+1][SAMPLE_BITS-1:0];
+    logic read_wait;
+    logic return_clk;
+    logic [SAMPLE_BITS-1:0] return_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_wait <= 1'b0;
+      end else begin
+        read_wait <= ul_rd_en[p];
+      end
+    end
+
+    clk_gate u_return_gate (
+      .clk    (clk),
+      .enable (read_wait),
+      .scan_en(scan_en),
+      .gclk   (return_clk)
+    );
+
+    always_ff @(posedge return_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        return_q <= '0;
+      end else begin
+        return_q <= bank_data[2*p+1][SAMPLE_BITS-1:0];
+      end
+    end
+
+    assign ul_rd_data[p] = return_q;
   end
 
   // READ SLOTS

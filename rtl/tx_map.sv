@@ -26,7 +26,7 @@ module tx_map
   output logic [BUF_ADDR_BITS:0] mark_addr
 );
 
-  localparam int STAGES = 5;
+  localparam int STAGES = 6;
 
   logic [7:0] fill_limit_q;
   logic fill_clk;
@@ -38,7 +38,7 @@ module tx_map
   logic [7:0] frame_q;
   logic [CONTEXTS-1:0] covers;
   logic [CONTEXTS-1:0] first_owner;
-  logic [STAGES-1:0] valid_q;                   // slot issued one to five cycles before
+  logic [STAGES-1:0] valid_q;                   // slot issued one to six cycles before
   logic [3:0] slot_pipe_q [STAGES];
   logic [SAMPLE_BITS-1:0] sample;
   logic [61:0] wide;
@@ -95,7 +95,7 @@ module tx_map
     end
   end
 
-  // The mark toggles when slot 0 is issued, seven cycles before the pointer that
+  // The mark toggles when slot 0 is issued, eight cycles before the pointer that
   // shows its word is published, so the framer learns of a mark before it can
   // read past it.
   assign mark_load = issue && slot_q == 4'd0 && frame_q == 8'd0;

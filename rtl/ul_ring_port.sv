@@ -20,7 +20,7 @@ module ul_ring_port
   input  logic [CONTEXTS-1:0] ring_empty,
   input  logic [RING_ADDR_BITS-1:0] rd_offset [CONTEXTS],
   output logic [CONTEXTS-1:0] rd_grant,
-  output logic rd_valid,                        // sample of the read issued four cycles before
+  output logic rd_valid,                        // sample of the read issued five cycles before
   output logic [SAMPLE_BITS-1:0] rd_sample,
   output logic ev_underflow,
 
@@ -55,6 +55,7 @@ module ul_ring_port
   logic [RING_ADDR_BITS-1:0] rd_offset_q;
   logic rd_stage_clk;
   logic rd_wait_q;
+  logic rd_return_q;
   logic rd_data_clk;
 
   // WRITE ARBITER
@@ -172,21 +173,24 @@ module ul_ring_port
       ul_rd_en <= 1'b0;
       ul_rd_addr <= '0;
       rd_wait_q <= 1'b0;
+      rd_return_q <= 1'b0;
       rd_valid <= 1'b0;
     end else begin
       rd_valid_q <= any_read;
       ul_rd_en <= rd_valid_q;
       ul_rd_addr <= rd_base_q + rd_offset_q;
       rd_wait_q <= ul_rd_en;
-      rd_valid <= rd_wait_q;
+      rd_return_q <= rd_wait_q;
+      rd_valid <= rd_return_q;
     end
   end
 
   // READ RETURN
-  // Bank read data goes straight into this register, because B_DOUT settles late in the cycle.
+  // The top registers the bank's read data next to the bank, so it arrives one edge
+  // after the bank's own output.
   clk_gate u_rd_data_gate (
     .clk    (core_clk),
-    .enable (rd_wait_q),
+    .enable (rd_return_q),
     .scan_en(scan_en),
     .gclk   (rd_data_clk)
   );
