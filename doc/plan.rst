@@ -10,13 +10,13 @@ banks. What is seen at the ports, at the registers and at the partition
 boundary is specified in Interface. This note gives the structure behind
 it, the floorplan and the clocking, and derives the main sizes and margins.
 
-========  ==========================================  ===============================  =============
-level     units                                       macros                           cells planned
-========  ==========================================  ===============================  =============
-fde_link  rx and tx datapaths, contexts, registers    2 x RM_IHPSG13_2P_256x32         28,000
-fde_top   frame timing, register port, crossbar,      8 x RM_IHPSG13_2P_512x32         24,000
+========  ==========================================  ===============================  ======================
+level     units                                       macros                           cells, first synthesis
+========  ==========================================  ===============================  ======================
+fde_link  rx and tx datapaths, contexts, registers    2 x RM_IHPSG13_2P_256x32         25,400
+fde_top   frame timing, register port, crossbar,      8 x RM_IHPSG13_2P_512x32         6,300
           DFE port, hop switch
-========  ==========================================  ===============================  =============
+========  ==========================================  ===============================  ======================
 
 The kit provides the RAMs as ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (702.83 x 136.97
 um) and ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (685.49 x 219.77 um). SRAMs,
@@ -306,13 +306,31 @@ Sizing
 ------
 
 ``CONTEXTS`` (contexts per link and direction) is the one sizing constant,
-set in ``fde_pkg`` and not overridden at any instance. It is planned at 10
-and accepted from 2 to 12. The planning figures, 136,000 cells at 10 and
-88,000 at 2, put one context at (136,000 - 88,000) / (8 x 2 x 4) = 750
-cells. One step of ``CONTEXTS`` moves the block by 6,000 cells. After the
-first synthesis we count the cells of all levels and set
-``CONTEXTS`` to the value that comes nearest 136,000 in all. The count and
-the value chosen are kept in the run record of that synthesis.
+set in ``fde_pkg`` and not overridden at any instance. It was planned at 10
+and is accepted from 2 to 12. The rule is to set it to the value that
+comes nearest 136,000 cells over all levels at the first synthesis.
+
+The first synthesis of the full RTL gave these counts for the whole design
+in one netlist (run record "First synthesis count"):
+
+==========  ========  =========  ===========
+CONTEXTS    cells     registers  cell area
+==========  ========  =========  ===========
+2           42,384    10,929     0.83 mm2
+10          95,357    23,473     1.84 mm2
+12          108,686   26,608     2.10 mm2
+==========  ========  =========  ===========
+
+One step of ``CONTEXTS`` moves the block by about 6,650 cells. Even the
+largest accepted value stays 27,000 cells below 136,000, so ``CONTEXTS``
+is 12. The planning estimates are corrected to the measured figures: a
+partition holds about 25,400 cells (not 28,000), the top's own logic about
+6,300 (not 24,000), and the block about 108,700 cells and 2.1 mm2 of cells
+(not 136,000 and 2.4 mm2). At 2 the block is about 42,000 cells, not
+88,000. The design was neither padded nor cut to meet the estimate. The
+top's own logic is small because its units (frame timing, register port,
+bank crossbar, DFE port and hop switch) hold little state beyond their
+pipelines.
 
 Clocks and modes
 ----------------

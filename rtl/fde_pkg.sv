@@ -2,7 +2,7 @@
 package fde_pkg;
 
   // SIZING
-  localparam int CONTEXTS = 10;          // contexts per link and direction, 2 to 12
+  localparam int CONTEXTS = 12;          // contexts per link and direction, 2 to 12
   localparam int CTX_BITS = 4;           // context number on the hop path
   localparam int LINKS = 4;
   localparam int SLOTS = 16;             // 30-bit sample slots per basic frame
