@@ -1,0 +1,381 @@
+// Receive elastic and deskew buffer between rx_clk and core_clk.
+module rx_buf
+  import fde_pkg::*;
+(
+  // RECEIVE SIDE
+  input  logic rx_clk,
+  input  logic rx_rst_n,
+  input  logic core_reset_seen,       // core domain in reset, in rx_clk
+  input  logic wr_valid,
+  input  logic [31:0] wr_data,
+  input  logic wr_mark,
+  input  logic [7:0] wr_hfn,
+  input  logic [11:0] wr_bfn,
+  output logic ev_overflow_rx,
+
+  // CORE SIDE
+  input  logic core_clk,
+  input  logic core_rst_n,
+  input  logic scan_en,
+  input  logic rx_reset_seen,         // receive domain in reset, in core_clk
+  input  logic in_sync,               // in core_clk
+  input  logic tmg_hf,                // registered common strobe
+  input  logic [12:0] rx_deskew,
+  output logic released,
+  output logic [7:0] rx_hfn,
+  output logic [11:0] rx_bfn,
+  output logic ev_overflow_core,
+  output logic word_valid,
+  output logic [31:0] word,
+  output logic [3:0] word_index       // IQ word in the basic frame, 0 to 14
+);
+
+  // A mark older than this is treated as overwritten. The write side sees the
+  // read pointer up to 7 words late (two synchronizers, the crossing register
+  // and the read that follows the write pointer), and 248 + 7 stays below 256.
+  localparam logic [8:0] MARK_AGE_MAX = 9'd248;
+
+  function automatic logic [8:0] to_gray(input logic [8:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [8:0] from_gray(input logic [8:0] code);
+    logic [8:0] value;
+    value[8] = code[8];
+    for (int i = 7; i >= 0; i--) begin
+      value[i] = value[i+1] ^ code[i];
+    end
+    return value;
+  endfunction
+
+  logic [8:0] wgray;                  // rx_clk
+  logic [8:0] rgray;                  // core_clk
+  logic [8:0] rgray_rx;
+  logic [8:0] wgray_core;
+  logic [8:0] rptr;
+  logic read;
+  logic [31:0] read_data;
+
+  // MEMORY
+  logic write;
+  logic [8:0] wptr;
+
+  sram_2p_256x32 u_sram (
+    .a_clk (rx_clk),
+    .a_write(write),
+    .a_addr(wptr[7:0]),
+    .a_data(wr_data),
+    .b_clk (core_clk),
+    .b_read(read),
+    .b_addr(rptr[7:0]),
+    .b_data(read_data)
+  );
+
+  // WRITE POINTER
+  logic full;
+  logic mark_toggle;
+
+  assign full = wgray == {~rgray_rx[8:7], rgray_rx[6:0]};
+  assign write = wr_valid && !full && !core_reset_seen;
+
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      wptr <= '0;
+      wgray <= '0;
+      mark_toggle <= 1'b0;
+      ev_overflow_rx <= 1'b0;
+    end else begin
+      if (core_reset_seen) begin
+        wptr <= '0;
+        wgray <= '0;
+        mark_toggle <= 1'b0;
+      end else if (write) begin
+        wptr <= wptr + 9'd1;
+        wgray <= to_gray(wptr + 9'd1);
+        mark_toggle <= mark_toggle ^ wr_mark;
+      end
+      ev_overflow_rx <= wr_valid && full && !core_reset_seen;
+    end
+  end
+
+  // HELD MARK
+  logic held_clk;
+  logic [8:0] held_ptr;
+  logic [7:0] held_hfn;
+  logic [11:0] held_bfn;
+
+  clk_gate u_held_gate (
+    .clk    (rx_clk),
+    .enable (write && wr_mark),
+    .scan_en(scan_en),
+    .gclk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      held_ptr <= '0;
+      held_hfn <= '0;
+      held_bfn <= '0;
+    end else begin
+      held_ptr <= wptr;
+      held_hfn <= wr_hfn;
+      held_bfn <= wr_bfn;
+    end
+  end
+
+  // SYNCHRONIZERS
+  logic mark_sync;
+
+  sync_gray #(.WIDTH(9)) u_wsync (
+    .clk  (core_clk),
+    .rst_n(core_rst_n),
+    .d    (wgray),
+    .q    (wgray_core)
+  );
+
+  sync_gray #(.WIDTH(9)) u_rsync (
+    .clk  (rx_clk),
+    .rst_n(rx_rst_n),
+    .d    (rgray),
+    .q    (rgray_rx)
+  );
+
+  sync_bit u_mark_sync (
+    .clk  (core_clk),
+    .rst_n(core_rst_n),
+    .d    (mark_toggle),
+    .q    (mark_sync)
+  );
+
+  // MARK CAPTURE
+  // An edge is taken one cycle late and only if the receive reset is still
+  // unseen, because the toggle can fall a cycle before that reset arrives.
+  logic mark_prev;
+  logic mark_seen;
+  logic mark_take;
+  logic mark_clk;
+  logic [8:0] mark_ptr;
+  logic [8:0] wbin;
+
+  assign mark_take = mark_seen && !rx_reset_seen;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      mark_prev <= 1'b0;
+      mark_seen <= 1'b0;
+      wbin <= '0;
+    end else begin
+      mark_prev <= mark_sync;
+      mark_seen <= (mark_sync ^ mark_prev) && !rx_reset_seen;
+      wbin <= from_gray(wgray_core);
+    end
+  end
+
+  clk_gate u_mark_gate (
+    .clk    (core_clk),
+    .enable (mark_take),
+    .scan_en(scan_en),
+    .gclk   (mark_clk)
+  );
+
+  always_ff @(posedge mark_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      mark_ptr <= '0;
+      rx_hfn <= '0;
+      rx_bfn <= '0;
+    end else begin
+      mark_ptr <= held_ptr;
+      rx_hfn <= held_hfn;
+      rx_bfn <= held_bfn;
+    end
+  end
+
+  // MARK AGE
+  logic flush;
+  logic fresh;
+  logic stale;
+  logic [8:0] age;
+  logic readable;
+
+  assign flush = rx_reset_seen || !in_sync;
+  assign age = wbin - mark_ptr;
+  assign readable = fresh && (age != '0) && (age <= MARK_AGE_MAX);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      fresh <= 1'b0;
+      stale <= 1'b0;
+    end else if (flush) begin
+      fresh <= 1'b0;
+      stale <= 1'b0;
+    end else if (mark_take) begin
+      fresh <= 1'b1;
+      stale <= 1'b0;
+    end else if (fresh && (age == MARK_AGE_MAX + 9'd1)) begin
+      fresh <= 1'b0;
+      stale <= 1'b1;
+    end
+  end
+
+  // DESKEW COUNT
+  logic waiting;
+  logic arm;
+  logic count_clk;
+  logic [12:0] count;
+
+  assign arm = waiting && (count == '0);
+
+  clk_gate u_count_gate (
+    .clk    (core_clk),
+    .enable (tmg_hf || waiting),
+    .scan_en(scan_en),
+    .gclk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      count <= '0;
+    end else if (tmg_hf) begin
+      count <= rx_deskew;
+    end else begin
+      count <= count - 13'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      waiting <= 1'b0;
+    end else if (flush) begin
+      waiting <= 1'b0;
+    end else if (tmg_hf) begin
+      waiting <= !released;
+    end else if (arm) begin
+      waiting <= 1'b0;
+    end
+  end
+
+  // RELEASE
+  logic armed;
+  logic trying;
+  logic release_now;
+
+  assign trying = (arm || armed) && !released;
+  assign release_now = trying && readable;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      armed <= 1'b0;
+      released <= 1'b0;
+      ev_overflow_core <= 1'b0;
+    end else begin
+      armed <= !flush && trying && fresh && !readable;
+      ev_overflow_core <= !flush && arm && !released && stale;
+      if (flush) begin
+        released <= 1'b0;
+      end else if (release_now) begin
+        released <= 1'b1;
+      end
+    end
+  end
+
+  // READ POINTER
+  // hold runs the kept fill ahead of the read pointer, and a word is read
+  // whenever the write pointer is past hold. The fill kept is the words
+  // written after the mark, so at the smallest deskew the mark word is read
+  // as soon as it is seen.
+  logic [8:0] hold;
+  logic [8:0] hold_gray;
+  logic [8:0] wnow;
+  logic [3:0] index;
+
+  // hold starts from the pointer seen now, not the registered one, or the
+  // release would read two or three words back to back.
+  assign wnow = from_gray(wgray_core);
+
+  assign read = released && (wgray_core != hold_gray);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      rptr <= '0;
+      hold <= '0;
+      hold_gray <= '0;
+      index <= '0;
+    end else if (rx_reset_seen) begin
+      rptr <= '0;
+      hold <= '0;
+      hold_gray <= '0;
+      index <= '0;
+    end else if (release_now) begin
+      rptr <= mark_ptr;
+      hold <= wnow - 9'd1;
+      hold_gray <= to_gray(wnow - 9'd1);
+      index <= '0;
+    end else if (!released) begin
+      rptr <= wbin;
+    end else if (read) begin
+      rptr <= rptr + 9'd1;
+      hold <= hold + 9'd1;
+      hold_gray <= to_gray(hold + 9'd1);
+      index <= (index == 4'd14) ? 4'd0 : index + 4'd1;
+    end
+  end
+
+  // CROSSING POINTER
+  // The read pointer jumps at release and flush, but the pointer that crosses
+  // to rx_clk moves one step per cycle and never backwards. It holds after a
+  // backward jump until the read pointer passes it again.
+  logic [8:0] cross_ptr;
+  logic [8:0] ahead;
+  logic step;
+
+  assign ahead = rptr - cross_ptr;
+  assign step = (ahead != '0) && !ahead[8];
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cross_ptr <= '0;
+      rgray <= '0;
+    end else if (rx_reset_seen) begin
+      cross_ptr <= '0;
+      rgray <= '0;
+    end else if (step) begin
+      cross_ptr <= cross_ptr + 9'd1;
+      rgray <= to_gray(cross_ptr + 9'd1);
+    end
+  end
+
+  // READ DATA
+  logic read_q;
+  logic [3:0] index_q;
+  logic data_clk;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_q <= 1'b0;
+      index_q <= '0;
+      word_valid <= 1'b0;
+      word_index <= '0;
+    end else begin
+      read_q <= read && !rx_reset_seen;
+      index_q <= index;
+      word_valid <= read_q && released && !rx_reset_seen;
+      word_index <= index_q;
+    end
+  end
+
+  clk_gate u_data_gate (
+    .clk    (core_clk),
+    .enable (read_q),
+    .scan_en(scan_en),
+    .gclk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      word <= '0;
+    end else begin
+      word <= read_data;
+    end
+  end
+
+endmodule
