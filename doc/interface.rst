@@ -307,8 +307,8 @@ Hop forwarding
     cycle, the sample from links 0 and 1 passes first and the other
     follows in the next cycle. Up to four samples wait for each link, and
     a sample that finds the queue full is dropped (hop event). A sample
-    sent to a context that is disabled or takes the DFE is dropped without
-    an event. The delay from link to link is fixed to within one
+    sent to a context that is disabled or takes the DFE is dropped with
+    the same event. The delay from link to link is fixed to within one
     word for a given set of registers.
 
 Register map
@@ -440,8 +440,6 @@ port                            dir    clock      function
 ``hop_in_valid``,               in     core_clk   hop sample for this link
 ``hop_in_ctx[3:0]``,
 ``hop_in_data[29:0]``
-``link_rx_run``                 out    core_clk   the downlink of this link is released
-``link_tx_run``                 out    core_clk   the transmit side of this link is out of reset
 ==============================  =====  =========  ===========================================
 
 Delay-memory banks store a sample as 30 bits in data bits 29:0, with bits

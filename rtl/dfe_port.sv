@@ -33,7 +33,6 @@ module dfe_port
   output logic [1:0][SAMPLE_BITS-1:0] ul_sample,
   input  logic [LINKS-1:0] dfe_in_take,
   input  logic [LINKS-1:0] dfe_in_room,
-  input  logic [LINKS-1:0] link_tx_run,
 
   // REGISTERS
   input  logic reg_write,
@@ -228,9 +227,8 @@ module dfe_port
     end
   end
 
-  // No event while the transmit side is in reset, because the contexts then drop every sample.
   for (genvar lane = 0; lane < 2; lane++) begin : g_check
-    assign unowned[lane] = check_valid_d2[lane] & ~dfe_in_take[2*lane] & ~dfe_in_take[2*lane+1] & link_tx_run[2*lane] & link_tx_run[2*lane+1];
+    assign unowned[lane] = check_valid_d2[lane] & ~dfe_in_take[2*lane] & ~dfe_in_take[2*lane+1];
   end
 
   // DROP COUNTERS

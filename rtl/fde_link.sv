@@ -61,12 +61,11 @@ module fde_link
   output logic dfe_in_room,
   input  logic hop_in_valid,
   input  logic [CTX_BITS-1:0] hop_in_ctx,
-  input  logic [SAMPLE_BITS-1:0] hop_in_data,
-
-  // RUN STATES
-  output logic link_rx_run,
-  output logic link_tx_run
+  input  logic [SAMPLE_BITS-1:0] hop_in_data
 );
+
+  logic link_rx_run;                    // downlink released
+  logic link_tx_run;                    // transmit side running
 
   // rx_clk cycles from a word on serdes_rx_data to its rx_hf_start in link_dl
   localparam int RX_HF_LATENCY = 5;

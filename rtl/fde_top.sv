@@ -162,8 +162,6 @@ module fde_top
   logic [LINKS-1:0] hop_in_valid;
   logic [LINKS-1:0][CTX_BITS-1:0] hop_in_ctx;
   logic [LINKS-1:0][SAMPLE_BITS-1:0] hop_in_data;
-  logic [LINKS-1:0] link_rx_run;
-  logic [LINKS-1:0] link_tx_run;
 
   // LINK PARTITIONS
   fde_link u_link0 (
@@ -214,9 +212,7 @@ module fde_top
     .dfe_in_room   (dfe_in_room[0]),
     .hop_in_valid  (hop_in_valid[0]),
     .hop_in_ctx    (hop_in_ctx[0]),
-    .hop_in_data   (hop_in_data[0]),
-    .link_rx_run   (link_rx_run[0]),
-    .link_tx_run   (link_tx_run[0])
+    .hop_in_data   (hop_in_data[0])
   );
 
   fde_link u_link1 (
@@ -267,9 +263,7 @@ module fde_top
     .dfe_in_room   (dfe_in_room[1]),
     .hop_in_valid  (hop_in_valid[1]),
     .hop_in_ctx    (hop_in_ctx[1]),
-    .hop_in_data   (hop_in_data[1]),
-    .link_rx_run   (link_rx_run[1]),
-    .link_tx_run   (link_tx_run[1])
+    .hop_in_data   (hop_in_data[1])
   );
 
   fde_link u_link2 (
@@ -320,9 +314,7 @@ module fde_top
     .dfe_in_room   (dfe_in_room[2]),
     .hop_in_valid  (hop_in_valid[2]),
     .hop_in_ctx    (hop_in_ctx[2]),
-    .hop_in_data   (hop_in_data[2]),
-    .link_rx_run   (link_rx_run[2]),
-    .link_tx_run   (link_tx_run[2])
+    .hop_in_data   (hop_in_data[2])
   );
 
   fde_link u_link3 (
@@ -373,9 +365,7 @@ module fde_top
     .dfe_in_room   (dfe_in_room[3]),
     .hop_in_valid  (hop_in_valid[3]),
     .hop_in_ctx    (hop_in_ctx[3]),
-    .hop_in_data   (hop_in_data[3]),
-    .link_rx_run   (link_rx_run[3]),
-    .link_tx_run   (link_tx_run[3])
+    .hop_in_data   (hop_in_data[3])
   );
 
   // The top's own chains are stitched in layout.
@@ -524,7 +514,6 @@ module fde_top
     .ul_sample   (ul_lane_sample),
     .dfe_in_take (dfe_in_take),
     .dfe_in_room (dfe_in_room),
-    .link_tx_run (link_tx_run),
     .reg_write   (dfe_write),
     .reg_addr    (cfg_addr),
     .reg_wdata   (cfg_wdata),

@@ -10,7 +10,7 @@ module frame_timing
 
   // FRAME EVENT TO TX_CLK
   output logic event_toggle,
-  output logic event_align,             // held with the toggle, set when the pulse aligned the core
+  output logic event_align,             // held with the toggle, set when a re-armed pulse aligned the core
   output logic [11:0] event_bfn,        // held with the toggle, BFN of the frame that starts
 
   // ANSWER FROM TX_CLK
@@ -142,7 +142,7 @@ module frame_timing
       event_bfn <= '0;
     end else begin
       event_toggle <= ~event_toggle;
-      event_align <= align;
+      event_align <= align & rearm;
       event_bfn <= align ? 12'd0 : bfn_next;
     end
   end
