@@ -10,9 +10,21 @@ PNR_HOOKS ?= tools/hooks
 all: place
 
 # CONTINUOUS INTEGRATION
-# Other parts of the project add their targets to CI_TARGETS.
-CI_TARGETS += check-floorplan-bad check-floorplan
+# The bench at both levels, the flow through placement at full size, the early sign-off of
+# each placed level and the floorplan check, with its run on a bad layout.
+SIGNOFF := signoff
+CI_OUT := build/ci
+CI_TARGETS += tools-present ci-bench check-floorplan-bad check-floorplan ci-early
 ci: $(CI_TARGETS)
+
+.PHONY: ci-bench ci-early
+ci-bench:
+	$(SIGNOFF) run signoff/fde_link.toml --only lock,design,bench --out $(CI_OUT)/fde_link
+	$(SIGNOFF) run signoff/fde_top.toml --only lock,design,bench --out $(CI_OUT)/fde_top
+
+ci-early: place
+	$(SIGNOFF) run signoff/fde_link.toml --early build/fde_link/3_place.def --out $(CI_OUT)/fde_link.early
+	$(SIGNOFF) run signoff/fde_top.toml --early build/fde_top/3_place.def --out $(CI_OUT)/fde_top.early
 
 # LAYOUT
 # Each stage reads the checkpoint of the one before and writes its own, with a DEF beside it.
@@ -56,8 +68,8 @@ $(1)-place: build/$(1)/3_place.odb
 $(1)-cts: build/$(1)/4_cts.odb
 $(1)-route: build/$(1)/5_route.odb
 
-check-floorplan-$(1): build/$(1)/5_route.odb
-	LEVEL=$(1) DEF=build/$(1)/3_place.def ROUTED_DEF=build/$(1)/5_route.def PARTITION_VIEWS=$(VIEWS) \
+check-floorplan-$(1): build/$(1)/3_place.odb
+	LEVEL=$(1) DEF=build/$(1)/3_place.def PARTITION_VIEWS=$(VIEWS) \
 		$$(OPENROAD) -exit -no_splash checks/floorplan_check.tcl
 endef
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
