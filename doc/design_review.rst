@@ -25,8 +25,8 @@ says whether the covering test or run has passed yet.
      - Only the 15 IQ words of a basic frame are stored, so 256 entries span
        4.44 us and 4.2 us needs 242. The hyperframe mark crosses as held
        data behind a toggle.
-     - ``test=sync_skew``
-     - planned
+     - ``test=sync``
+     - passed
    * - 2
      - A reset of one domain breaks a Gray buffer. With ``rx_buf`` at write
        pointer 100 and read pointer 60, ``rx_rst1_n`` alone drops the write
@@ -38,8 +38,8 @@ says whether the covering test or run has passed yet.
        cleared until the write half runs, and a link that loses sync is
        flushed and released at a later hyperframe. Each reset lasts three
        periods of the slowest clock it clears.
-     - ``test=reset_alone``, ``test=reset_all``
-     - planned
+     - ``test=reset_core``, ``test=reset_rx``, ``test=reset_tx``, ``test=reset_all``
+     - passed
    * - 3
      - Frame event into ``tx_clk``. ``tx_clk`` sees an 8 ns core strobe in only
        49% of phases. Four partitions that synchronize it apart can start
@@ -51,7 +51,7 @@ says whether the covering test or run has passed yet.
        ``tx_timing`` counts 4,096 words per hyperframe, aligns once, checks at
        later events and strobes all four framers.
      - ``test=tx_phase``
-     - planned
+     - passed
    * - 4
      - First-cut outline. At 2.9 x 3.0 mm with a 1.2 x 1.45 mm notch, 1.55 mm
        is left under the notch for a 1.56 mm stack, and the column east of
@@ -60,7 +60,7 @@ says whether the covering test or run has passed yet.
      - Outline sized from the stacks at 2.86 x 3.06 mm with a 1.20 x 1.48 mm
        notch (6.98 mm2), resized from the first synthesis.
      - floorplan at both levels, ``checks/floorplan_check`` in CI
-     - planned
+     - placed at both levels; the top's utilization is open
    * - 5
      - Orientation of the north-east partitions. R90 turns north to west
        but east to north, so the core-side pins of ``u_link2`` and ``u_link3``
@@ -71,7 +71,7 @@ says whether the covering test or run has passed yet.
        writes lanes 2 and 3 mirrored.
      - ``checks/floorplan_check`` in CI (pin sides, orientation), floorplan at
        both levels
-     - planned
+     - floorplan check passes
    * - 6
      - Grid over turned instances. TopMetal1 runs vertically and TopMetal2
        horizontally, so the FW partitions' TopMetal1 pins lie parallel to
@@ -83,7 +83,7 @@ says whether the covering test or run has passed yet.
        TopMetal1 straps with stacked vias.
      - the floorplan stage's via check on every supply stripe, the grid
        check of sign-off at the top
-     - planned
+     - power-grid connectivity passes at both levels; no own via check on every stripe yet
    * - 7
      - Delay-memory read margin. 8.00 - 0.24 - 6.98 - 0.30 leaves 0.48 ns.
        A 4:1 select across the bank cluster, with the buffer that the
@@ -94,7 +94,7 @@ says whether the covering test or run has passed yet.
        pair's channel with its capture registers there, 0.18 ns slack with
        no early clock.
      - the delay-memory read slack reported by every run
-     - planned
+     - open: the top's worst setup path is -0.235 ns at global route
    * - 8
      - DFE backpressure and lane dispatch. The lanes run at 245.76 of 250
        Msps, so ready low for three cycles leaves about six samples waiting,
@@ -107,7 +107,7 @@ says whether the covering test or run has passed yet.
        high. A sample with no room is dropped, counted per tag and raises
        ``reg_irq``. A link in reset suppresses only its own tags.
      - ``test=backpressure``, ``test=workload`` (``rx_latency_ns``)
-     - planned
+     - backpressure passed; rx latency 226.18 ns is open
    * - 9
      - Rings read before they are written. A context with a delay of 245
        samples, enabled after ``core_rst_n``, reads unwritten slots for about
@@ -119,7 +119,7 @@ says whether the covering test or run has passed yet.
        delay, counted from reset, enable or a change of base or length,
        which is allowed only while the context is disabled.
      - ``test=contexts``, the four-state simulation after reset
-     - planned
+     - test=contexts passed; four-state run not yet written
    * - 10
      - Transmit buffer words not tied to basic-frame slots. The mapper wrote
        a plain stream of IQ words and the framer read them in order. After
@@ -132,7 +132,7 @@ says whether the covering test or run has passed yet.
        at a strobe, reads one word per IQ word slot, sends zeros after an
        underflow and realigns. The mapper holds the fill at ``TX_FILL``.
      - ``test=tx_phase``, ``test=hop``
-     - planned
+     - passed
    * - 11
      - ``tx_rst_n`` release makes a false 10 ms event. After an odd number of
        frame events the core's toggle stands at 1. ``tx_rst_n`` alone clears
@@ -143,8 +143,8 @@ says whether the covering test or run has passed yet.
      - A toggle is ignored while either side is in reset, and the edge
        detector starts from the settled synchronizer. After ``tx_rst_n`` alone
        the transmit timing waits for the next frame pulse.
-     - ``test=reset_alone``, ``test=reset_all``
-     - planned
+     - ``test=reset_core``, ``test=reset_rx``, ``test=reset_tx``, ``test=reset_all``
+     - passed
    * - 12
      - Asynchronous reset of the other domain's buffer half. With one reset
        synchronizer per clock fed by both raw resets, ``rx_rst1_n`` clears
@@ -157,9 +157,9 @@ says whether the covering test or run has passed yet.
        reset comes in through a two-stage synchronizer on both edges and
        acts as a synchronous clear. The 49 ns minimum length covers that
        synchronizer at any phase.
-     - ``test=reset_alone``, ``test=reset_all`` (resets swept over a
+     - ``test=reset_core``, ``test=reset_rx``, ``test=reset_tx``, ``test=reset_all`` (resets swept over a
        crossing), the crossing check of sign-off
-     - planned
+     - passed in simulation
 
 The reviews also recomputed the link and DFE rates, the hyperframe
 arithmetic, the bank port loads, the ring lengths, the macro sizes, the

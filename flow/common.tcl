@@ -1,7 +1,9 @@
 # KIT
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# The platform's technology LEF, the one sign-off reads, so that every via rule in the DEF exists there.
+set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set tech_lef $platform_lef/sg13g2_tech.lef
+set cell_lef $platform_lef/sg13g2_stdcell.lef
 set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set corner_suffix(slow) slow_1p08V_125C
 set corner_suffix(typ) typ_1p20V_25C
