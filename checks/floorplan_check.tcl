@@ -68,7 +68,8 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set lefs [list $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
+set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set lefs [list $platform_lef/sg13g2_tech.lef $platform_lef/sg13g2_stdcell.lef]
 foreach memory $memories {
     lappend lefs $kit/sg13g2_sram/lef/$memory.lef
 }
