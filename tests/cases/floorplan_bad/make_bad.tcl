@@ -1,8 +1,9 @@
 # This partition layout breaks the floorplan rules on purpose, and is run from the repository root.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set here tests/cases/floorplan_bad
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+read_lef $platform_lef/sg13g2_tech.lef
+read_lef $platform_lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 read_verilog $here/bad.v
 link_design fde_link
