@@ -59,43 +59,43 @@ DFE sample
 Top-level ports
 ---------------
 
-============================  =====  =========  ==============================
-port                          dir    clock      function
-============================  =====  =========  ==============================
-``core_clk``                  in     .          125 MHz core clock
-``rx_clk0`` to ``rx_clk3``    in     .          61.44 MHz recovered clock, lane N
-``tx_clk``                    in     .          61.44 MHz transmit clock, all lanes
-``scan_clk``                  in     .          scan shift clock
-``core_rst_n``                in     async      core reset, active low
-``rx_rst0_n`` to ``rx_rst3_n`` in    async      lane N receive reset, active low
-``tx_rst_n``                  in     async      transmit reset, active low
-``serdes_rxN_data[39:0]``     in     rx_clkN    received SerDes word, lane N
-``serdes_txN_data[39:0]``     out    tx_clk     transmitted SerDes word, lane N
-``dfe_dl_valid[1:0]``         out    core_clk   downlink sample valid, per lane
-``dfe_dl_ready``              in     core_clk   DFE accepts downlink samples
-``dfe_dl_iq0[31:0]``          out    core_clk   downlink sample, lane 0
-``dfe_dl_tag0[2:0]``          out    core_clk   carrier tag, lane 0
-``dfe_dl_iq1[31:0]``          out    core_clk   downlink sample, lane 1
-``dfe_dl_tag1[2:0]``          out    core_clk   carrier tag, lane 1
-``dfe_ul_valid[1:0]``         in     core_clk   uplink sample valid, per lane
-``dfe_ul_ready``              out    core_clk   block accepts uplink samples
-``dfe_ul_iq0[31:0]``          in     core_clk   uplink sample, lane 0
-``dfe_ul_tag0[2:0]``          in     core_clk   carrier tag, lane 0
-``dfe_ul_iq1[31:0]``          in     core_clk   uplink sample, lane 1
-``dfe_ul_tag1[2:0]``          in     core_clk   carrier tag, lane 1
-``reg_req``                   in     core_clk   register request
-``reg_wr``                    in     core_clk   1 for a write
-``reg_addr[15:0]``            in     core_clk   register address
-``reg_wdata[31:0]``           in     core_clk   write data
-``reg_ack``                   out    core_clk   request done, one cycle
-``reg_rdata[31:0]``           out    core_clk   read data, valid with ``reg_ack``
-``reg_irq``                   out    core_clk   interrupt, active high, level
-``frame_pulse``               in     core_clk   10 ms frame pulse
-``test_mode``                 in     static     0 in functional mode
-``scan_en``                   in     scan_clk   scan shift enable
-``scan_in[23:0]``             in     scan_clk   scan chain inputs
-``scan_out[23:0]``            out    scan_clk   scan chain outputs
-============================  =====  =========  ==============================
+================================  =====  =========  ==============================
+port                              dir    clock      function
+================================  =====  =========  ==============================
+``core_clk``                      in     .          125 MHz core clock
+``rx_clk0`` to ``rx_clk3``        in     .          61.44 MHz recovered clock, lane N
+``tx_clk``                        in     .          61.44 MHz transmit clock, all lanes
+``scan_clk``                      in     .          scan shift clock
+``core_rst_n``                    in     async      core reset, active low
+``rx_rst0_n`` to ``rx_rst3_n``    in     async      lane N receive reset, active low
+``tx_rst_n``                      in     async      transmit reset, active low
+``serdes_rxN_data[39:0]``         in     rx_clkN    received SerDes word, lane N
+``serdes_txN_data[39:0]``         out    tx_clk     transmitted SerDes word, lane N
+``dfe_dl_valid[1:0]``             out    core_clk   downlink sample valid, per lane
+``dfe_dl_ready``                  in     core_clk   DFE accepts downlink samples
+``dfe_dl_iq0[31:0]``              out    core_clk   downlink sample, lane 0
+``dfe_dl_tag0[2:0]``              out    core_clk   carrier tag, lane 0
+``dfe_dl_iq1[31:0]``              out    core_clk   downlink sample, lane 1
+``dfe_dl_tag1[2:0]``              out    core_clk   carrier tag, lane 1
+``dfe_ul_valid[1:0]``             in     core_clk   uplink sample valid, per lane
+``dfe_ul_ready``                  out    core_clk   block accepts uplink samples
+``dfe_ul_iq0[31:0]``              in     core_clk   uplink sample, lane 0
+``dfe_ul_tag0[2:0]``              in     core_clk   carrier tag, lane 0
+``dfe_ul_iq1[31:0]``              in     core_clk   uplink sample, lane 1
+``dfe_ul_tag1[2:0]``              in     core_clk   carrier tag, lane 1
+``reg_req``                       in     core_clk   register request
+``reg_wr``                        in     core_clk   1 for a write
+``reg_addr[15:0]``                in     core_clk   register address
+``reg_wdata[31:0]``               in     core_clk   write data
+``reg_ack``                       out    core_clk   request done, one cycle
+``reg_rdata[31:0]``               out    core_clk   read data, valid with ``reg_ack``
+``reg_irq``                       out    core_clk   interrupt, active high, level
+``frame_pulse``                   in     core_clk   10 ms frame pulse
+``test_mode``                     in     static     0 in functional mode
+``scan_en``                       in     scan_clk   scan shift enable
+``scan_in[23:0]``                 in     scan_clk   scan chain inputs
+``scan_out[23:0]``                out    scan_clk   scan chain outputs
+================================  =====  =========  ==============================
 
 DFE lanes
     Lane 0 carries the carriers of links 0 and 1, lane 1 those of links 2
@@ -321,27 +321,27 @@ which a write clears it, the bit stays set.
 
 Link N (block N, N = 0 to 3)
 
-=========  ================  ====  =================================================================
-offset     name              type  fields
-=========  ================  ====  =================================================================
-0x000      ``LINK_STATUS``   RO    0 comma locked, 1 in sync, 2 released, 3 transmit aligned,
-                                   15:8 received HFN, 27:16 received BFN (both at the latest mark)
-0x001      ``LINK_EVENTS``   W1C   0 sync lost, 1 rx overflow, 2 code error, 3 disparity error,
-                                   4 tx underflow, 5 context underflow, 6 context overflow
-0x002      ``LINK_IRQ_MASK`` RW    1 enables the event of the same bit onto ``reg_irq``
-0x003      ``RX_DESKEW``     RW    12:0 arming point in core cycles after the common strobe (0)
-0x004      ``TX_FILL``       RW    7:0 transmit buffer fill in words, 8 to 240 (16)
-0x005      ``RTD``           RO    11:0 round-trip delay in words, 31 valid
-0x100+4c   ``DL_CTRL`` c     RW    0 enable, 1 to DFE, 2 to hop, 6:4 tag, 9:8 hop link, 15:12 hop
-                                   context
-0x101+4c   ``DL_POS`` c      RW    3:0 first slot, 8:4 slot count (1 to 16)
-0x102+4c   ``DL_RING`` c     RW    8:0 ring base, 24:16 ring length less one
-0x103+4c   ``DL_DELAY`` c    RW    8:0 delay in samples, 1 to ring length less one
-0x200+4c   ``UL_CTRL`` c     RW    0 enable, 1 source is the hop switch (0: the DFE), 6:4 tag
-0x201+4c   ``UL_POS`` c      RW    as ``DL_POS``
-0x202+4c   ``UL_RING`` c     RW    as ``DL_RING``
-0x203+4c   ``UL_DELAY`` c    RW    as ``DL_DELAY``
-=========  ================  ====  =================================================================
+=========  ==================  ====  =================================================================
+offset     name                type  fields
+=========  ==================  ====  =================================================================
+0x000      ``LINK_STATUS``     RO    0 comma locked, 1 in sync, 2 released, 3 transmit aligned,
+                                     15:8 received HFN, 27:16 received BFN (both at the latest mark)
+0x001      ``LINK_EVENTS``     W1C   0 sync lost, 1 rx overflow, 2 code error, 3 disparity error,
+                                     4 tx underflow, 5 context underflow, 6 context overflow
+0x002      ``LINK_IRQ_MASK``   RW
+0x003      ``RX_DESKEW``       RW    12:0 arming point in core cycles after the common strobe (0)
+0x004      ``TX_FILL``         RW    7:0 transmit buffer fill in words, 8 to 240 (16)
+0x005      ``RTD``             RO    11:0 round-trip delay in words, 31 valid
+0x100+4c   ``DL_CTRL`` c       RW    0 enable, 1 to DFE, 2 to hop, 6:4 tag, 9:8 hop link, 15:12 hop
+                                     context
+0x101+4c   ``DL_POS`` c        RW    3:0 first slot, 8:4 slot count (1 to 16)
+0x102+4c   ``DL_RING`` c       RW    8:0 ring base, 24:16 ring length less one
+0x103+4c   ``DL_DELAY`` c      RW    8:0 delay in samples, 1 to ring length less one
+0x200+4c   ``UL_CTRL`` c       RW    0 enable, 1 source is the hop switch (0: the DFE), 6:4 tag
+0x201+4c   ``UL_POS`` c        RW    as ``DL_POS``
+0x202+4c   ``UL_RING`` c       RW    as ``DL_RING``
+0x203+4c   ``UL_DELAY`` c      RW    as ``DL_DELAY``
+=========  ==================  ====  =================================================================
 
 Context ``c`` runs from 0 to ``CONTEXTS`` less one; higher context
 addresses hold no register. Reset values are 0 unless the table gives one
@@ -398,49 +398,49 @@ Partition boundary
 Every output of the partition leaves a register, and every input is
 registered on entry. Widths:
 
-==============================  =====  =========  ===========================================
-port                            dir    clock      function
-==============================  =====  =========  ===========================================
-``core_clk``, ``rx_clk``,       in     .          clocks
+====================================  =====  =========  ===========================================
+port                                  dir    clock      function
+====================================  =====  =========  ===========================================
+``core_clk``, ``rx_clk``,             in     .          clocks
 ``tx_clk``
-``core_rst_n``, ``rx_rst_n``,   in     async      raw resets from the pins
+``core_rst_n``, ``rx_rst_n``,         in     async      raw resets from the pins
 ``tx_rst_n``
-``test_mode``, ``scan_en``      in     static     test controls
-``scan_in[3:0]``,               in,    scan_clk   chains: 0 rx, 1 tx, 2 and 3 core
-``scan_out[3:0]``               out
-``serdes_rx_data[39:0]``        in     rx_clk     SerDes word of this lane
-``serdes_tx_data[39:0]``        out    tx_clk     SerDes word of this lane
-``tmg_hf``                      in     core_clk   common hyperframe strobe
-``tmg_dl_slot``                 in     core_clk   a downlink read may leave the partition two
-                                                  cycles after this input is high
-``tmg_tx_hf``                   in     tx_clk     transmit hyperframe strobe
-``tmg_tx_hfn[7:0]``,            in     tx_clk     HFN and BFN of the transmit hyperframe
+``test_mode``, ``scan_en``            in     static     test controls
+``scan_in[3:0]``,                     in,    scan_clk   chains: 0 rx, 1 tx, 2 and 3 core
+``scan_out[3:0]``                     out
+``serdes_rx_data[39:0]``              in     rx_clk     SerDes word of this lane
+``serdes_tx_data[39:0]``              out    tx_clk     SerDes word of this lane
+``tmg_hf``                            in     core_clk   common hyperframe strobe
+``tmg_dl_slot``                       in     core_clk   a downlink read may leave the partition two
+                                                        cycles after this input is high
+``tmg_tx_hf``                         in     tx_clk     transmit hyperframe strobe
+``tmg_tx_hfn[7:0]``,                  in     tx_clk     HFN and BFN of the transmit hyperframe
 ``tmg_tx_bfn[11:0]``
-``cfg_req``, ``cfg_wr``,        in     core_clk   register slice from the register port
+``cfg_req``, ``cfg_wr``,              in     core_clk   register slice from the register port
 ``cfg_addr[11:0]``,
 ``cfg_wdata[31:0]``
-``cfg_ack``, ``cfg_rdata[31:0]`` out   core_clk   register slice answer
-``link_irq``                    out    core_clk   OR of the link's masked events
-``dl_wr_en``, ``dl_wr_addr[8:0]``, out core_clk   write port A of bank 2N
+``cfg_ack``, ``cfg_rdata[31:0]``      out    core_clk   register slice answer
+``link_irq``                          out    core_clk   OR of the link's masked events
+``dl_wr_en``, ``dl_wr_addr[8:0]``,    out    core_clk   write port A of bank 2N
 ``dl_wr_data[29:0]``
-``dl_rd_en``, ``dl_rd_addr[8:0]`` out  core_clk   read port B of bank 2N
-``dl_rd_dfe``, ``dl_rd_tag[2:0]``  out core_clk   the read sample goes to the DFE with this tag
-``dl_rd_hop``,                  out    core_clk   the read sample goes to this hop destination
+``dl_rd_en``, ``dl_rd_addr[8:0]``     out    core_clk   read port B of bank 2N
+``dl_rd_dfe``, ``dl_rd_tag[2:0]``     out    core_clk   the read sample goes to the DFE with this tag
+``dl_rd_hop``,                        out    core_clk   the read sample goes to this hop destination
 ``dl_rd_hop_link[1:0]``,
 ``dl_rd_hop_ctx[3:0]``
-``ul_wr_en``, ``ul_wr_addr[8:0]``, out core_clk   write port A of bank 2N+1
+``ul_wr_en``, ``ul_wr_addr[8:0]``,    out    core_clk   write port A of bank 2N+1
 ``ul_wr_data[29:0]``
-``ul_rd_en``, ``ul_rd_addr[8:0]`` out  core_clk   read port B of bank 2N+1
-``ul_rd_data[29:0]``            in     core_clk   read data of bank 2N+1, registered beside the bank
-``dfe_in_valid``,               in     core_clk   uplink sample of this link's lane
+``ul_rd_en``, ``ul_rd_addr[8:0]``     out    core_clk   read port B of bank 2N+1
+``ul_rd_data[29:0]``                  in     core_clk   read data of bank 2N+1, registered beside the bank
+``dfe_in_valid``,                     in     core_clk   uplink sample of this link's lane
 ``dfe_in_tag[2:0]``,
 ``dfe_in_data[29:0]``
-``dfe_in_take``                 out    core_clk   the sample of two cycles before was taken
-``dfe_in_room``                 out    core_clk   every enabled DFE-fed context has room
-``hop_in_valid``,               in     core_clk   hop sample for this link
+``dfe_in_take``                       out    core_clk   the sample of two cycles before was taken
+``dfe_in_room``                       out    core_clk   every enabled DFE-fed context has room
+``hop_in_valid``,                     in     core_clk   hop sample for this link
 ``hop_in_ctx[3:0]``,
 ``hop_in_data[29:0]``
-==============================  =====  =========  ===========================================
+====================================  =====  =========  ===========================================
 
 Delay-memory banks store a sample as 30 bits in data bits 29:0, with bits
 31:30 written as 0. A downlink read issued in cycle ``t`` (``dl_rd_en``

@@ -6,17 +6,17 @@ routing with ``CONTEXTS`` at 10, the partition on its first-cut outline
 of 1,460 x 730 um and the top on the plan's L of 2.86 x 3.06 mm. Each
 stage wrote its checkpoint, and the flow ran in about 2.5 minutes.
 
-=====================================  ==============  ==============
-figure                                 fde_link        fde_top
-=====================================  ==============  ==============
-utilization at placement (plan's)      63.6%           17.9%
-setup WNS after placement, ideal       -0.215 ns       -0.651 ns
-setup WNS / hold after the tree        +0.001 / +0.003  -0.160 / +0.061
-setup WNS / hold at global route       +0.010 / -0.032  -0.235 / -0.113
-router violations                      0               0
-clock skew                             core 0.42 ns    core 1.59 ns,
-                                                       tx 0.85 ns
-=====================================  ==============  ==============
+=====================================  =================  =================
+figure                                 fde_link           fde_top
+=====================================  =================  =================
+utilization at placement (plan's)      63.6%              17.9%
+setup WNS after placement, ideal       -0.215 ns          -0.651 ns
+setup WNS / hold after the tree        +0.001 / +0.003    -0.160 / +0.061
+setup WNS / hold at global route       +0.010 / -0.032    -0.235 / -0.113
+router violations                      0                  0
+clock skew                             core 0.42 ns       core 1.59 ns,
+                                                          tx 0.85 ns
+=====================================  =================  =================
 
 Findings
 --------

@@ -22,13 +22,13 @@ First pass: eight of eleven passed. The failures were:
 
 Second pass: ten of eleven pass, and ``test=hop`` still fails.
 
-============================  ======================  ==========
-figure (workload)             value                   limit
-============================  ======================  ==========
-``FIGURE dfe_msps``           245.76                  245.76 min
-``FIGURE link_word_rate_pct``  100                    100 min
-``FIGURE rx_latency_ns``      226.18                  201.38 max
-============================  ======================  ==========
+===============================  ==========  ==========
+figure (workload)                value       limit
+===============================  ==========  ==========
+``FIGURE dfe_msps``              245.76      245.76 min
+``FIGURE link_word_rate_pct``    100         100 min
+``FIGURE rx_latency_ns``         226.18      201.38 max
+===============================  ==========  ==========
 
 The rx latency misses by 24.8 ns, about three core cycles. The stage
 count of the downlink against the plan's 5 rx_clk plus 15 core cycles is

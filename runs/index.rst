@@ -1,0 +1,24 @@
+Runs
+====
+
+One row for each run that decided something. Slack is in ns at the slow
+corner, hold at the same stage, and area is standard-cell area of the level
+(partitions and macros excluded at the top). The record of each run is in
+the file named in the first column.
+
+==============================  ========  =============  ========  =======  ======  ========  ==========  ===========
+run                             commit    stage reached  WNS       TNS      hold    overflow  DRC count   area
+==============================  ========  =============  ========  =======  ======  ========  ==========  ===========
+r01_first_synthesis             2289366   synthesis      .         .        .       .         .           2.10 mm2 flat
+r02_first_layout, fde_link      d59ec69   detail route   +0.010    0        -0.032  0         0           0.43 mm2
+r02_first_layout, fde_top       d59ec69   detail route   -0.235    -3.0     -0.113  0         0           0.11 mm2
+r03_first_bench                 5a863d6   bench          .         .        .       .         .           .
+r04_ci_placement, fde_link      a2a97b5   detail route   -0.017    0        -0.045  0         0           0.61 mm2
+r04_ci_placement, fde_top       a2a97b5   placement      +0.284    0        -0.146  .         .           0.21 mm2
+==============================  ========  =============  ========  =======  ======  ========  ==========  ===========
+
+In r02 and for the partition in r04 the WNS, TNS and hold are the flow's
+figures at global route, the
+overflow and DRC count those of detailed routing. Placement slack is taken
+with ideal clocks and before hold repair, so hold at that stage is not a
+result.
