@@ -67,19 +67,19 @@ says whether the covering test or run has passed yet.
        face the north edge, 1.46 mm from the elbow. About 350 signals and
        lane 3 would need 208 tracks of a 50 um channel.
      - high
-     - Orientation FW (north to west, east to south). The pin-order script
+     - Orientation MYR90, written FE in DEF (north to west, east to south). The pin-order script
        writes lanes 2 and 3 mirrored.
      - ``checks/floorplan_check`` in CI (pin sides, orientation), floorplan at
        both levels
      - floorplan check passes
    * - 6
      - Grid over turned instances. TopMetal1 runs vertically and TopMetal2
-       horizontally, so the FW partitions' TopMetal1 pins lie parallel to
+       horizontally, so the turned partitions' TopMetal1 pins lie parallel to
        the top's TopMetal2 grid and get no vias. Turned banks put their
        Metal4 supply pins parallel to the Metal5 straps.
      - high
      - Partition TopMetal1 stripes on the top's TopMetal2 pitch, with
-       TopMetal2 laid on them over the FW copies. Turned banks joined by
+       TopMetal2 laid on them over the turned copies. Turned banks joined by
        TopMetal1 straps with stacked vias.
      - the floorplan stage's via check on every supply stripe, the grid
        check of sign-off at the top

@@ -41,7 +41,7 @@ edge, the order is lane 0, lane 1, ``tx_clk`` at the inner corner, lane 2,
 lane 3. Each lane has its 40 receive bits, ``rx_clkN`` and its 40 transmit
 bits together. Lanes 0 and 1 keep the partition's own pin order. Lanes 2
 and 3 come in the mirrored order, because their partitions are placed in
-orientation FW. The pin-order view gives every pin with its edge and
+orientation MYR90 (FE in DEF). The pin-order view gives every pin with its edge and
 offset, and it is written from the same run as the LEF.
 
 The notch contains no rows, cells, wires or grid of the block. The LEF's

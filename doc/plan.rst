@@ -587,7 +587,7 @@ ports they serve.
 
 ``u_link0`` and ``u_link1`` sit in the south-west leg in orientation N,
 ``u_link1`` under the notch. ``u_link2`` and ``u_link3`` stand in the
-north-east leg in orientation FW (north side to the west, east side to the
+north-east leg in orientation MYR90, written FE in DEF (north side to the west, east side to the
 south). This turns their SerDes pins towards the notch or the lane
 channel and their core-side pins towards the elbow. ``u_link2`` stands on the east end of
 ``u_link1`` across a 20 um channel. Channels between partitions are 50 um at
@@ -606,7 +606,7 @@ mm wide and 0.69 mm tall, and the four pairs two by two take about 1.02 by
 The lane pins follow lane order around the notch. Lane 0 is at the west
 end of the notch's south edge, lane 1 over ``u_link1``, ``tx_clk`` at the
 notch corner, lane 2 over ``u_link2`` and lane 3 at the north end of the
-notch's east edge. FW mirrors a partition's pin order, and the
+notch's east edge. MYR90 mirrors a partition's pin order, and the
 pin-order script writes lanes 2 and 3 mirrored to match. Lanes 0 and 3 reach their
 partitions through the top, along the 50 um channel at the west (north)
 die edge into the channel between the two partitions of their leg, which
@@ -661,7 +661,7 @@ Metal4 and TopMetal1 vertically.
   their supply pins on TopMetal1. Signals route on Metal1 to Metal5.
 * The top adds a TopMetal1 and TopMetal2 grid and joins the partitions from
   TopMetal2. The partitions' TopMetal1 pin stripes sit on the top's
-  TopMetal2 pitch. Over the FW copies those stripes run east-west, so
+  TopMetal2 pitch. Over the turned copies those stripes run east-west, so
   TopMetal2 stripes are laid on them.
 * The turned banks' Metal4 supply pins run east-west, parallel to Metal5,
   and are joined by TopMetal1 straps with stacked vias.
