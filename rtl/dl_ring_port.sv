@@ -15,8 +15,8 @@ module dl_ring_port
   input  ctx_cfg_t cfg [CONTEXTS],
   input  logic [CONTEXTS-1:0] ready,
   input  logic [CONTEXTS-1:0] primed,
-  input  logic [RING_ADDR_BITS-1:0] wr_addr [CONTEXTS],
-  input  logic [RING_ADDR_BITS-1:0] rd_addr [CONTEXTS],
+  input  logic [RING_ADDR_BITS-1:0] wr_offset [CONTEXTS],
+  input  logic [RING_ADDR_BITS-1:0] rd_offset [CONTEXTS],
   output logic [CONTEXTS-1:0] advance,
 
   output logic dl_wr_en,
@@ -34,9 +34,11 @@ module dl_ring_port
 
   // SAMPLE FIFO
   // Two entries in arrival order. A sample leaves in a read slot, where its
-  // write and the read of the sample DELAY before it go out together.
+  // write and the read of the sample DELAY before it go out together. A
+  // sample that finds the FIFO empty in a slot cycle passes it.
   logic [1:0] fill;
   logic pop;
+  logic pass;
   logic push;
   logic head_clk;
   logic tail_clk;
@@ -48,7 +50,8 @@ module dl_ring_port
   logic tail_load;
 
   assign pop = slot && (fill != 2'd0);
-  assign push = sample_valid && ((fill != 2'd2) || pop);
+  assign pass = slot && (fill == 2'd0) && sample_valid;
+  assign push = sample_valid && !pass && ((fill != 2'd2) || pop);
   assign head_load = (push && ((fill == 2'd0) || (fill == 2'd1 && pop))) || (pop && fill == 2'd2);
   assign tail_load = push && (fill == 2'd2 || (fill == 2'd1 && !pop));
 
@@ -62,7 +65,7 @@ module dl_ring_port
       end else begin
         fill <= fill + 2'(push) - 2'(pop);
       end
-      ev_ctx_overflow <= sample_valid && !push;
+      ev_ctx_overflow <= sample_valid && !pass && !push;
     end
   end
 
@@ -104,31 +107,36 @@ module dl_ring_port
   end
 
   // CONTEXT SELECT
-  logic [CONTEXTS-1:0] head_sel;
+  logic [SAMPLE_BITS-1:0] out_sample;
+  logic [CTX_BITS-1:0] out_ctx;
+  logic [CONTEXTS-1:0] out_sel;
   logic write_now;
   logic read_now;
-  logic [RING_ADDR_BITS-1:0] head_wr_addr;
-  logic [RING_ADDR_BITS-1:0] head_rd_addr;
-  ctx_cfg_t head_cfg;
+  logic [RING_ADDR_BITS-1:0] out_wr_offset;
+  logic [RING_ADDR_BITS-1:0] out_rd_offset;
+  ctx_cfg_t out_cfg;
+
+  assign out_sample = pass ? sample : head_sample;
+  assign out_ctx = pass ? sample_ctx : head_ctx;
 
   always_comb begin
-    head_wr_addr = '0;
-    head_rd_addr = '0;
-    head_cfg = '0;
+    out_wr_offset = '0;
+    out_rd_offset = '0;
+    out_cfg = '0;
     for (int c = 0; c < CONTEXTS; c++) begin
-      head_sel[c] = head_ctx == CTX_BITS'(c);
-      if (head_sel[c]) begin
-        head_wr_addr = wr_addr[c];
-        head_rd_addr = rd_addr[c];
-        head_cfg = cfg[c];
+      out_sel[c] = out_ctx == CTX_BITS'(c);
+      if (out_sel[c]) begin
+        out_wr_offset = wr_offset[c];
+        out_rd_offset = rd_offset[c];
+        out_cfg = cfg[c];
       end
     end
   end
 
   // A sample whose context stopped since it arrived is dropped.
-  assign advance = {CONTEXTS{pop}} & head_sel & ready;
+  assign advance = {CONTEXTS{pop || pass}} & out_sel & ready;
   assign write_now = |advance;
-  assign read_now = |(advance & primed) && (head_cfg.to_dfe || head_cfg.to_hop);
+  assign read_now = |(advance & primed) && (out_cfg.to_dfe || out_cfg.to_hop);
 
   // BANK REQUESTS
   logic write_clk;
@@ -156,8 +164,8 @@ module dl_ring_port
       dl_wr_addr <= '0;
       dl_wr_data <= '0;
     end else begin
-      dl_wr_addr <= head_wr_addr;
-      dl_wr_data <= head_sample;
+      dl_wr_addr <= out_cfg.base + out_wr_offset;
+      dl_wr_data <= out_sample;
     end
   end
 
@@ -177,12 +185,12 @@ module dl_ring_port
       dl_rd_hop_link <= '0;
       dl_rd_hop_ctx <= '0;
     end else begin
-      dl_rd_addr <= head_rd_addr;
-      dl_rd_dfe <= head_cfg.to_dfe;
-      dl_rd_tag <= head_cfg.tag;
-      dl_rd_hop <= head_cfg.to_hop;
-      dl_rd_hop_link <= head_cfg.hop_link;
-      dl_rd_hop_ctx <= head_cfg.hop_ctx;
+      dl_rd_addr <= out_cfg.base + out_rd_offset;
+      dl_rd_dfe <= out_cfg.to_dfe;
+      dl_rd_tag <= out_cfg.tag;
+      dl_rd_hop <= out_cfg.to_hop;
+      dl_rd_hop_link <= out_cfg.hop_link;
+      dl_rd_hop_ctx <= out_cfg.hop_ctx;
     end
   end
 

@@ -198,13 +198,14 @@ module link_dl
   );
 
   // CONTEXTS
-  logic [SLOTS-1:0] covered [CONTEXTS];
+  logic [CONTEXTS-1:0] claim_word;
+  logic [CONTEXTS-1:0] claim_last;
   logic [CONTEXTS-1:0] run;
   logic [CONTEXTS-1:0] ready;
   logic [CONTEXTS-1:0] primed;
   logic [CONTEXTS-1:0] advance;
-  logic [RING_ADDR_BITS-1:0] wr_addr [CONTEXTS];
-  logic [RING_ADDR_BITS-1:0] rd_addr [CONTEXTS];
+  logic [RING_ADDR_BITS-1:0] wr_offset [CONTEXTS];
+  logic [RING_ADDR_BITS-1:0] rd_offset [CONTEXTS];
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_ctx
     rx_ctx u_ctx (
@@ -213,13 +214,15 @@ module link_dl
       .scan_en   (scan_en),
       .cfg       (dl_cfg[c]),
       .released  (released),
+      .slot      (word_index),
       .advance   (advance[c]),
-      .covered     (covered[c]),
+      .claim     (claim_word[c]),
+      .claim_last(claim_last[c]),
       .run       (run[c]),
       .ready     (ready[c]),
       .primed    (primed[c]),
-      .wr_addr   (wr_addr[c]),
-      .rd_addr   (rd_addr[c])
+      .wr_offset (wr_offset[c]),
+      .rd_offset (rd_offset[c])
     );
   end
 
@@ -236,7 +239,8 @@ module link_dl
     .word_valid  (word_valid),
     .word        (word),
     .word_index  (word_index),
-    .covered       (covered),
+    .claim_word  (claim_word),
+    .claim_last  (claim_last),
     .run         (run),
     .sample_valid(sample_valid),
     .sample      (sample),
@@ -255,8 +259,8 @@ module link_dl
     .cfg            (dl_cfg),
     .ready          (ready),
     .primed         (primed),
-    .wr_addr        (wr_addr),
-    .rd_addr        (rd_addr),
+    .wr_offset      (wr_offset),
+    .rd_offset      (rd_offset),
     .advance        (advance),
     .dl_wr_en       (dl_wr_en),
     .dl_wr_addr     (dl_wr_addr),

@@ -28,23 +28,25 @@ module rx_align (
   end
 
   // COMMA SEARCH
-  // The older word holds the earlier bits, so it sits in the low half.
+  // The older word holds the earlier bits, so it sits in the low half. Offsets
+  // 1 to 40 are searched, so every aligned word ends in the newer word and a
+  // lane without skew gains no rx_clk cycle.
   logic [79:0] window;
-  logic [39:0] found;
+  logic [40:1] found;
   logic found_any;
   logic [5:0] found_offset;
 
   assign window = {data_q, data_prev};
 
   always_comb begin
-    for (int o = 0; o < 40; o++) begin
+    for (int o = 1; o <= 40; o++) begin
       found[o] = (window[o +: 10] == COMMA_NEG) || (window[o +: 10] == COMMA_POS);
     end
   end
 
   always_comb begin
     found_offset = '0;
-    for (int o = 39; o >= 0; o--) begin
+    for (int o = 40; o >= 1; o--) begin
       if (found[o]) begin
         found_offset = 6'(o);
       end

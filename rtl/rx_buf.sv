@@ -54,6 +54,7 @@ module rx_buf
   logic [8:0] wgray_core;
   logic [8:0] rptr;
   logic read;
+  logic [7:0] fetch_addr;
   logic [31:0] read_data;
 
   // MEMORY
@@ -66,8 +67,8 @@ module rx_buf
     .a_addr(wptr[7:0]),
     .a_data(wr_data),
     .b_clk (core_clk),
-    .b_read(read),
-    .b_addr(rptr[7:0]),
+    .b_read(released),
+    .b_addr(fetch_addr),
     .b_data(read_data)
   );
 
@@ -148,26 +149,21 @@ module rx_buf
   );
 
   // MARK CAPTURE
-  // An edge is taken one cycle late and only if the receive reset is still
-  // unseen, because the toggle can fall a cycle before that reset arrives.
+  // The toggle can fall a cycle before the receive reset is seen here. The
+  // false mark that this takes is harmless, because the flush follows in the
+  // next cycle and no event depends on a mark.
   logic mark_prev;
-  logic mark_seen;
   logic mark_take;
   logic mark_clk;
   logic [8:0] mark_ptr;
-  logic [8:0] wbin;
 
-  assign mark_take = mark_seen && !rx_reset_seen;
+  assign mark_take = (mark_sync ^ mark_prev) && !rx_reset_seen;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       mark_prev <= 1'b0;
-      mark_seen <= 1'b0;
-      wbin <= '0;
     end else begin
       mark_prev <= mark_sync;
-      mark_seen <= (mark_sync ^ mark_prev) && !rx_reset_seen;
-      wbin <= from_gray(wgray_core);
     end
   end
 
@@ -191,15 +187,25 @@ module rx_buf
   end
 
   // MARK AGE
+  // The age is registered against the mark that is loaded in the same edge.
   logic flush;
   logic fresh;
   logic stale;
   logic [8:0] age;
+  logic [8:0] wnow;
   logic readable;
 
   assign flush = rx_reset_seen || !in_sync;
-  assign age = wbin - mark_ptr;
+  assign wnow = from_gray(wgray_core);
   assign readable = fresh && (age != '0) && (age <= MARK_AGE_MAX);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      age <= '0;
+    end else begin
+      age <= wnow - (mark_take ? held_ptr : mark_ptr);
+    end
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -255,21 +261,19 @@ module rx_buf
   end
 
   // RELEASE
-  logic armed;
-  logic trying;
+  // The mark is taken a cycle after its word is visible, so a fresh mark is
+  // readable at arming and the link never waits once armed. Arming needs the
+  // link unreleased at the strobe.
   logic release_now;
 
-  assign trying = (arm || armed) && !released;
-  assign release_now = trying && readable;
+  assign release_now = arm && readable;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      armed <= 1'b0;
       released <= 1'b0;
       ev_overflow_core <= 1'b0;
     end else begin
-      armed <= !flush && trying && fresh && !readable;
-      ev_overflow_core <= !flush && arm && !released && stale;
+      ev_overflow_core <= !flush && arm && stale;
       if (flush) begin
         released <= 1'b0;
       end else if (release_now) begin
@@ -283,16 +287,25 @@ module rx_buf
   // whenever the write pointer is past hold. The fill kept is the words
   // written after the mark, so at the smallest deskew the mark word is read
   // as soon as it is seen.
+  // The memory fetches the next word at every edge while the link is
+  // released, so its data is ready in the cycle that the synchronized pointer
+  // shows the word. The word was written at least one core cycle before.
+  // After a release the first fetch of the mark takes one cycle.
   logic [8:0] hold;
   logic [8:0] hold_gray;
-  logic [8:0] wnow;
   logic [3:0] index;
+  logic fetched;                      // released in the cycle before, so the fetch is of rptr
 
-  // hold starts from the pointer seen now, not the registered one, or the
-  // release would read two or three words back to back.
-  assign wnow = from_gray(wgray_core);
+  assign read = released && fetched && (wgray_core != hold_gray);
+  assign fetch_addr = read ? rptr[7:0] + 8'd1 : rptr[7:0];
 
-  assign read = released && (wgray_core != hold_gray);
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      fetched <= 1'b0;
+    end else begin
+      fetched <= released && !rx_reset_seen;
+    end
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -311,7 +324,7 @@ module rx_buf
       hold_gray <= to_gray(wnow - 9'd1);
       index <= '0;
     end else if (!released) begin
-      rptr <= wbin;
+      rptr <= wnow;
     end else if (read) begin
       rptr <= rptr + 9'd1;
       hold <= hold + 9'd1;
@@ -345,27 +358,21 @@ module rx_buf
   end
 
   // READ DATA
-  logic read_q;
-  logic [3:0] index_q;
   logic data_clk;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      read_q <= 1'b0;
-      index_q <= '0;
       word_valid <= 1'b0;
       word_index <= '0;
     end else begin
-      read_q <= read && !rx_reset_seen;
-      index_q <= index;
-      word_valid <= read_q && released && !rx_reset_seen;
-      word_index <= index_q;
+      word_valid <= read && !rx_reset_seen;
+      word_index <= index;
     end
   end
 
   clk_gate u_data_gate (
     .clk    (core_clk),
-    .enable (read_q),
+    .enable (read),
     .scan_en(scan_en),
     .gclk   (data_clk)
   );

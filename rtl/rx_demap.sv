@@ -1,4 +1,4 @@
-// Antenna-carrier demapper: cuts samples out of the IQ words and finds their context.
+// Antenna-carrier demapper that cuts samples out of the IQ words and finds their context.
 module rx_demap
   import fde_pkg::*;
 (
@@ -9,7 +9,8 @@ module rx_demap
   input  logic word_valid,
   input  logic [31:0] word,
   input  logic [3:0] word_index,
-  input  logic [SLOTS-1:0] covered [CONTEXTS],
+  input  logic [CONTEXTS-1:0] claim_word,      // contexts covering the slot that ends in the word
+  input  logic [CONTEXTS-1:0] claim_last,      // contexts covering slot 15
   input  logic [CONTEXTS-1:0] run,
   output logic sample_valid,
   output logic [SAMPLE_BITS-1:0] sample,
@@ -19,25 +20,24 @@ module rx_demap
   // SLOT OWNERS
   // The lowest-numbered enabled context that covers a slot owns it. Samples
   // of an owner that does not run are dropped here.
-  logic [CTX_BITS-1:0] owner [SLOTS];
-  logic [SLOTS-1:0] keep;
+  logic keep_word;
+  logic keep_last;
+  logic [CTX_BITS-1:0] owner_word;
+  logic [CTX_BITS-1:0] owner_last;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      keep <= '0;
-      for (int s = 0; s < SLOTS; s++) begin
-        owner[s] <= '0;
+  always_comb begin
+    keep_word = 1'b0;
+    keep_last = 1'b0;
+    owner_word = '0;
+    owner_last = '0;
+    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+      if (claim_word[c]) begin
+        keep_word = run[c];
+        owner_word = CTX_BITS'(c);
       end
-    end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        keep[s] <= 1'b0;
-        owner[s] <= '0;
-        for (int c = CONTEXTS - 1; c >= 0; c--) begin
-          if (covered[c][s]) begin
-            keep[s] <= run[c];
-            owner[s] <= CTX_BITS'(c);
-          end
-        end
+      if (claim_last[c]) begin
+        keep_last = run[c];
+        owner_last = CTX_BITS'(c);
       end
     end
   end
@@ -91,7 +91,7 @@ module rx_demap
       hold_ctx <= '0;
     end else begin
       hold_sample <= word[31:2];
-      hold_ctx <= owner[15];
+      hold_ctx <= owner_last;
     end
   end
 
@@ -111,20 +111,24 @@ module rx_demap
       sample_ctx <= '0;
     end else if (word_valid) begin
       sample <= slot_sample;
-      sample_ctx <= owner[word_index];
+      sample_ctx <= owner_word;
     end else begin
       sample <= hold_sample;
       sample_ctx <= hold_ctx;
     end
   end
 
+  // The control word lies between word 14 and the next word, so slot 15 never
+  // meets a new word.
+  hold_alone: assert property (@(posedge core_clk) hold_pending |-> !word_valid);
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       hold_pending <= 1'b0;
       sample_valid <= 1'b0;
     end else begin
-      hold_pending <= !flush && word_valid && last_word && keep[15];
-      sample_valid <= !flush && (word_valid ? keep[word_index] : hold_pending);
+      hold_pending <= !flush && word_valid && last_word && keep_last;
+      sample_valid <= !flush && (word_valid ? keep_word : hold_pending);
     end
   end
 
