@@ -12,7 +12,7 @@ run                             commit    stage reached  WNS       TNS      hold
 r01_first_synthesis             2289366   synthesis      .         .        .       .         .           2.10 mm2 flat
 r02_first_layout, fde_link      d59ec69   detail route   +0.010    0        -0.032  0         0           0.43 mm2
 r02_first_layout, fde_top       d59ec69   detail route   -0.235    -3.0     -0.113  0         0           0.11 mm2
-r03_first_bench                 5a863d6   bench          .         .        .       .         .           .
+r03_first_bench                 7713f19   bench          .         .        .       .         .           .
 r04_ci_placement, fde_link      a2a97b5   detail route   -0.017    0        -0.045  0         0           0.61 mm2
 r04_ci_placement, fde_top       a2a97b5   placement      +0.284    0        -0.146  .         .           0.21 mm2
 ==============================  ========  =============  ========  =======  ======  ========  ==========  ===========

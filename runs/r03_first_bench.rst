@@ -37,3 +37,11 @@ being worked through, and the miss stays listed until then.
 The runs took 62 s in all under sign-off, against the 40 s it asks for.
 Most of the time goes into the simulator's handling of about a thousand
 gated clocks.
+
+Third pass, on commit ``7713f19``: the downlink was shortened by two core
+cycles and one ``rx_clk`` (comma offsets 1 to 40, the rx buffer read
+merged into the synchronizer, bank write and delayed read in one slot).
+Ten of eleven runs pass, and ``FIGURE rx_latency_ns`` is 210.18. About
+33 ns of that is two words of deskew fill, because the bench arms each
+link a little before its hyperframe mark is readable. The specification
+must state that readiness point before the figure can be judged.
