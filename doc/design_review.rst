@@ -107,7 +107,8 @@ says whether the covering test or run has passed yet.
        high. A sample with no room is dropped, counted per tag and raises
        ``reg_irq``. A link in reset suppresses only its own tags.
      - ``test=backpressure``, ``test=workload`` (``rx_latency_ns``)
-     - backpressure passed; rx latency 226.18 ns is open
+     - backpressure passed; rx latency open until measured with the deskew
+       fill left out
    * - 9
      - Rings read before they are written. A context with a delay of 245
        samples, enabled after ``core_rst_n``, reads unwritten slots for about
@@ -160,6 +161,35 @@ says whether the covering test or run has passed yet.
      - ``test=reset_core``, ``test=reset_rx``, ``test=reset_tx``, ``test=reset_all`` (resets swept over a
        crossing), the crossing check of sign-off
      - passed in simulation
+   * - 13
+     - Delay close to the ring length. If the read of a delayed sample
+       left the ring port some cycles after the write of its trigger, a
+       context with a delay near its ring length would read an entry that a
+       newer sample had already overwritten, the more so with a wait at the
+       DFE lane.
+     - medium
+     - None needed. The read leaves the ring port with the write of its
+       trigger and reaches the bank at the same edge, the next write to that
+       entry follows at least two cycles later, and lane waits hold read
+       data. The uplink drops a write into a full ring. The range stays 1 to
+       ring length less one, and a context outside it stays silent.
+     - ``test=limits``, ``test=contexts``
+     - not yet run
+   * - 14
+     - Stale samples after a flush. When a link loses sync, or
+       ``rx_rstN_n`` is asserted alone, its receive buffer is flushed. If
+       the downlink contexts kept their fill counts, the first samples after
+       the next release would come from rings written before the loss,
+       possibly seconds old, and reach the DFE and the hop path as valid.
+     - high
+     - Every flush or reset of a link's receive buffer restarts the fill
+       count of all its downlink contexts. A context already restarted at
+       each release of its link, so the rule was added to the specification
+       and the model.
+     - ``test=limits``, ``test=sync``, ``test=reset_rx``
+     - not yet run
+
+Rows 13 and 14 were found after the RTL was written.
 
 The reviews also recomputed the link and DFE rates, the hyperframe
 arithmetic, the bank port loads, the ring lengths, the macro sizes, the

@@ -220,14 +220,15 @@ Release and deskew
     gives one common hyperframe strobe to all links. At
     ``RX_DESKEW`` core cycles after a common strobe, the link is armed.
     It is released at the first core cycle, from arming on, in which its
-    latest hyperframe mark is readable: the read pointer jumps to the mark
-    and the fill at that cycle (write pointer less mark) is kept as the
-    link's deskew fill. From then on a word is read whenever the buffer
-    holds more than the deskew fill, so every word is read a fixed number
-    of words after it was written. A link whose mark has already been
-    overwritten at arming (more than 256 words early) sets the overflow
-    event and tries again at the next strobe. A link that leaves sync is
-    flushed and released again in the same way.
+    latest hyperframe mark is readable. The read pointer then jumps to the
+    mark, and the number of words written after the mark word in that
+    cycle (write pointer less mark, less one) is kept as the link's deskew
+    fill and shown in ``RX_FILL``. From then on a word is read whenever
+    the buffer holds more than the deskew fill, which is as soon as the
+    word that comes deskew fill words after it has been written. A link
+    whose mark has already been overwritten at arming (more than 256 words
+    early) sets the overflow event and tries again at the next strobe. A
+    link that leaves sync is flushed and released again in the same way.
 
     With ``RX_DESKEW`` set at or after the latest link's mark, all links
     start their hyperframes in the same core cycle to within one word.
@@ -242,17 +243,28 @@ Demapper and downlink contexts
     (base ``RING_BASE``, ``RING_LEN`` entries of bank 2N) and, for each
     sample written, reads the sample written ``DELAY`` samples before it.
     The read sample goes to the DFE with the context's tag, to the hop
-    switch, or both, as ``CTX_CTRL`` says. No output is made until the
-    ring holds ``DELAY`` samples, counted from reset, enable or sync
-    regain.
+    switch, or both, as ``CTX_CTRL`` says. Every read returns the sample
+    written exactly ``DELAY`` samples before, for any ``DELAY`` that the
+    register map allows, at any phase between the links and with any wait
+    at the DFE lane.
+
+    A context makes no output until ``DELAY`` samples have been written
+    since it last started. It starts when enabled and when its link is
+    released. Whenever the link's receive buffer is flushed or reset (loss
+    of sync, ``rx_rstN_n`` or ``core_rst_n``), every downlink context of
+    the link restarts its fill count, so no sample written before the
+    flush reaches the DFE or the hop switch.
 
 Rx latency
     From the SerDes pin to the DFE port, excluding the programmed delay
     and the deskew fill, the latency is at most 5 ``rx_clk`` plus 15
-    ``core_clk`` cycles (201.38 ns). It is measured from the ``rx_clk``
-    edge that samples the last bit of the sample that triggers the read
-    (the sample written ``DELAY`` samples later), so the programmed delay
-    drops out, with the deskew fill at zero. The stage count is in the
+    ``core_clk`` cycles (201.38 ns). The trigger of a sample on the DFE
+    port is the sample of the same context written ``DELAY`` samples after
+    it. The latency is measured from the ``rx_clk`` edge that samples the
+    last bit of the IQ word that comes ``RX_FILL`` IQ words after the word
+    that completes the trigger, to the DFE port, with ``RX_FILL`` read
+    after the link's latest release. Both the programmed delay and the
+    deskew fill drop out this way. The stage count is in the
     specification.
 
 Transmit path
@@ -265,7 +277,9 @@ Uplink contexts
     Once the ring holds ``DELAY`` samples, counted from reset, enable or
     the release of the transmit side, the mapper reads one sample per
     owned slot per basic frame. A context whose ring is empty when read
-    gives zeros and sets the underflow event. A sample that finds the FIFO
+    gives zeros, sets the underflow event and starts its count again, so
+    it gives zeros until the ring once more holds ``DELAY`` samples and
+    the programmed delay is kept. A sample that finds the FIFO
     or the ring full is dropped and sets the overflow event.
 
 Mapper and transmit buffer
@@ -307,9 +321,11 @@ Hop forwarding
     cycle, the sample from links 0 and 1 passes first and the other
     follows in the next cycle. Up to four samples wait for each link, and
     a sample that finds the queue full is dropped (hop event). A sample
-    sent to a context that is disabled or takes the DFE is dropped with
-    the same event. The delay from link to link is fixed to within one
-    word for a given set of registers.
+    sent to a context that is disabled, takes the DFE or stays silent
+    under the programming rules is dropped with the same event. A sample
+    that reaches a hop-fed context while the transmit side is not aligned
+    is dropped without an event. The delay from link to link is fixed to
+    within one word for a given set of registers.
 
 Register map
 ------------
@@ -329,9 +345,11 @@ offset     name                type  fields
 0x001      ``LINK_EVENTS``     W1C   0 sync lost, 1 rx overflow, 2 code error, 3 disparity error,
                                      4 tx underflow, 5 context underflow, 6 context overflow
 0x002      ``LINK_IRQ_MASK``   RW
-0x003      ``RX_DESKEW``       RW    12:0 arming point in core cycles after the common strobe (0)
+0x003      ``RX_DESKEW``       RW    13:0 arming point in core cycles after the common strobe (0)
 0x004      ``TX_FILL``         RW    7:0 transmit buffer fill in words, 8 to 240 (16)
 0x005      ``RTD``             RO    11:0 round-trip delay in words, 31 valid
+0x006      ``RX_FILL``         RO    7:0 deskew fill in IQ words kept at the latest release, 0 while
+                                     the link is not released
 0x100+4c   ``DL_CTRL`` c       RW    0 enable, 1 to DFE, 2 to hop, 6:4 tag, 9:8 hop link, 15:12 hop
                                      context
 0x101+4c   ``DL_POS`` c        RW    3:0 first slot, 8:4 slot count (1 to 16)
@@ -440,6 +458,8 @@ port                                  dir    clock      function
 ``hop_in_valid``,                     in     core_clk   hop sample for this link
 ``hop_in_ctx[3:0]``,
 ``hop_in_data[29:0]``
+``hop_in_drop``                       out    core_clk   the hop sample of two cycles before found no
+                                                        live hop-fed context with its number
 ====================================  =====  =========  ===========================================
 
 Delay-memory banks store a sample as 30 bits in data bits 29:0, with bits

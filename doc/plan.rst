@@ -43,7 +43,9 @@ Each downlink context writes its samples into its ring in bank 2N of the
 delay memory and, for each sample written, reads the sample written
 ``DELAY`` samples earlier. A fill count holds back the output of the context
 until the ring holds ``DELAY`` samples, and no slot is read before it has
-been written. The read data passes the pair select in the top
+been written. The count restarts at enable and whenever the link is
+released, so after a flush of the receive buffer no sample from before the
+flush is read. The read data passes the pair select in the top
 and goes to the DFE lane of its link pair, to the hop switch, or both. The
 downlink never stalls. A sample that finds its lane's skid buffer full is
 dropped and counted.
@@ -301,6 +303,31 @@ The contexts of a link share their bank by programmed base and length. Two
 20 MHz carriers fill a bank at 256 samples each, which at 30.72 Msps is
 8.33 us of delay. A link writes 61.44 Msps into its bank and reads the
 same, which keeps each port busy in 61.44 / 125 = 49% of the cycles.
+
+Largest delay
+~~~~~~~~~~~~~
+
+A ring of L entries takes any ``DELAY`` from 1 to L - 1 in both
+directions.
+
+* Downlink. The write of a sample and the read of the sample ``DELAY``
+  before it leave the ring port in the same register and reach the bank at
+  the same edge. The entry that is read is written again L - ``DELAY``
+  samples later. A link writes its bank only in its own parity cycle, so
+  that write comes at least two core cycles after the read. The skid
+  buffer and the hop queue hold read data, not addresses, so a wait at the
+  DFE lane cannot move a read past the next write, and the phase between
+  the two links of a pair only moves the cycle in which both requests
+  leave.
+* Uplink. The context counts the samples in its ring. A write into a full
+  ring is dropped with the overflow event, and a read is granted only for
+  an entry whose write was granted before it. Both requests pass the same
+  two registers to the bank and reach it in the order of their grants.
+
+The uplink margin is set by the DFE rather than by the pipeline. A
+context at ``DELAY`` holds ``DELAY`` samples once it starts, and the DFE
+can run at most L - ``DELAY`` samples ahead of the mapper before a sample
+finds the ring full.
 
 Sizing
 ------

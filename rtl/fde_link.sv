@@ -61,7 +61,8 @@ module fde_link
   output logic dfe_in_room,
   input  logic hop_in_valid,
   input  logic [CTX_BITS-1:0] hop_in_ctx,
-  input  logic [SAMPLE_BITS-1:0] hop_in_data
+  input  logic [SAMPLE_BITS-1:0] hop_in_data,
+  output logic hop_in_drop
 );
 
   logic link_rx_run;                    // downlink released
@@ -92,11 +93,12 @@ module fde_link
   logic tmg_tx_clk;
   ctx_cfg_t dl_cfg [CONTEXTS];
   ctx_cfg_t ul_cfg [CONTEXTS];
-  logic [12:0] rx_deskew;
+  logic [13:0] rx_deskew;
   logic [7:0] tx_fill;
   logic comma_locked;
   logic in_sync;
   logic released;
+  logic [7:0] rx_fill;
   logic [7:0] rx_hfn;
   logic [11:0] rx_bfn;
   logic ev_sync_lost;
@@ -250,6 +252,7 @@ module fde_link
     .comma_locked    (comma_locked),
     .in_sync         (in_sync),
     .released        (released),
+    .rx_fill         (rx_fill),
     .tx_aligned      (tx_aligned),
     .rx_hfn          (rx_hfn),
     .rx_bfn          (rx_bfn),
@@ -291,6 +294,7 @@ module fde_link
     .comma_locked   (comma_locked),
     .in_sync        (in_sync),
     .released       (released),
+    .rx_fill        (rx_fill),
     .rx_hfn         (rx_hfn),
     .rx_bfn         (rx_bfn),
     .link_rx_run    (link_rx_run),
@@ -320,6 +324,7 @@ module fde_link
     .hop_data        (hop_data_q),
     .dfe_in_take     (dfe_in_take),
     .dfe_in_room     (dfe_in_room),
+    .hop_in_drop     (hop_in_drop),
     .ul_wr_en        (ul_wr_en),
     .ul_wr_addr      (ul_wr_addr),
     .ul_wr_data      (ul_wr_data),

@@ -39,6 +39,7 @@ package fde_pkg;
   localparam logic [11:0] RX_DESKEW = 12'h003;
   localparam logic [11:0] TX_FILL = 12'h004;
   localparam logic [11:0] RTD = 12'h005;
+  localparam logic [11:0] RX_FILL = 12'h006;
   localparam logic [11:0] DL_CTX_BASE = 12'h100;   // + 4 c: CTRL, POS, RING, DELAY
   localparam logic [11:0] UL_CTX_BASE = 12'h200;
   localparam logic [7:0] TX_FILL_RESET = 8'd16;

@@ -162,6 +162,7 @@ module fde_top
   logic [LINKS-1:0] hop_in_valid;
   logic [LINKS-1:0][CTX_BITS-1:0] hop_in_ctx;
   logic [LINKS-1:0][SAMPLE_BITS-1:0] hop_in_data;
+  logic [LINKS-1:0] hop_in_drop;
 
   // LINK PARTITIONS
   fde_link u_link0 (
@@ -212,7 +213,8 @@ module fde_top
     .dfe_in_room   (dfe_in_room[0]),
     .hop_in_valid  (hop_in_valid[0]),
     .hop_in_ctx    (hop_in_ctx[0]),
-    .hop_in_data   (hop_in_data[0])
+    .hop_in_data   (hop_in_data[0]),
+    .hop_in_drop   (hop_in_drop[0])
   );
 
   fde_link u_link1 (
@@ -263,7 +265,8 @@ module fde_top
     .dfe_in_room   (dfe_in_room[1]),
     .hop_in_valid  (hop_in_valid[1]),
     .hop_in_ctx    (hop_in_ctx[1]),
-    .hop_in_data   (hop_in_data[1])
+    .hop_in_data   (hop_in_data[1]),
+    .hop_in_drop   (hop_in_drop[1])
   );
 
   fde_link u_link2 (
@@ -314,7 +317,8 @@ module fde_top
     .dfe_in_room   (dfe_in_room[2]),
     .hop_in_valid  (hop_in_valid[2]),
     .hop_in_ctx    (hop_in_ctx[2]),
-    .hop_in_data   (hop_in_data[2])
+    .hop_in_data   (hop_in_data[2]),
+    .hop_in_drop   (hop_in_drop[2])
   );
 
   fde_link u_link3 (
@@ -365,7 +369,8 @@ module fde_top
     .dfe_in_room   (dfe_in_room[3]),
     .hop_in_valid  (hop_in_valid[3]),
     .hop_in_ctx    (hop_in_ctx[3]),
-    .hop_in_data   (hop_in_data[3])
+    .hop_in_data   (hop_in_data[3]),
+    .hop_in_drop   (hop_in_drop[3])
   );
 
   // The top's own chains are stitched in layout.
@@ -533,6 +538,7 @@ module fde_top
     .hop_in_valid(hop_in_valid),
     .hop_in_ctx  (hop_in_ctx),
     .hop_in_data (hop_in_data),
+    .hop_in_drop (hop_in_drop),
     .reg_write   (hop_write),
     .reg_addr    (cfg_addr),
     .reg_wdata   (cfg_wdata),

@@ -16,6 +16,7 @@ module hop_switch
   output logic [LINKS-1:0] hop_in_valid,
   output logic [LINKS-1:0][CTX_BITS-1:0] hop_in_ctx,
   output logic [LINKS-1:0][SAMPLE_BITS-1:0] hop_in_data,
+  input  logic [LINKS-1:0] hop_in_drop,         // refused by the link's contexts
 
   // REGISTERS
   input  logic reg_write,
@@ -152,7 +153,7 @@ module hop_switch
       events <= '0;
       mask <= '0;
     end else begin
-      events <= (events & ~({LINKS{events_write}} & reg_wdata[LINKS-1:0])) | drop;
+      events <= (events & ~({LINKS{events_write}} & reg_wdata[LINKS-1:0])) | drop | hop_in_drop;
       if (mask_write) begin
         mask <= reg_wdata[LINKS-1:0];
       end

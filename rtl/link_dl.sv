@@ -18,7 +18,7 @@ module link_dl
   input  logic tmg_dl_slot,
 
   // SETTINGS
-  input  logic [12:0] rx_deskew,
+  input  logic [13:0] rx_deskew,
   input  ctx_cfg_t dl_cfg [CONTEXTS],
 
   // BANK 2N
@@ -37,6 +37,7 @@ module link_dl
   output logic comma_locked,
   output logic in_sync,
   output logic released,
+  output logic [7:0] rx_fill,
   output logic [7:0] rx_hfn,
   output logic [11:0] rx_bfn,
   output logic link_rx_run,
@@ -189,6 +190,7 @@ module link_dl
     .tmg_hf          (hf_q),
     .rx_deskew       (rx_deskew),
     .released        (released),
+    .rx_fill         (rx_fill),
     .rx_hfn          (rx_hfn),
     .rx_bfn          (rx_bfn),
     .ev_overflow_core(overflow_core),

@@ -18,13 +18,14 @@ module link_regs
   // SETTINGS
   output ctx_cfg_t dl_cfg [CONTEXTS],
   output ctx_cfg_t ul_cfg [CONTEXTS],
-  output logic [12:0] rx_deskew,
+  output logic [13:0] rx_deskew,
   output logic [7:0] tx_fill,
 
   // STATUS
   input  logic comma_locked,
   input  logic in_sync,
   input  logic released,
+  input  logic [7:0] rx_fill,
   input  logic tx_aligned,
   input  logic [7:0] rx_hfn,
   input  logic [11:0] rx_bfn,
@@ -119,7 +120,7 @@ module link_regs
     if (!core_rst_n) begin
       rx_deskew <= '0;
     end else begin
-      rx_deskew <= wdata[12:0];
+      rx_deskew <= wdata[13:0];
     end
   end
 
@@ -340,9 +341,10 @@ module link_regs
       LINK_STATUS[7:0]: link_word = {4'd0, rx_bfn, rx_hfn, 4'd0, tx_aligned, released, in_sync, comma_locked};
       LINK_EVENTS[7:0]: link_word = {25'd0, events_q};
       LINK_IRQ_MASK[7:0]: link_word = {25'd0, irq_mask_q};
-      RX_DESKEW[7:0]: link_word = {19'd0, rx_deskew};
+      RX_DESKEW[7:0]: link_word = {18'd0, rx_deskew};
       TX_FILL[7:0]: link_word = {24'd0, tx_fill};
       RTD[7:0]: link_word = {rtd_valid, 19'd0, rtd};
+      RX_FILL[7:0]: link_word = {24'd0, rx_fill};
       default: link_word = '0;
     endcase
   end

@@ -22,6 +22,7 @@ module link_ul
   input  logic [SAMPLE_BITS-1:0] hop_data,
   output logic dfe_in_take,
   output logic dfe_in_room,
+  output logic hop_in_drop,
 
   // BANK 2N+1
   output logic ul_wr_en,
@@ -55,6 +56,7 @@ module link_ul
   logic tx_active;
   logic [CONTEXTS-1:0] live;
   logic [CONTEXTS-1:0] dfe_owned;
+  logic [CONTEXTS-1:0] hop_owned;
   logic [CONTEXTS-1:0] room;
   logic [CONTEXTS-1:0] wr_req;
   logic [SAMPLE_BITS-1:0] wr_sample [CONTEXTS];
@@ -65,6 +67,7 @@ module link_ul
   logic [CONTEXTS-1:0] ring_empty;
   logic [RING_ADDR_BITS-1:0] rd_offset [CONTEXTS];
   logic [CONTEXTS-1:0] rd_grant;
+  logic [CONTEXTS-1:0] rd_miss;
   logic [CONTEXTS-1:0] ctx_overflow;
   logic [RING_ADDR_BITS-1:0] ring_base [CONTEXTS];
   logic [CONTEXTS-1:0] owner;
@@ -107,6 +110,7 @@ module link_ul
       .hop_ctx    (hop_ctx),
       .hop_data   (hop_data),
       .dfe_owned  (dfe_owned[c]),
+      .hop_owned  (hop_owned[c]),
       .room       (room[c]),
       .wr_req     (wr_req[c]),
       .wr_sample  (wr_sample[c]),
@@ -117,20 +121,24 @@ module link_ul
       .ring_empty (ring_empty[c]),
       .rd_offset  (rd_offset[c]),
       .rd_grant   (rd_grant[c]),
+      .rd_miss    (rd_miss[c]),
       .ev_overflow(ctx_overflow[c])
     );
 
     assign ring_base[c] = ul_cfg[c].base;
   end
 
-  // DFE PORT ANSWERS
+  // DFE PORT AND HOP ANSWERS
+  // A hop sample that no live hop-fed context takes is reported to the hop switch.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       dfe_in_take <= 1'b0;
       dfe_in_room <= 1'b0;
+      hop_in_drop <= 1'b0;
     end else begin
       dfe_in_take <= dfe_owned != '0;
       dfe_in_room <= room == '1;
+      hop_in_drop <= hop_valid && hop_owned == '0;
     end
   end
 
@@ -152,6 +160,7 @@ module link_ul
     .ring_empty  (ring_empty),
     .rd_offset   (rd_offset),
     .rd_grant    (rd_grant),
+    .rd_miss     (rd_miss),
     .rd_valid    (rd_valid),
     .rd_sample   (rd_sample),
     .ev_underflow(ev_ctx_underflow),

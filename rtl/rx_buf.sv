@@ -20,8 +20,9 @@ module rx_buf
   input  logic rx_reset_seen,         // receive domain in reset, in core_clk
   input  logic in_sync,               // in core_clk
   input  logic tmg_hf,                // registered common strobe
-  input  logic [12:0] rx_deskew,
+  input  logic [13:0] rx_deskew,
   output logic released,
+  output logic [7:0] rx_fill,         // words written after the mark at release
   output logic [7:0] rx_hfn,
   output logic [11:0] rx_bfn,
   output logic ev_overflow_core,
@@ -227,7 +228,7 @@ module rx_buf
   logic waiting;
   logic arm;
   logic count_clk;
-  logic [12:0] count;
+  logic [13:0] count;
 
   assign arm = waiting && (count == '0);
 
@@ -244,7 +245,7 @@ module rx_buf
     end else if (tmg_hf) begin
       count <= rx_deskew;
     end else begin
-      count <= count - 13'd1;
+      count <= count - 14'd1;
     end
   end
 
@@ -279,6 +280,26 @@ module rx_buf
       end else if (release_now) begin
         released <= 1'b1;
       end
+    end
+  end
+
+  // KEPT FILL
+  logic fill_clk;
+
+  clk_gate u_fill_gate (
+    .clk    (core_clk),
+    .enable (flush || release_now),
+    .scan_en(scan_en),
+    .gclk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      rx_fill <= '0;
+    end else if (flush) begin
+      rx_fill <= '0;
+    end else begin
+      rx_fill <= 8'(wnow - mark_ptr - 9'd1);
     end
   end
 

@@ -21,6 +21,7 @@ module tx_ctx
   input  logic [CTX_BITS-1:0] hop_ctx,
   input  logic [SAMPLE_BITS-1:0] hop_data,
   output logic dfe_owned,
+  output logic hop_owned,
   output logic room,
 
   // RING WRITE
@@ -35,6 +36,7 @@ module tx_ctx
   output logic ring_empty,
   output logic [RING_ADDR_BITS-1:0] rd_offset,
   input  logic rd_grant,
+  input  logic rd_miss,
 
   // EVENTS
   output logic ev_overflow
@@ -88,6 +90,7 @@ module tx_ctx
   assign dfe_hit = dfe_valid && live && !cfg.to_hop && dfe_tag == cfg.tag;
   assign hop_hit = hop_valid && live && cfg.to_hop && hop_ctx == CTX_BITS'(INDEX);
   assign dfe_owned = dfe_hit;
+  assign hop_owned = hop_hit;
   assign arrive = run & (dfe_hit | hop_hit);
   assign fifo_full = count == 4'd8;
   assign push = arrive & !fifo_full;
@@ -185,7 +188,7 @@ module tx_ctx
 
   clk_gate u_ring_gate (
     .clk    (core_clk),
-    .enable (write_ok | rd_grant | restart),
+    .enable (write_ok | rd_grant | rd_miss | restart),
     .scan_en(scan_en),
     .gclk   (ring_clk)
   );
@@ -209,7 +212,7 @@ module tx_ctx
       if (rd_grant) begin
         rd_offset <= (rd_offset == cfg.len_m1) ? '0 : rd_offset + 1'b1;
       end
-      started <= started | (write_ok && fill + 1'b1 == {1'b0, cfg.delay});
+      started <= (started & !rd_miss) | (write_ok && fill + 1'b1 == {1'b0, cfg.delay});
     end
   end
 

@@ -20,6 +20,7 @@ module ul_ring_port
   input  logic [CONTEXTS-1:0] ring_empty,
   input  logic [RING_ADDR_BITS-1:0] rd_offset [CONTEXTS],
   output logic [CONTEXTS-1:0] rd_grant,
+  output logic [CONTEXTS-1:0] rd_miss,          // owned slot read from an empty ring
   output logic rd_valid,                        // sample of the read issued five cycles before
   output logic [SAMPLE_BITS-1:0] rd_sample,
   output logic ev_underflow,
@@ -139,7 +140,8 @@ module ul_ring_port
   // write of the same entry.
   assign rd_grant = owner & started & ~ring_empty;
   assign any_read = rd_grant != '0;
-  assign ev_underflow = (owner & started & ring_empty) != '0;
+  assign rd_miss = owner & started & ring_empty;
+  assign ev_underflow = rd_miss != '0;
 
   always_comb begin
     read_base = '0;
