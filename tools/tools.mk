@@ -100,4 +100,6 @@ equiv-synth-bad: build/fde_link/equiv_synth.json
 		status=$$?; grep -m1 Verdict equiv.out; \
 		if [ $$status -ne 1 ]; then echo "equivalence passed a damaged netlist (exit $$status)"; exit 1; fi
 
+include tools/sim.mk tools/equiv.mk
+
 .DEFAULT_GOAL := $(included_goal)
