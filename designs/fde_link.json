@@ -94,7 +94,8 @@
       "+test=contexts",
       "+test=tx_phase",
       "+test=hop",
-      "+test=registers"
+      "+test=registers",
+      "+test=limits"
     ],
     "instance": "dut.u_link0"
   },

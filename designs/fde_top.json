@@ -129,7 +129,8 @@
       "+test=contexts",
       "+test=tx_phase",
       "+test=hop",
-      "+test=registers"
+      "+test=registers",
+      "+test=limits"
     ]
   },
   "spec": "doc/plan.rst",
