@@ -154,9 +154,11 @@ module reg_port
     end
   end
 
+  // The gate also opens in reset, so that the register is cleared by a clock edge when its reset
+  // has stood low since power-up and never fell, as in a simulation from a random start.
   clk_gate u_answer_gate (
     .clk    (clk),
-    .enable (ack_next | reg_ack),
+    .enable (ack_next | reg_ack | !rst_n),
     .scan_en(scan_en),
     .gclk   (answer_clk)
   );

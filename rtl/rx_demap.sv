@@ -120,7 +120,7 @@ module rx_demap
 
   // The control word lies between word 14 and the next word, so slot 15 never
   // meets a new word.
-  hold_alone: assert property (@(posedge core_clk) hold_pending |-> !word_valid);
+  hold_alone: assert property (@(posedge core_clk) disable iff (!core_rst_n) hold_pending |-> !word_valid);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
