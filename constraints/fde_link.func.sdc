@@ -38,17 +38,17 @@ set_output_delay -clock tx_clk -max 7.500 [get_ports serdes_tx_data*]
 # clock-to-output and the route across the elbow, which leaves 2.76 ns here after uncertainty.
 set core [at_mean_arrival core_clk]
 set core_inputs [get_ports {tmg_hf tmg_dl_slot cfg_* dfe_in_* hop_in_*} -filter "direction == input"]
-set core_outputs [get_ports {cfg_* link_* dl_* ul_wr_* ul_rd_en ul_rd_addr* dfe_in_*} -filter "direction == output"]
+set core_outputs [get_ports {cfg_* link_* dl_* ul_wr_* ul_rd_en ul_rd_addr* dfe_in_* hop_in_*} -filter "direction == output"]
 set_input_delay {*}$core -min 0.000 $core_inputs
 set_input_delay {*}$core -max 5.000 $core_inputs
 set_output_delay {*}$core -min 0.000 $core_outputs
 set_output_delay {*}$core -max 5.000 $core_outputs
 
-# Uplink read data comes straight from B_DOUT of bank 2N+1. Its slow clock-to-output at the
-# 0.064 pF pin limit is 6.70 ns, 7.03 ns with the 5% derate, and a short wire to this pin
-# makes 7.1 ns. That leaves 0.66 ns here for the input buffer and the capturing flop's setup.
+# Uplink read data leaves a register beside bank 2N+1 in the top, so it gets the same 5.0 ns as
+# the other core inputs. The earlier 7.1 ns came from B_DOUT itself and left too little room for
+# hold repair at the fast corner.
 set_input_delay {*}$core -min 0.000 [get_ports ul_rd_data*]
-set_input_delay {*}$core -max 7.100 [get_ports ul_rd_data*]
+set_input_delay {*}$core -max 5.000 [get_ports ul_rd_data*]
 
 # TRANSMIT TIMING
 # The strobe, HFN and BFN leave registers of tx_timing in the top's south strip, up to 3 mm away.
