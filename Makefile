@@ -1,20 +1,24 @@
 include tools/tools.mk
+include checks/checks.mk
 
 THREADS ?= 8
 LEVELS := fde_link fde_top
 CORNERS := slow typ fast
 VIEWS := build/fde_link/abstract
+PYTHON_EXE ?= python3
 PNR_HOOKS ?= tools/hooks
 
-.PHONY: all ci place route images check-floorplan check-floorplan-bad clean-layout
+.PHONY: all ci place route final images check-floorplan check-floorplan-bad clean-layout
 all: place
 
 # CONTINUOUS INTEGRATION
-# The bench at both levels, the flow through placement at full size, the early sign-off of
-# each placed level and the floorplan check, with its run on a bad layout.
+# The bench at both levels, the flow through detailed routing at full size, the early sign-off
+# of each placed level and the floorplan check, with its run on a bad layout. The routing stage
+# stops on a router violation, an unrouted net or negative slack that signoff/pending does not
+# list.
 SIGNOFF := signoff
 CI_OUT := build/ci
-CI_TARGETS += tools-present ci-bench check-floorplan-bad check-floorplan ci-early
+CI_TARGETS += tools-present ci-bench route check-floorplan-bad check-floorplan ci-early
 ci: $(CI_TARGETS)
 
 .PHONY: ci-bench ci-early
@@ -22,7 +26,7 @@ ci-bench:
 	$(SIGNOFF) run signoff/fde_link.toml --only lock,design,bench --out $(CI_OUT)/fde_link
 	$(SIGNOFF) run signoff/fde_top.toml --only lock,design,bench --out $(CI_OUT)/fde_top
 
-ci-early: place
+ci-early: route
 	$(SIGNOFF) run signoff/fde_link.toml --early build/fde_link/3_place.def --out $(CI_OUT)/fde_link.early
 	$(SIGNOFF) run signoff/fde_top.toml --early build/fde_top/3_place.def --out $(CI_OUT)/fde_top.early
 
@@ -48,25 +52,41 @@ build/$(1)/3_place.odb: build/$(1)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl
 	$$(STAGE_ENV_$(1)) $$(PNR) -threads $$(THREADS) -exit -no_splash \
 		-log build/$(1)/logs/3_place.log flow/place.tcl
 
-build/$(1)/4_cts.odb: build/$(1)/3_place.odb flow/cts.tcl $$(wildcard tools/hooks/cts.tcl)
+build/$(1)/4_cts.odb: build/$(1)/3_place.odb flow/cts.tcl flow/shift_hold.tcl constraints/$(1).shift.sdc \
+		$$(wildcard tools/hooks/cts.tcl)
 	$$(STAGE_ENV_$(1)) $$(PNR) -threads $$(THREADS) -exit -no_splash \
 		-log build/$(1)/logs/4_cts.log flow/cts.tcl
+	$$(STAGE_ENV_$(1)) SDC=constraints/$(1).shift.sdc $$(PNR) -threads $$(THREADS) -exit -no_splash \
+		-log build/$(1)/logs/4_cts_shift.log flow/shift_hold.tcl
 
-build/$(1)/5_route.odb: build/$(1)/4_cts.odb flow/route.tcl
+build/$(1)/5_1_grt.odb: build/$(1)/4_cts.odb flow/global_route.tcl flow/edge_diodes.tcl
+	$$(STAGE_ENV_$(1)) $$(PNR) -threads $$(THREADS) -exit -no_splash \
+		-log build/$(1)/logs/5_1_grt.log flow/global_route.tcl
+
+build/$(1)/5_route.odb: build/$(1)/5_1_grt.odb flow/route.tcl $$(wildcard tools/hooks/route.tcl)
 	$$(STAGE_ENV_$(1)) $$(PNR) -threads $$(THREADS) -exit -no_splash \
 		-log build/$(1)/logs/5_route.log flow/route.tcl
 
-doc/img/$(1)_placed.png: build/$(1)/3_place.odb flow/image.tcl
+build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v &: build/$(1)/5_route.odb flow/finish.tcl
+	$$(STAGE_ENV_$(1)) $$(PNR) -threads $$(THREADS) -exit -no_splash \
+		-log build/$(1)/logs/6_final.log flow/finish.tcl
+
+build/$(1)/6_final.gds: build/$(1)/6_final.def flow/merge_gds.py $$(GDS_BLOCKS_$(1))
+	$$(PYTHON_EXE) flow/merge_gds.py $(1) build/$(1)/6_final.def $$@ $$(GDS_BLOCKS_$(1))
+
+doc/img/$(1)_routed.png: build/$(1)/6_final.def flow/image.tcl flow/$(1)/settings.tcl
 	mkdir -p doc/img
-	QT_QPA_PLATFORM=offscreen LEVEL=$(1) OUT=build/$(1) DEF=build/$(1)/3_place.def PNG=$$@ PARTITION_VIEWS=$(VIEWS) \
+	QT_QPA_PLATFORM=offscreen LEVEL=$(1) OUT=build/$(1) DEF=build/$(1)/6_final.def PNG=$$@ PARTITION_VIEWS=$(VIEWS) \
 		$$(OPENROAD) -threads $$(THREADS) -exit -no_splash -log build/$(1)/logs/image.log flow/image.tcl
 
-.PHONY: $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-route check-floorplan-$(1)
+.PHONY: $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final check-floorplan-$(1)
 $(1)-floorplan: build/$(1)/1_floorplan.odb
 $(1)-pdn: build/$(1)/2_pdn.odb
 $(1)-place: build/$(1)/3_place.odb
 $(1)-cts: build/$(1)/4_cts.odb
+$(1)-grt: build/$(1)/5_1_grt.odb
 $(1)-route: build/$(1)/5_route.odb
+$(1)-final: build/$(1)/6_final.gds
 
 check-floorplan-$(1): build/$(1)/3_place.odb
 	LEVEL=$(1) DEF=build/$(1)/3_place.def PARTITION_VIEWS=$(VIEWS) \
@@ -82,13 +102,13 @@ $(VIEWS)/views.sdc: $(SDC_fde_link)
 	mkdir -p $(VIEWS)
 	awk '/^[ \t]*set_driving_cell/ { skip = 1 } !skip { print } { if (!/\\$$/) skip = 0 }' $< > $@
 
-$(VIEWS)/fde_link.lef: build/fde_link/5_route.odb flow/abstract.tcl $(VIEWS)/views.sdc
+$(VIEWS)/fde_link.lef: build/fde_link/6_final.odb flow/abstract.tcl $(VIEWS)/views.sdc
 	LEVEL=fde_link OUT=build/fde_link VIEWS=$(VIEWS) CORNER=slow WRITE_LEF=1 \
 		$(PNR) -threads $(THREADS) -exit -no_splash -log build/fde_link/logs/abstract_slow.log flow/abstract.tcl
 
 $(VIEWS)/fde_link_slow.lib: $(VIEWS)/fde_link.lef
 
-$(VIEWS)/fde_link_typ.lib $(VIEWS)/fde_link_fast.lib: $(VIEWS)/fde_link_%.lib: build/fde_link/5_route.odb flow/abstract.tcl $(VIEWS)/views.sdc
+$(VIEWS)/fde_link_typ.lib $(VIEWS)/fde_link_fast.lib: $(VIEWS)/fde_link_%.lib: build/fde_link/6_final.odb flow/abstract.tcl $(VIEWS)/views.sdc
 	LEVEL=fde_link OUT=build/fde_link VIEWS=$(VIEWS) CORNER=$* \
 		$(PNR) -threads $(THREADS) -exit -no_splash -log build/fde_link/logs/abstract_$*.log flow/abstract.tcl
 
@@ -97,10 +117,14 @@ build/fde_top/1_floorplan.odb: $(VIEWS)/fde_link.lef $(foreach corner,$(CORNERS)
 .PHONY: fde_link-abstract
 fde_link-abstract: $(VIEWS)/fde_link.lef $(foreach corner,$(CORNERS),$(VIEWS)/fde_link_$(corner).lib)
 
+# The top's GDS takes the partition's drawn layout, with its abstract for the placement.
+GDS_BLOCKS_fde_top := $(VIEWS)/fde_link.lef build/fde_link/6_final.gds
+
 # SUMMARY TARGETS
 place: $(foreach level,$(LEVELS),build/$(level)/3_place.odb)
 route: $(foreach level,$(LEVELS),build/$(level)/5_route.odb)
-images: $(foreach level,$(LEVELS),doc/img/$(level)_placed.png)
+final: $(foreach level,$(LEVELS),build/$(level)/6_final.gds)
+images: $(foreach level,$(LEVELS),doc/img/$(level)_routed.png)
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
 
 # The check must fail on this layout, which breaks several of its rules on purpose.

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 set corner $::env(CORNER)
 set views $::env(VIEWS)
 set ::clock_tree_built 1
-read_db $out/5_route.odb
+read_db $out/6_final.odb
 read_libraries $corner
 read_sdc $views/views.sdc
 source $rc_script

@@ -31,15 +31,22 @@ proc read_abstracts {} {
     }
 }
 
-# Timing views of one corner: the kit, the memories and any hardened partitions.
-proc read_libraries {corner} {
+# Timing views of the kit, the memories and any hardened partitions. With more than one corner,
+# each corner gets its own scene, so that repairs see setup at slow and hold at fast together.
+proc read_libraries {args} {
     global kit corner_suffix memory_corner_suffix memories partitions
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_suffix($corner).lib
-    foreach memory $memories {
-        read_liberty $kit/sg13g2_sram/lib/${memory}_$memory_corner_suffix($corner).lib
+    if {[llength $args] > 1} {
+        define_corners {*}$args
     }
-    foreach partition $partitions {
-        read_liberty $::env(PARTITION_VIEWS)/${partition}_$corner.lib
+    foreach corner $args {
+        set scene [expr {[llength $args] > 1 ? [list -corner $corner] : {}}]
+        read_liberty {*}$scene $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_suffix($corner).lib
+        foreach memory $memories {
+            read_liberty {*}$scene $kit/sg13g2_sram/lib/${memory}_$memory_corner_suffix($corner).lib
+        }
+        foreach partition $partitions {
+            read_liberty {*}$scene $::env(PARTITION_VIEWS)/${partition}_$corner.lib
+        }
     }
 }
 
@@ -75,7 +82,7 @@ proc resume {name {clock_tree_built 0}} {
     global out
     set ::clock_tree_built $clock_tree_built
     read_db $out/$name.odb
-    read_libraries slow
+    read_libraries slow fast
     read_sdc $::env(SDC)
     source $::rc_script
 }

@@ -3,6 +3,17 @@ source [file join [file dirname [info script]] common.tcl]
 resume 2_pdn
 set_dont_use $dont_use_cells
 
+# LEVEL PLACEMENT
+# A level may place groups of cells on legal sites by its own rules. They are held there while
+# the rest is placed and repaired around them.
+set held_cells {}
+foreach script $placement_scripts {
+    source $flow_dir/$level/$script
+}
+foreach inst $held_cells {
+    $inst setPlacementStatus FIRM
+}
+
 # GLOBAL PLACEMENT
 global_placement -density $place_density -routability_driven -timing_driven
 
@@ -10,11 +21,15 @@ global_placement -density $place_density -routability_driven -timing_driven
 source $flow_dir/scan_stitch.tcl
 
 # DESIGN REPAIR
+buffer_ports -outputs
 estimate_parasitics -placement
 repair_design
 
 # DETAILED PLACEMENT
 detailed_placement
+foreach inst $held_cells {
+    $inst setPlacementStatus PLACED
+}
 optimize_mirroring
 check_placement -verbose
 

@@ -4,8 +4,13 @@ set partitions {}
 set test_clock_ports {}
 
 # FLOORPLAN
-set die_area {0 0 1460 730}
-set core_area {2.4 3.78 1457.28 725.76}
+# At CONTEXTS = 12 the placed cells take about 586,500 um2 (469,900 from synthesis, with scan,
+# ties, diodes and repair), which needs 946,000 um2 at 62%. The SRAM band adds 1,425.7 x 152.0 um
+# with its halos. A core of 1,495.2 x 774.9 um (205 rows) leaves 62.3% to the cells. The long
+# side stays as short as the SRAM band allows, because in the top it sets the height of the
+# north-east leg and so the width that the elbow can have under the area cap.
+set die_area {0 0 1500 782.46}
+set core_area {2.4 3.78 1497.6 778.68}
 set utilization_target 62.0
 set utilization_band {57.0 65.0}
 
@@ -21,10 +26,8 @@ set serdes_order {rx_clk serdes_rx_data serdes_tx_data tx_clk}
 set serdes_pin_start 300.0   ;# from the west end of the north side
 set serdes_pin_pitch 2.88
 set serdes_pin_layer Metal4
-# Uplink read data comes first, at the south end nearest the banks, because it arrives
-# straight from a bank output with little of the cycle left.
 set core_pin_order {ul_rd_data ul_* dl_* dfe_* hop_* core_clk tmg_* link_* cfg_* *_rst_n test_mode scan_*}
-set core_pin_start 151.2     ;# from the south end of the east side
+set core_pin_start 20.16     ;# from the south end of the east side
 set core_pin_pitch 0.42
 set core_pin_layers {Metal3 Metal5}
 set pin_size {0.2 1.0}
@@ -42,6 +45,7 @@ set signal_layers {Metal2 Metal5}   ;# Metal1 holds the cell pins and rails
 set clock_layers {Metal2 Metal5}
 
 # PLACEMENT
+set placement_scripts {}
 set place_density 0.70
 
 # CLOCK TREE
@@ -50,16 +54,25 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60
-set clock_max_skew 0.40   ;# ns, within a level
-set hold_margin 0.05
+set clock_max_skew 0.25   ;# ns, leaves the top 0.55 ns of the 0.8 ns across the hierarchy
+set hold_margin 0.10   ;# ns, the SRAM inputs need it at the fast corner
+
+# ROUTING REPAIR
+set route_setup_margin 0.05
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10   ;# percent below the antenna ratios
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # GLOBAL ROUTING
 # Less of Metal2 and Metal3 is offered to the global router, because the cell pins and the
 # detailed router's way into them crowd those layers.
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
+# LANE CHANNELS
+set lane_channels {}
+
 # PICTURE
-set image_width 640   ;# pixels
+set image_width 500   ;# pixels
 
 # SCAN
 set scan_twins {

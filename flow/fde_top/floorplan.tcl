@@ -59,7 +59,52 @@ foreach {pair origin} $bank_pairs {
 }
 
 # ROWS
+# The floorplan lays rows over the bounding box, so the part of each row inside the notch is
+# taken off before the rows are cut around the macros.
+set core_xs [lmap {x y} $core_area {set x}]
+foreach {x y} $core_area {
+    if {$x > [tcl::mathfunc::min {*}$core_xs] && $x < [tcl::mathfunc::max {*}$core_xs]} {
+        set notch_east_core [expr {round($x * $dbu)}]
+        set notch_south_core [expr {round($y * $dbu)}]
+    }
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $notch_south_core || [$box xMin] >= $notch_east_core} {
+        continue
+    }
+    set site [$row getSite]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set row_end [$box xMax]
+    odb::dbRow_destroy $row
+    set sites [expr {($row_end - $notch_east_core) / [$site getWidth]}]
+    if {$sites > 0} {
+        odb::dbRow_create $block $name $site $notch_east_core [$box yMin] $orient HORIZONTAL $sites [$site getWidth]
+    }
+}
 cut_rows -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach channel $lane_channels {
+        lassign [lmap value $channel {expr {round($value * $dbu)}}] cx0 cy0 cx1 cy1
+        if {[$box xMin] >= $cx0 && [$box xMax] <= $cx1 && [$box yMin] >= $cy0 && [$box yMax] <= $cy1} {
+            odb::dbRow_destroy $row
+            break
+        }
+    }
+}
+
+# PAIR CHANNELS
+# Soft blockages keep global placement out of the pair channels, which are left to the bank
+# read logic that is put there on purpose, to legalization and to the repairs.
+set bank_height [expr {double([[[ord::get_db] findMaster $bank_master] getWidth]) / $dbu}]
+foreach {pair origin} $bank_pairs {
+    lassign $origin x y
+    set x0 [expr {round(($x + $turned_width + [lindex $macro_halo 0]) * $dbu)}]
+    set x1 [expr {round(($x + $turned_width + $bank_channel - [lindex $macro_halo 0]) * $dbu)}]
+    [odb::dbBlockage_create $block $x0 [expr {round($y * $dbu)}] $x1 [expr {round(($y + $bank_height) * $dbu)}]] setSoft
+}
 
 # PINS
 source $flow_dir/$level/pins.tcl

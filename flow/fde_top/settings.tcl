@@ -5,38 +5,55 @@ set test_clock_ports {scan_clk}
 
 # FLOORPLAN
 # The bounding box less the north-west notch, where the SerDes sits. The notch is kept free on
-# every layer.
-set die_area {0 0 2860 0 2860 3060 1200 3060 1200 1580 0 1580}
-set core_area {2.4 3.78 2857.44 3.78 2857.44 3054.24 1202.4 3054.24 1202.4 1576.26 2.4 1576.26}
-set notch {0 1580 1200 3060}
+# every layer. The box is 2,773.92 x 3,144.66 um and the notch 1,145.76 x 1,512.96 um, 19.9% of
+# it, which leaves 6.99 mm2 for the L. The notch's east edge is the one free size, and the L
+# grows by the height of the south leg (1,632 um) for each micron it moves east.
+set die_area {0 0 2773.92 0 2773.92 3144.66 1145.76 3144.66 1145.76 1631.7 0 1631.7}
+set core_area {2.4 3.78 2771.52 3.78 2771.52 3137.4 1148.16 3137.4 1148.16 1629.18 2.4 1629.18}
+set notch {0 1631.7 1145.76 3144.66}
 set notch_clearance 2.0
 set utilization_target 62.0
 set utilization_band {57.0 65.0}
 
 # PARTITIONS
-# South-west leg from the south: 20 um margin, u_link0, 50 um channel, u_link1, 50 um setback.
-# North-east leg from the west: 50 um setback, u_link2, 50 um channel, u_link3, 100 um strip.
-# MYR90 turns the partition's north side to the west and its east side to the south.
+# South-west leg from the south: 10 um margin, u_link0, 25 um channel, u_link1, 31 um setback.
+# North-east leg from the west: 28 um setback, u_link2, 25 um channel, u_link3, 5 um halo,
+# 10 um above u_link1. Origins lie on the 0.48 x 0.42 um track grid.
+# MYR90 (FE in DEF) turns the partition's north side to the west and its east side to the south.
 set partition_places {
-    u_link0 {49.92 20.16 R0}
-    u_link1 {49.92 800.1 R0}
-    u_link2 {1250.4 1550.0 MYR90}
-    u_link3 {2030.4 1550.0 MYR90}
+    u_link0 {30.24 10.08 R0}
+    u_link1 {30.24 817.74 R0}
+    u_link2 {1176.0 1610.28 MYR90}
+    u_link3 {1983.84 1610.28 MYR90}
 }
+
+# LANE CHANNELS
+# Lanes 0 and 3 run through the top to the far partition of their leg: lane 0 down the west
+# margin, lane 3 along the north margin and down between u_link2 and u_link3. These two strips
+# have no rows, so that no strap vias or cells stand in the way of the 81 wires of a lane.
+set lane_channels {
+    {2.4 3.78 30.24 1629.18}
+    {1958.46 1610.28 1983.84 3137.4}
+}
+set lane_channel_adjustment 0.1
 
 # DELAY MEMORY BANKS
 # Bank 2p holds link p's downlink rings and bank 2p+1 its uplink rings. Each pair faces its
 # channel: the west bank turned R90 and the east one MXR90, so that equal bits face each other.
+# The pairs stand two by two in the elbow, uplink pairs to the west and links 2 and 3 in the
+# upper row. The columns stand 540 um apart, nine strap pitches, so that every pair channel
+# lies alike on the TopMetal1 grid. The 30 um under the lower row carry the south pins that lie
+# under the west column.
 set bank_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set bank_index_pattern {u_bank([0-9]+)}
-set bank_channel 60.46
+set bank_channel 35.0
 set bank_pairs {
-    {1 3} {1710.0 80.0}
-    {0 2} {2230.0 80.0}
-    {5 7} {1710.0 785.49}
-    {4 6} {2230.0 785.49}
+    {1 3} {1751.52 30.24}
+    {0 2} {2291.52 30.24}
+    {5 7} {1751.52 725.76}
+    {4 6} {2291.52 725.76}
 }
-set macro_halo {10.0 10.0}   ;# x y, kept free of standard cells
+set macro_halo {5.0 5.0}   ;# x y, kept free of standard cells
 
 # PINS
 # Lane pins follow the partitions' own pins. Lanes 0 and 3 are shifted to the ends of the
@@ -48,24 +65,33 @@ set lane_ports {
 }
 set lane_shift {
     0 {west 10.08}
-    3 {north 3050.0}
+    3 {north 3134.66}
 }
 set notch_corner_port tx_clk
 set notch_pin_setback 0.25
 set east_pin_order {dfe_dl_valid dfe_dl_ready dfe_dl_tag0 dfe_dl_iq0 dfe_dl_tag1 dfe_dl_iq1
     dfe_ul_valid dfe_ul_ready dfe_ul_tag0 dfe_ul_iq0 dfe_ul_tag1 dfe_ul_iq1}
-set east_pin_center 775.0
-set east_pin_pitch 2.52
+set east_pin_center 1500.0
+set east_pin_pitch 0.84
 set south_pin_order {scan_in scan_out scan_en test_mode scan_clk *rst*_n core_clk frame_pulse reg_*}
-set south_pin_start 1560.0
-set south_pin_pitch 4.8
+set south_pin_start 1540.32
+set south_pin_pitch 0.96
 set vertical_pin_layer Metal4
 set horizontal_pin_layer Metal3
 set pin_size {0.2 1.0}
 
 # POWER GRID
 set rail_width 0.44
-set strap_topmetal1 {3.0 60.0}    ;# width pitch, over the top's own logic and the banks
+# Every pair channel's rows get a VSS strap 1.5 um in from their west end and a VDD strap
+# 15 um east of it. The offset of the pattern is taken from the first channel.
+set strap_topmetal1 {3.0 60.0 15.0}    ;# width pitch spacing, over the top's own logic and the banks
+set strap_channel_inset 1.5
+# The core straps stop at the partitions' halos and at the notch. Added straps join the rows
+# that the regular ones miss: VDD in the lane channel between the north-east partitions and VSS
+# in the setback east of the notch. The setback under the notch gets a TopMetal2 strap of the
+# net that the regular TopMetal2 straps leave out there, since its TopMetal1 pieces end at
+# u_link1 and at the notch.
+set link_straps {VDD 1968.0 VSS 1164.5}   ;# net and centre of a TopMetal1 strap
 set strap_topmetal2 {5.0 60.0}    ;# width pitch, the partitions' TopMetal1 pitch
 set feed_length 10.0              ;# supply pins at the ends of the TopMetal2 straps
 
@@ -74,6 +100,7 @@ set signal_layers {Metal2 Metal5}
 set clock_layers {Metal2 Metal5}
 
 # PLACEMENT
+set placement_scripts {place_banks.tcl}
 set place_density 0.62
 
 # CLOCK TREE
@@ -83,12 +110,18 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_max_skew 0.40   ;# ns, within a level
-set hold_margin 0.05
+set hold_margin 0.10   ;# ns, the bank inputs need it at the fast corner
+
+# ROUTING REPAIR
+set route_setup_margin 0.05
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10   ;# percent below the antenna ratios
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # GLOBAL ROUTING
 # Less of Metal2 and Metal3 is offered to the global router, because the cell pins and the
 # detailed router's way into them crowd those layers.
-set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set routing_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 
 # PICTURE
 set image_width 1000   ;# pixels, enough to show the cells
