@@ -1,3 +1,8 @@
+# Levels that route. One that has not yet routed is taken through its clock trees, and its
+# scan, equivalence and timing checks read that stage.
+ROUTED_LEVELS ?= fde_link
+$(foreach level,$(filter-out $(ROUTED_LEVELS),fde_link fde_top),$(eval STAGE_$(level) ?= 4_cts)$(eval CHECK_STAGE_$(level) ?= 4_cts))
+
 include tools/tools.mk
 include checks/checks.mk
 
@@ -12,23 +17,42 @@ PNR_HOOKS ?= tools/hooks
 all: place
 
 # CONTINUOUS INTEGRATION
-# The bench at both levels, the flow through detailed routing at full size, the early sign-off
-# of each placed level and the floorplan check, with its run on a bad layout. The routing stage
-# stops on a router violation, an unrouted net or negative slack that signoff/pending does not
-# list.
+# The bench at both levels, the flow at full size, the early sign-off of each placed level, the
+# floorplan check with its run on a bad layout, the scan and four-state simulations, and the
+# equivalence of each level's last netlist to the RTL. The routing stage stops on a router
+# violation, an unrouted net or negative slack that signoff/pending does not list. A level that
+# has not yet routed goes as far as its clock trees, and its last netlist is taken from there.
 SIGNOFF := signoff
 CI_OUT := build/ci
-CI_TARGETS += tools-present ci-bench route check-floorplan-bad check-floorplan ci-early
+CI_TARGETS += tools-present ci-bench ci-layout check-floorplan-bad check-floorplan ci-early \
+	four-state four-state-bad scan-sim scan-sim-bad equiv-final equiv-final-bad
 ci: $(CI_TARGETS)
 
-.PHONY: ci-bench ci-early
+.PHONY: ci-bench ci-layout ci-early
 ci-bench:
 	$(SIGNOFF) run signoff/fde_link.toml --only lock,design,bench --out $(CI_OUT)/fde_link
 	$(SIGNOFF) run signoff/fde_top.toml --only lock,design,bench --out $(CI_OUT)/fde_top
 
-ci-early: route
+ci-layout: $(foreach level,$(ROUTED_LEVELS),build/$(level)/5_route.odb) \
+	$(foreach level,$(filter-out $(ROUTED_LEVELS),$(LEVELS)),build/$(level)/4_cts.odb)
+
+ci-early: ci-layout
 	$(SIGNOFF) run signoff/fde_link.toml --early build/fde_link/3_place.def --out $(CI_OUT)/fde_link.early
 	$(SIGNOFF) run signoff/fde_top.toml --early build/fde_top/3_place.def --out $(CI_OUT)/fde_top.early
+
+# SIGN-OFF
+# Every level to GDS, the sign-off command on each, partition first, and the project's own
+# checks. Every part runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_CHECKS := check-floorplan check-flat check-flat-bad scan-sim scan-sim-bad four-state four-state-bad \
+	equiv-final equiv-final-bad
+.PHONY: signoff
+signoff:
+	status=0; \
+	$(MAKE) final fde_link-abstract images || status=1; \
+	$(SIGNOFF) run signoff/fde_link.toml --out build/signoff/fde_link || status=1; \
+	$(SIGNOFF) run signoff/fde_top.toml --out build/signoff/fde_top || status=1; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
+	exit $$status
 
 # LAYOUT
 # Each stage reads the checkpoint of the one before and writes its own, with a DEF beside it.

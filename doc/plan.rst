@@ -557,11 +557,14 @@ Nothing else may sit on this path and each run reports its slack. If a run needs
 the banks' clock is taken early from a leaf branch that splits no more than
 about 1.5 ns above their clock pins, within the 0.8 ns skew limit.
 
-The uplink read data enters its partition straight from B_DOUT. That path
-has 8.00 - 0.24 - 6.98 - 0.30 = 0.48 ns for the wire, one buffer and any
-lateness of the capture clock in the partition against the bank clock. To keep
-it short the capture flops sit at the partition pins and the uplink banks
-stand next to the core-side pins of the partitions. The 256x32 SRAMs give 5.25 to 5.57 ns, which
+The uplink read data is registered beside its bank in the top, in the same
+way, and reaches its partition one core cycle later from that register. The
+first layout took it straight from B_DOUT into the partition, which left
+0.48 ns for the wire, a buffer and the capture clock's lateness, and the
+routed partition could not meet both setup at the slow corner and hold at
+the fast one. The register costs one core cycle of uplink delay, which no
+limit bounds, and gives the partition's ``ul_rd_data`` pins the 5.0 ns budget
+of the other core inputs. The 256x32 SRAMs give 5.25 to 5.57 ns, which
 leaves about 1.8 ns inside the partition.
 
 Floorplan

@@ -59,6 +59,7 @@ output_ns = [0.0, 5.0]
 name = "hop_in_*"
 modes = ["func"]
 input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = "dl_*"
