@@ -33,8 +33,6 @@ set_output_delay {*}$shift -min 0.000 [all_outputs]
 set_output_delay {*}$shift -max 10.000 [all_outputs]
 
 # RESETS
-# In shift mode the reset pins reach the flops directly. They stay asynchronous, so they are
-# bounded without a hold requirement.
-set resets [get_ports {core_rst_n rx_rst*_n tx_rst_n}]
-set_max_delay 6.000 -ignore_clock_latency -from $resets
-set_false_path -hold -from $resets
+# The tester holds every reset pin high while it shifts, so the pins are constants in this mode
+# and the paths from them to the flops' reset pins are not timed.
+set_case_analysis 1 [get_ports {core_rst_n rx_rst*_n tx_rst_n}]

@@ -21,7 +21,7 @@ global_placement -density $place_density -routability_driven -timing_driven
 source $flow_dir/scan_stitch.tcl
 
 # DESIGN REPAIR
-buffer_ports -outputs
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 

@@ -103,9 +103,3 @@ scheme = "reset"
 from = ["core_rst_n", "tx_rst_n"]
 modes = ["func"]
 reason = "raw reset pins, which reach only reset synchronizers and two-stage clears in the top"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "tx_rst_n"]
-modes = ["shift"]
-reason = "in shift mode the reset synchronizers pass each pin straight to the flops, and the tester holds the resets while it shifts"
