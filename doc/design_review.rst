@@ -107,8 +107,7 @@ says whether the covering test or run has passed yet.
        high. A sample with no room is dropped, counted per tag and raises
        ``reg_irq``. A link in reset suppresses only its own tags.
      - ``test=backpressure``, ``test=workload`` (``rx_latency_ns``)
-     - backpressure passed; rx latency open until measured with the deskew
-       fill left out
+     - passed; rx latency 161.08 ns with the deskew fill left out
    * - 9
      - Rings read before they are written. A context with a delay of 245
        samples, enabled after ``core_rst_n``, reads unwritten slots for about
@@ -120,7 +119,7 @@ says whether the covering test or run has passed yet.
        delay, counted from reset, enable or a change of base or length,
        which is allowed only while the context is disabled.
      - ``test=contexts``, the four-state simulation after reset
-     - test=contexts passed; four-state run not yet written
+     - passed (``make four-state``)
    * - 10
      - Transmit buffer words not tied to basic-frame slots. The mapper wrote
        a plain stream of IQ words and the framer read them in order. After
@@ -174,7 +173,7 @@ says whether the covering test or run has passed yet.
        data. The uplink drops a write into a full ring. The range stays 1 to
        ring length less one, and a context outside it stays silent.
      - ``test=limits``, ``test=contexts``
-     - not yet run
+     - passed
    * - 14
      - Stale samples after a flush. When a link loses sync, or
        ``rx_rstN_n`` is asserted alone, its receive buffer is flushed. If
@@ -186,10 +185,20 @@ says whether the covering test or run has passed yet.
        count of all its downlink contexts. A context already restarted at
        each release of its link, so the rule was added to the specification
        and the model.
-     - ``test=limits``, ``test=sync``, ``test=reset_rx``
-     - not yet run
+     - ``test=sync``, ``test=reset_rx``
+     - passed
+   * - 15
+     - Uplink delay lost after an underflow. A context whose ring runs
+       empty gives zeros, but it stayed started, so once its source came
+       back every sample left at once and the programmed delay was gone
+       until the context was disabled.
+     - medium
+     - A read from an empty ring clears the context's started state, so it
+       gives zeros until the ring again holds ``DELAY`` samples.
+     - ``test=registers`` (context underflow), ``test=hop``
+     - passed; no test yet measures the delay after the source returns
 
-Rows 13 and 14 were found after the RTL was written.
+Rows 13 to 15 were found after the RTL was written.
 
 The reviews also recomputed the link and DFE rates, the hyperframe
 arithmetic, the bank port loads, the ring lengths, the macro sizes, the

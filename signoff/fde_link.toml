@@ -180,3 +180,8 @@ scheme = "reset"
 from = ["core_rst_n", "rx_rst_n", "tx_rst_n"]
 modes = ["func"]
 reason = "raw reset pins, which reach only reset synchronizers and the two-stage clears of the other domains"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the link block's register fields end at bit 24, so the upper bits of a write have no destination"
