@@ -223,11 +223,12 @@ Release and deskew
     latest hyperframe mark is readable. The read pointer then jumps to the
     mark, and the number of words written after the mark word in that
     cycle (write pointer less mark, less one) is kept as the link's deskew
-    fill and shown in ``RX_FILL``. From then on a word is read whenever
-    the buffer holds more than the deskew fill, which is as soon as the
-    word that comes deskew fill words after it has been written. A link
-    whose mark has already been overwritten at arming (more than 256 words
-    early) sets the overflow event and tries again at the next strobe. A
+    fill and shown in ``RX_FILL``. The mark word is read in that same
+    cycle, and from then on a word is read whenever the buffer holds more
+    than the deskew fill, which is as soon as the word that comes deskew
+    fill words after it has been written. A link whose mark has already
+    been overwritten at arming (more than 256 words early) sets the
+    overflow event and tries again at the next strobe. A
     link that leaves sync is flushed and released again in the same way.
 
     With ``RX_DESKEW`` set at or after the latest link's mark, all links

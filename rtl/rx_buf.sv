@@ -55,6 +55,7 @@ module rx_buf
   logic [8:0] wgray_core;
   logic [8:0] rptr;
   logic read;
+  logic fetch;
   logic [7:0] fetch_addr;
   logic [31:0] read_data;
 
@@ -68,7 +69,7 @@ module rx_buf
     .a_addr(wptr[7:0]),
     .a_data(wr_data),
     .b_clk (core_clk),
-    .b_read(released),
+    .b_read(fetch),
     .b_addr(fetch_addr),
     .b_data(read_data)
   );
@@ -311,14 +312,21 @@ module rx_buf
   // The memory fetches the next word at every edge while the link is
   // released, so its data is ready in the cycle that the synchronized pointer
   // shows the word. The word was written at least one core cycle before.
-  // After a release the first fetch of the mark takes one cycle.
+  // While armed the memory fetches the mark instead, and the mark word is
+  // read in the release cycle itself. A later first read would find the
+  // words written meanwhile and read them in consecutive cycles, and that
+  // burst overruns the sample FIFO of the ring port, which takes one sample
+  // every second cycle.
   logic [8:0] hold;
   logic [8:0] hold_gray;
   logic [3:0] index;
   logic fetched;                      // released in the cycle before, so the fetch is of rptr
+  logic [8:0] mark_next;
 
+  assign mark_next = mark_take ? held_ptr : mark_ptr;
   assign read = released && fetched && (wgray_core != hold_gray);
-  assign fetch_addr = read ? rptr[7:0] + 8'd1 : rptr[7:0];
+  assign fetch = released || waiting || tmg_hf;
+  assign fetch_addr = !released ? mark_next[7:0] : read ? rptr[7:0] + 8'd1 : rptr[7:0];
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -340,10 +348,10 @@ module rx_buf
       hold_gray <= '0;
       index <= '0;
     end else if (release_now) begin
-      rptr <= mark_ptr;
-      hold <= wnow - 9'd1;
-      hold_gray <= to_gray(wnow - 9'd1);
-      index <= '0;
+      rptr <= mark_ptr + 9'd1;
+      hold <= wnow;
+      hold_gray <= wgray_core;
+      index <= 4'd1;
     end else if (!released) begin
       rptr <= wnow;
     end else if (read) begin
@@ -386,14 +394,14 @@ module rx_buf
       word_valid <= 1'b0;
       word_index <= '0;
     end else begin
-      word_valid <= read && !rx_reset_seen;
-      word_index <= index;
+      word_valid <= (read || release_now) && !rx_reset_seen;
+      word_index <= release_now ? 4'd0 : index;
     end
   end
 
   clk_gate u_data_gate (
     .clk    (core_clk),
-    .enable (read),
+    .enable (read || release_now),
     .scan_en(scan_en),
     .gclk   (data_clk)
   );
