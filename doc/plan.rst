@@ -256,7 +256,11 @@ The delay-memory write takes one cycle, and a second one for the second of
 two samples that finish in one IQ word, because bank port A writes one
 sample per cycle. Only IQ word 15 of a basic frame completes two slots (bits
 449 and 479 of the IQ block), and the control word that follows gives the
-ring port a free cycle to catch up.
+ring port a free cycle to catch up. This holds only while the buffer is
+read one word at a time, so the mark word is read in the release cycle
+itself. A later first read would leave a backlog that is read back to back,
+fill the ring port's two-entry FIFO and drop a sample at the next double
+slot.
 
 The fifth ``rx_clk`` period also carries the Gray write pointer to its first
 synchronizer flop. That takes at most 6.0 ns on the wire plus up to one core
@@ -607,7 +611,8 @@ The first row plus the 1,480 um of the notch gives the 3,060 um height.
 Partitions
 ~~~~~~~~~~
 
-A partition is 1,460 x 730 um. Its two SRAMs stand side by side along the
+A partition is 1,500 x 782.46 um, which holds its 23,400 cells at 62.6% after
+scan swap and placement. Its two SRAMs stand side by side along the
 south long side (2 x 702.83 = 1,405.7 um) with their pins facing north.
 The SerDes pins are on the west part of the north long side and the
 core-side pins on the south part of the east short side. The three clock

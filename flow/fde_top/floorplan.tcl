@@ -95,6 +95,11 @@ foreach row [$block getRows] {
     }
 }
 
+# LANE BUFFER KEEPOUTS
+foreach keepout $lane_buffer_keepouts {
+    odb::dbBlockage_create $block {*}[lmap value $keepout {expr {round($value * $dbu)}}]
+}
+
 # PAIR CHANNELS
 # Soft blockages keep global placement out of the pair channels, which are left to the bank
 # read logic that is put there on purpose, to legalization and to the repairs.

@@ -33,25 +33,32 @@ foreach name $signal_ports {
         dict lappend lane_pins $lane [list $name $x $y]
     }
 }
+# A shifted lane is packed at its own pitch from the given end, in the order of the partition pins.
 dict for {lane pins} $lane_pins {
-    set shift_x 0.0
-    set shift_y 0.0
     if {[dict exists $lane_shift $lane]} {
-        lassign [dict get $lane_shift $lane] end value
-        set xs [lmap pin $pins {lindex $pin 1}]
-        set ys [lmap pin $pins {lindex $pin 2}]
+        lassign [dict get $lane_shift $lane] end value pitch
+        set packed {}
         switch $end {
-            west {set shift_x [expr {$value - [tcl::mathfunc::min {*}$xs]}]}
-            north {set shift_y [expr {$value - [tcl::mathfunc::max {*}$ys]}]}
+            west {
+                foreach pin [lsort -real -increasing -index 1 $pins] {
+                    lappend packed [lreplace $pin 1 1 [expr {$value + [llength $packed] * $pitch}]]
+                }
+            }
+            north {
+                foreach pin [lsort -real -decreasing -index 2 $pins] {
+                    lappend packed [lreplace $pin 2 2 [expr {$value - [llength $packed] * $pitch}]]
+                }
+            }
         }
+        set pins $packed
     }
     foreach pin $pins {
         lassign $pin name x y
         if {$x < $notch_east} {
-            place_pin -pin_name $name -layer $vertical_pin_layer -location [list [expr {$x + $shift_x}] $below_notch] \
+            place_pin -pin_name $name -layer $vertical_pin_layer -location [list $x $below_notch] \
                 -pin_size $pin_size -placed_status
         } else {
-            place_pin -pin_name $name -layer $horizontal_pin_layer -location [list $beside_notch [expr {$y + $shift_y}]] \
+            place_pin -pin_name $name -layer $horizontal_pin_layer -location [list $beside_notch $y] \
                 -pin_size [lreverse $pin_size] -placed_status
         }
         lappend placed $name

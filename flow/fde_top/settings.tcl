@@ -29,10 +29,19 @@ set partition_places {
 
 # LANE CHANNELS
 # Lanes 0 and 3 run through the top to the far partition of their leg: lane 0 down the west
-# margin, lane 3 along the north margin and down between u_link2 and u_link3. These two strips
-# have no rows, so that no strap vias or cells stand in the way of the 81 wires of a lane.
+# margin and east between u_link0 and u_link1, lane 3 along the north margin and down between
+# u_link2 and u_link3. The strips that the lanes run along have no rows, so that no strap vias or
+# cells stand in the way of the 81 wires of a lane. The 25 um between u_link0 and u_link1 give
+# lane 0 only 120 tracks on Metal3 and Metal5, so that row strip is taken out up to the bank
+# column. The north margin keeps its rows for the port and hold buffers of lane 3, but only west
+# of the lane channel. East of it, over u_link3, a buffer would send its lane wires back and forth
+# through the margin.
+set lane_buffer_keepouts {
+    {1983.84 3110.28 2771.52 3137.4}
+}
 set lane_channels {
     {2.4 3.78 30.24 1629.18}
+    {2.4 792.54 1751.52 817.74}
     {1958.46 1610.28 1983.84 3137.4}
 }
 set lane_channel_adjustment 0.1
@@ -56,16 +65,18 @@ set bank_pairs {
 set macro_halo {5.0 5.0}   ;# x y, kept free of standard cells
 
 # PINS
-# Lane pins follow the partitions' own pins. Lanes 0 and 3 are shifted to the ends of the
-# notch edges, from where the top routes them to the far partition of their leg.
+# Lane pins follow the partitions' own pins. Lanes 0 and 3 are packed at the ends of the notch
+# edges, from where the top routes them to the far partition of their leg. The setback beside
+# u_link2 is taken up by lane 2 and its port and hold buffers, so lane 3 is packed at the Metal3
+# pitch and all but about ten of its pins lie level with the north margin.
 set lane_ports {
     {serdes_rx([0-9])_data} serdes_rx_data
     {serdes_tx([0-9])_data} serdes_tx_data
     {rx_clk([0-9])} rx_clk
 }
 set lane_shift {
-    0 {west 10.08}
-    3 {north 3134.66}
+    0 {west 10.08 0.96}
+    3 {north 3134.66 0.42}
 }
 set notch_corner_port tx_clk
 set notch_pin_setback 0.25
