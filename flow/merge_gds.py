@@ -4,7 +4,8 @@ import sys
 import klayout.db as db
 
 level, def_file, gds_file = sys.argv[1:4]
-blocks = sys.argv[4:]
+# The reader takes relative LEF and layout paths from the DEF's folder.
+blocks = [os.path.abspath(path) for path in sys.argv[4:]]
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 
