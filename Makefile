@@ -1,6 +1,6 @@
 # Levels that route. One that has not yet routed is taken through its clock trees, and its
 # scan, equivalence and timing checks read that stage.
-ROUTED_LEVELS ?= fde_link
+ROUTED_LEVELS ?= fde_link fde_top
 $(foreach level,$(filter-out $(ROUTED_LEVELS),fde_link fde_top),$(eval STAGE_$(level) ?= 4_cts)$(eval CHECK_STAGE_$(level) ?= 4_cts))
 
 include tools/tools.mk
