@@ -15,9 +15,13 @@ r02_first_layout, fde_top       d59ec69   detail route   -0.235    -3.0     -0.1
 r03_first_bench                 7713f19   bench          .         .        .       .         .           .
 r04_ci_placement, fde_link      a2a97b5   detail route   -0.017    0        -0.045  0         0           0.61 mm2
 r04_ci_placement, fde_top       a2a97b5   placement      +0.284    0        -0.146  .         .           0.21 mm2
+r05_partition_routed            7281fb5   GDS, views     +0.940    0        +0.070  0         0           0.59 mm2
+r06_first_signoff, fde_link     4a0e7e6   sign-off       +1.051    0        +0.068  0         0           0.65 mm2
+r06_first_signoff, fde_top      16ddd12   sign-off       -0.479    -14.7    +0.109  0         0           0.18 mm2
 ==============================  ========  =============  ========  =======  ======  ========  ==========  ===========
 
-In r02 and for the partition in r04 the WNS, TNS and hold are the flow's
+In r05 and r06 the figures are after detailed routing on extracted wires,
+and r06's come from the sign-off run. In r02 and for the partition in r04 the WNS, TNS and hold are the flow's
 figures at global route, the
 overflow and DRC count those of detailed routing. Placement slack is taken
 with ideal clocks and before hold repair, so hold at that stage is not a

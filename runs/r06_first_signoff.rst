@@ -88,7 +88,33 @@ detailed route, and a tighter skew bound of 0.20 ns gave -0.282 ns. Both were
 reverted. The remedy left is to build the early bank branch inside the
 clock-tree step. The miss is listed in ``signoff/pending``.
 
-TOP_RESULT
+The top's sign-off run (every group but DRC, LVS, gate-level simulation
+and mutants) ended ``SIGNOFF FAIL fde_top``: 19 groups passed, among them
+the bench, equivalence, grid, IR drop, routing, constraints and
+exceptions. Its failures, each now in ``signoff/pending``:
+
+::
+
+    fail setup/func/slow_1p08V_125C: -0.47863 ns, u_link0/ul_wr_data[23] to
+         u_dm_xbar.u_bank1.u_macro/A_DIN[23]; 89 of 4518 endpoints miss
+    fail output_setup/func/slow_1p08V_125C: -0.30597 ns, serdes_tx0_data[32]
+    fail hold/shift/slow_1p08V_125C: -0.50814 ns, scan_in[18] to
+         u_dm_xbar.g_uplink[0].return_q[0]/SCD
+    fail capacitance/func/slow_1p08V_125C: 39 pins over; worst
+         u_link0/serdes_tx_data[2] 491.2 fF (at most 300)
+    fail slew/func/slow_1p08V_125C: 45 pins over; worst 3.1 ns (at most 2.507)
+    fail nets: net12594 on Metal4 at u_dm_xbar.u_bank1.u_macro/A_ADDR[2]
+         (ratio 290.50, at most 200.00)
+    fail slew/func/typ_1p20V_25C: 166.92 ps (at most 150), 19 clock pins
+    fail drivers: scan_out[16] to scan_out[23]
+    fail reset/core_rst_n: chain 16 ends on u_tx_timing.u_core_run_sync.meta
+
+The flat checks on the two routed databases gave core_clk insertion 3.257
+ns and skew 1.017 ns (limit 0.8), rx_clk insertion 1.29 to 1.52 ns with
+0.238 ns of skew, tx_clk skew 0.373 ns across the partitions, and every one
+of the 16 Gray buses within 1.227 ns and 0.180 ns of spread. Flat timing
+misses setup by 0.346 ns in functional mode and hold by 0.673 ns in shift
+mode.
 
 Not checked
 -----------

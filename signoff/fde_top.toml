@@ -103,3 +103,8 @@ scheme = "reset"
 from = ["core_rst_n", "tx_rst_n"]
 modes = ["func"]
 reason = "raw reset pins, which reach only reset synchronizers and two-stage clears in the top"
+
+[[allow]]
+what = "unread_input"
+names = ["dfe_ul_iq0[15]", "dfe_ul_iq0[31]", "dfe_ul_iq1[15]", "dfe_ul_iq1[31]"]
+reason = "the DFE sends 15-bit I and Q sign-extended to 16 bits, and the sign copies in bits 15 and 31 carry nothing that the block stores"
