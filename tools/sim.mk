@@ -29,11 +29,13 @@ netlist_fde_top = $(call stage_netlist,fde_top)
 # SCAN CHAINS
 # The chains are traced in the netlists, and the simulator then shifts a pattern through each.
 build/sim/fde_link/chains.txt: $(netlist_fde_link) checks/scan/find_chains.tcl
+	mkdir -p build/sim/fde_link
 	tclsh checks/scan/find_chains.tcl fde_link $@ $(netlist_fde_link) > build/sim/fde_link/chains.log 2>&1 \
 		|| { cat build/sim/fde_link/chains.log; rm -f $@; exit 1; }
 	cat build/sim/fde_link/chains.log
 
 build/sim/fde_top/chains.txt: $(netlist_fde_link) $(netlist_fde_top) checks/scan/find_chains.tcl
+	mkdir -p build/sim/fde_top
 	tclsh checks/scan/find_chains.tcl fde_top $@ $(netlist_fde_link) $(netlist_fde_top) > build/sim/fde_top/chains.log 2>&1 \
 		|| { cat build/sim/fde_top/chains.log; rm -f $@; exit 1; }
 	cat build/sim/fde_top/chains.log
