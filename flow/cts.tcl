@@ -4,6 +4,11 @@ resume 3_place
 set_dont_use $dont_use_cells
 
 # CLOCK TREE
+# A level can ask for sinks that lead the rest of their tree, as the delay-memory banks' read
+# clocks do. The lead is given as a negative latency, which the tree builder turns into skew.
+foreach {pattern lead} $clock_leads {
+    set_clock_latency [expr {-$lead}] [get_pins $pattern]
+}
 set tree_options {}
 set repair_options {}
 hook cts

@@ -22,6 +22,24 @@ source $flow_dir/scan_stitch.tcl
 
 # DESIGN REPAIR
 buffer_ports -inputs -outputs
+
+# STRONG OUTPUTS
+# Outputs that drive long wires in the level above get a strong port buffer, which later repairs
+# keep. Hold buffers then go ahead of it, not between it and the port.
+set block [ord::get_db_block]
+foreach {pattern cell} $strong_outputs {
+    foreach port [get_ports $pattern] {
+        set net [[$block findBTerm [get_full_name $port]] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                $driver swapMaster [[ord::get_db] findMaster $cell]
+                set_dont_touch [get_cells [$driver getName]]
+            }
+        }
+        set_dont_touch [get_nets [$net getName]]
+    }
+}
 estimate_parasitics -placement
 repair_design
 

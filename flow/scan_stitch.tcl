@@ -23,7 +23,31 @@ foreach inst [$block getInsts] {
 # SYNCHRONIZER FIRST STAGES
 # A flop whose data input comes straight from a flop of another domain, a port, a partition or
 # a tie cell may be the first stage of a synchronizer. No chain may end on one, since its output
-# would then reach a scan port.
+# would then reach a scan port. Placement may already have buffered such a net, so the source is
+# traced back through buffers and inverters.
+proc net_sources {net} {
+    set sources {}
+    if {[llength [$net getBTerms]]} {
+        lappend sources port
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_} $master_name]} {
+            set input_net [[$inst findITerm A] getNet]
+            if {$input_net ne "NULL"} {
+                lappend sources {*}[net_sources $input_net]
+            }
+        } else {
+            lappend sources $inst
+        }
+    }
+    return $sources
+}
+
 array set first_stage {}
 dict for {domain flops} $flops_in {
     foreach inst $flops {
@@ -31,14 +55,11 @@ dict for {domain flops} $flops_in {
         if {$net eq "NULL"} {
             continue
         }
-        if {[llength [$net getBTerms]]} {
-            set first_stage([$inst getName]) 1
-        }
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} {
+        foreach source [net_sources $net] {
+            if {$source eq "port"} {
+                set first_stage([$inst getName]) 1
                 continue
             }
-            set source [$iterm getInst]
             set master [$source getMaster]
             if {[$master isBlock] || [string match sg13g2_tie* [$master getName]]
                 || ([info exists domain_of([$source getName])] && $domain_of([$source getName]) ne $domain)} {
@@ -124,17 +145,41 @@ dict for {domain indices} $chains_of {
             set previous [$q getNet]
         }
 
-        # The tie cell that held the scan output low until now is removed.
+        # The tie cell that held the scan output low until now is removed, with any buffers
+        # between it and the port, once nothing else reads them.
         set old_net [$scan_out getNet]
-        foreach iterm [$old_net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[$inst getMaster] getName]]} {
-                odb::dbInst_destroy $inst
-            }
-        }
         $scan_out disconnect
-        if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-            odb::dbNet_destroy $old_net
+        set unread [list $old_net]
+        while {[llength $unread]} {
+            set net [lindex $unread 0]
+            set unread [lrange $unread 1 end]
+            set drivers {}
+            set loads [llength [$net getBTerms]]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend drivers [$iterm getInst]
+                } else {
+                    incr loads
+                }
+            }
+            if {$loads} {
+                continue
+            }
+            foreach inst $drivers {
+                set master_name [[$inst getMaster] getName]
+                if {[string match sg13g2_buf_* $master_name]} {
+                    set input_net [[$inst findITerm A] getNet]
+                    odb::dbInst_destroy $inst
+                    if {$input_net ne "NULL"} {
+                        lappend unread $input_net
+                    }
+                } elseif {[string match sg13g2_tie* $master_name]} {
+                    odb::dbInst_destroy $inst
+                }
+            }
+            if {[llength [$net getITerms]] == 0} {
+                odb::dbNet_destroy $net
+            }
         }
         $scan_out connect $previous
         puts $chain_file "chain $index $domain [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"

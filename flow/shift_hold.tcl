@@ -6,16 +6,53 @@ source [file join [file dirname [info script]] common.tcl]
 resume 4_cts 1
 set_dont_use $dont_use_cells
 
+# SCAN CLOCK TREE
+# Placement repaired the scan clock net as data, so its branches reached the clock muxes up to
+# 1.3 ns apart, and shift mode then needed thousands of hold buffers between the domains. The
+# net gets a tree of its own, balanced to the registers behind the muxes, whose trees stay.
+set block [ord::get_db_block]
+foreach port $test_clock_ports {
+    set port_net [[$block findBTerm $port] getNet]
+    set buffers {}
+    set nets [list $port_net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                continue
+            }
+            lappend buffers [$inst getName]
+            lappend nets [[$inst findITerm X] getNet]
+        }
+    }
+    if {[llength $buffers]} {
+        remove_buffers {*}$buffers
+    }
+    set tree_options {}
+    hook cts
+    clock_tree_synthesis -clk_nets [list [$port_net getName]] -buf_list $clock_buffers \
+        -root_buf $clock_root_buffer -sink_clustering_size $clock_cluster_size {*}$tree_options
+}
+
 # HOLD REPAIR
 # The input port nets are held as they are, because the functional repair has already set
 # them between setup and hold, and shift-mode delay there would cost the uplink read data its
-# functional setup.
-set input_nets [get_nets -of_objects [all_inputs]]
-set_dont_touch $input_nets
+# functional setup. The scan inputs have no functional use, so they are repaired.
+set input_nets [get_nets -of_objects [all_inputs -no_clocks]]
+set scan_nets [get_nets -of_objects [get_ports scan_in*]]
+set held_nets {}
+foreach net $input_nets {
+    if {[lsearch -exact $scan_nets $net] < 0} {
+        lappend held_nets $net
+    }
+}
+set_dont_touch $held_nets
 estimate_parasitics -placement
 report_worst_slack -min -digits 3
 repair_timing -hold -hold_margin $hold_margin
-unset_dont_touch $input_nets
+unset_dont_touch $held_nets
 detailed_placement
 check_placement -verbose
 

@@ -47,6 +47,8 @@ set clock_layers {Metal2 Metal5}
 # PLACEMENT
 set placement_scripts {}
 set place_density 0.70
+# The transmit lanes run up to 1.6 mm to the notch pins at the top.
+set strong_outputs {serdes_tx_data* sg13g2_buf_8}   ;# port pattern and buffer
 
 # CLOCK TREE
 # The kit's fanout limit of 8 also binds the clock tree leaves.
@@ -55,6 +57,7 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_max_skew 0.25   ;# ns, leaves the top 0.55 ns of the 0.8 ns across the hierarchy
+set clock_leads {}   ;# pin pattern and lead in ns
 set hold_margin 0.10   ;# ns, the SRAM inputs need it at the fast corner
 
 # ROUTING REPAIR

@@ -113,6 +113,7 @@ set clock_layers {Metal2 Metal5}
 # PLACEMENT
 set placement_scripts {place_banks.tcl}
 set place_density 0.62
+set strong_outputs {}   ;# port pattern and buffer
 
 # CLOCK TREE
 # The kit's fanout limit of 8 also binds the clock tree leaves.
@@ -121,6 +122,9 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_max_skew 0.40   ;# ns, within a level
+# The banks' read clocks lead the pair and uplink return registers, because the read from
+# B_CLK through the pair select leaves about 0.2 ns of the cycle.
+set clock_leads {u_dm_xbar.u_bank*.u_macro/B_CLK 0.5}   ;# pin pattern and lead in ns
 set hold_margin 0.10   ;# ns, the bank inputs need it at the fast corner
 
 # ROUTING REPAIR
