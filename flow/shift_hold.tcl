@@ -9,27 +9,46 @@ set_dont_use $dont_use_cells
 # SCAN CLOCK TREE
 # Placement repaired the scan clock net as data, so its branches reached the clock muxes up to
 # 1.3 ns apart, and shift mode then needed thousands of hold buffers between the domains. The
-# net gets a tree of its own, balanced to the registers behind the muxes, whose trees stay.
+# buffers and inverter pairs are taken out, and the net gets a tree of its own, balanced to the
+# registers behind the muxes, whose trees stay.
 set block [ord::get_db_block]
 foreach port $test_clock_ports {
     set port_net [[$block findBTerm $port] getNet]
-    set buffers {}
-    set nets [list $port_net]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
+    set cells {}
+    set inner_nets {}
+    set sinks {}
+    set paths [list [list $port_net 0]]
+    while {[llength $paths]} {
+        lassign [lindex $paths 0] net inversions
+        set paths [lrange $paths 1 end]
         foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            if {![$iterm isInputSignal]} {
                 continue
             }
-            lappend buffers [$inst getName]
-            lappend nets [[$inst findITerm X] getNet]
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind]} {
+                set output_net [[$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]] getNet]
+                lappend cells $inst
+                lappend inner_nets $output_net
+                lappend paths [list $output_net [expr {$inversions + ($kind eq "inv")}]]
+            } elseif {$inversions % 2} {
+                error "$port reaches [$inst getName] inverted"
+            } else {
+                lappend sinks $iterm
+            }
         }
     }
-    if {[llength $buffers]} {
-        remove_buffers {*}$buffers
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $port_net
     }
+    foreach inst $cells {
+        odb::dbInst_destroy $inst
+    }
+    foreach net $inner_nets {
+        odb::dbNet_destroy $net
+    }
+    puts "$port: [llength $cells] buffers and inverters taken out ahead of [llength $sinks] muxes"
     set tree_options {}
     hook cts
     clock_tree_synthesis -clk_nets [list [$port_net getName]] -buf_list $clock_buffers \

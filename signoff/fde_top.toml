@@ -51,6 +51,12 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# DECKS
+# The top holds over 10,000 cells, so its rule decks run as at a release, without the kit's
+# extra rules. The partition's own run checks its layout with them.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
