@@ -86,14 +86,10 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_core",
-      "+test=reset_tx",
-      "+test=reset_rx",
       "+test=reset_all",
       "+test=sync",
-      "+test=backpressure",
       "+test=contexts",
       "+test=tx_phase",
-      "+test=hop",
       "+test=registers",
       "+test=limits"
     ],

@@ -175,7 +175,8 @@ What other domains see while a reset is held:
   low. ``reg_irq`` is low. The links keep their comma alignment and sync,
   drop their receive words at the buffer and send frames with zero IQ.
 * ``rx_rstN_n``: link N loses sync. Its downlink contexts stop, and after
-  release they restart as after an enable. No other link is touched.
+  release they restart as after an enable. ``LINK_STATUS`` keeps the
+  received HFN and BFN of the latest mark. No other link is touched.
 * ``tx_rst_n``: every link sends all-zero words (not valid 8b/10b) while
   the reset is held. The uplink contexts of every link drop their samples
   and restart as after an enable once the transmit side runs again. The
@@ -304,7 +305,8 @@ Framer
     aligns again at a later strobe. The four framers start their
     hyperframes on the same ``tx_clk`` edge. Before the first strobe after
     reset, a framer sends words of four D0.0 characters with running
-    disparity. After ``tx_rst_n`` alone, transmit timing waits for the
+    disparity. The running disparity is negative at the release of
+    ``tx_rst_n``. After ``tx_rst_n`` alone, transmit timing waits for the
     next frame pulse to align again.
 
 Round-trip delay
@@ -313,7 +315,9 @@ Round-trip delay
     the transmit word count. The receive event crosses into ``tx_clk``
     through a two-stage synchronizer and the fixed crossing delay is taken
     off. ``RTD`` reads the latest receive stamp less the latest transmit
-    stamp, modulo 4,096 words, to within one word.
+    stamp, modulo 4,096 words, to within one word. After ``tx_rst_n`` it
+    reads invalid until a receive hyperframe start is stamped after the
+    first transmit hyperframe start.
 
 Hop forwarding
     A downlink context with its hop bit set sends each delayed sample to

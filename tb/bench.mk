@@ -8,7 +8,7 @@ BENCH_RTL ?= $(filter-out rtl/fde_pkg.sv,$(wildcard rtl/*.sv))
 BENCH_FILES := rtl/fde_pkg.sv model/fde_model.sv $(BENCH_RTL) $(BENCH_CELLS) \
   $(BENCH_KIT)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(BENCH_KIT)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   $(BENCH_KIT)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(BENCH_TOP)
-BENCH_TESTS := workload reset_core reset_tx reset_rx reset_all sync backpressure contexts tx_phase hop registers limits
+BENCH_TESTS := workload reset_core reset_all sync contexts tx_phase registers limits
 BENCH_THREADS ?= 8
 TEST ?= workload
 SEED ?= 1

@@ -57,6 +57,9 @@ module four_state_tb;
     end
   end
 
+  // CODE TABLES
+  initial build_decode_table();
+
   // RESETS
   logic core_rst_n = 1'b1;
   logic tx_rst_n = 1'b1;
