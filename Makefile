@@ -17,11 +17,12 @@ PNR_HOOKS ?= tools/hooks
 all: place
 
 # CONTINUOUS INTEGRATION
-# The bench at both levels, the flow at full size, the early sign-off of each placed level, the
-# floorplan check with its run on a bad layout, the scan and four-state simulations, and the
-# equivalence of each level's last netlist to the RTL. The routing stage stops on a router
-# violation, an unrouted net or negative slack that signoff/pending does not list. A level that
-# has not yet routed goes as far as its clock trees, and its last netlist is taken from there.
+# The bench with its coverage and mutants at both levels, the flow at full size, the early
+# sign-off of each placed level, the floorplan check with its run on a bad layout, the scan and
+# four-state simulations, and the equivalence of each level's last netlist to the RTL. The
+# routing stage stops on a router violation, an unrouted net or negative slack that
+# signoff/pending does not list. A level that has not yet routed goes as far as its clock trees,
+# and its last netlist is taken from there.
 SIGNOFF := signoff
 CI_OUT := build/ci
 CI_TARGETS += tools-present ci-bench ci-layout check-floorplan-bad check-floorplan ci-early \
@@ -30,8 +31,8 @@ ci: $(CI_TARGETS)
 
 .PHONY: ci-bench ci-layout ci-early
 ci-bench:
-	$(SIGNOFF) run signoff/fde_link.toml --only lock,design,bench --out $(CI_OUT)/fde_link
-	$(SIGNOFF) run signoff/fde_top.toml --only lock,design,bench --out $(CI_OUT)/fde_top
+	$(SIGNOFF) run signoff/fde_link.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fde_link
+	$(SIGNOFF) run signoff/fde_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fde_top
 
 ci-layout: $(foreach level,$(ROUTED_LEVELS),build/$(level)/5_route.odb) \
 	$(foreach level,$(filter-out $(ROUTED_LEVELS),$(LEVELS)),build/$(level)/4_cts.odb)

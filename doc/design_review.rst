@@ -38,7 +38,7 @@ says whether the covering test or run has passed yet.
        cleared until the write half runs, and a link that loses sync is
        flushed and released at a later hyperframe. Each reset lasts three
        periods of the slowest clock it clears.
-     - ``test=reset_core``, ``test=reset_rx``, ``test=reset_tx``, ``test=reset_all``
+     - ``test=reset_core``, ``test=sync``, ``test=tx_phase``, ``test=contexts``, ``test=reset_all``
      - passed
    * - 3
      - Frame event into ``tx_clk``. ``tx_clk`` sees an 8 ns core strobe in only
@@ -57,10 +57,11 @@ says whether the covering test or run has passed yet.
        is left under the notch for a 1.56 mm stack, and the column east of
        the notch needs 3.04 mm of 3.0.
      - high
-     - Outline sized from the stacks at 2.86 x 3.06 mm with a 1.20 x 1.48 mm
-       notch (6.98 mm2), resized from the first synthesis.
+     - Outline sized from the stacks, first at 2.86 x 3.06 mm with a 1.20 x
+       1.48 mm notch, then from the placed partition at 2.77 x 3.14 mm with a
+       1.15 x 1.51 mm notch (6.99 mm2).
      - floorplan at both levels, ``checks/floorplan_check`` in CI
-     - placed at both levels; the top's utilization is open
+     - routed at both levels; the top's utilization (20.4%) is open
    * - 5
      - Orientation of the north-east partitions. R90 turns north to west
        but east to north, so the core-side pins of ``u_link2`` and ``u_link3``
@@ -92,9 +93,11 @@ says whether the covering test or run has passed yet.
      - medium
      - Lanes by link pair, banks in facing pairs and a 2:1 select in each
        pair's channel with its capture registers there, 0.18 ns slack with
-       no early clock.
+       no early clock. The routed top missed by 0.40 ns with the banks as
+       deep in the tree as the registers, so the banks' read clocks lead by
+       0.5 ns, built by the clock-tree step.
      - the delay-memory read slack reported by every run
-     - open: the top's worst setup path is -0.235 ns at global route
+     - passed: the top's setup slack is +0.696 ns in sign-off (r07)
    * - 8
      - DFE backpressure and lane dispatch. The lanes run at 245.76 of 250
        Msps, so ready low for three cycles leaves about six samples waiting,
@@ -106,7 +109,7 @@ says whether the covering test or run has passed yet.
        wait at most. A two-entry skid per lane, bypassed while ready is
        high. A sample with no room is dropped, counted per tag and raises
        ``reg_irq``. A link in reset suppresses only its own tags.
-     - ``test=backpressure``, ``test=workload`` (``rx_latency_ns``)
+     - ``test=reset_core``, ``test=workload`` (``rx_latency_ns``)
      - passed; rx latency 161.08 ns with the deskew fill left out
    * - 9
      - Rings read before they are written. A context with a delay of 245
@@ -131,7 +134,7 @@ says whether the covering test or run has passed yet.
        of the first as a mark behind a toggle. The framer jumps to the mark
        at a strobe, reads one word per IQ word slot, sends zeros after an
        underflow and realigns. The mapper holds the fill at ``TX_FILL``.
-     - ``test=tx_phase``, ``test=hop``
+     - ``test=tx_phase``, ``test=contexts``
      - passed
    * - 11
      - ``tx_rst_n`` release makes a false 10 ms event. After an odd number of
@@ -143,7 +146,7 @@ says whether the covering test or run has passed yet.
      - A toggle is ignored while either side is in reset, and the edge
        detector starts from the settled synchronizer. After ``tx_rst_n`` alone
        the transmit timing waits for the next frame pulse.
-     - ``test=reset_core``, ``test=reset_rx``, ``test=reset_tx``, ``test=reset_all``
+     - ``test=reset_core``, ``test=sync``, ``test=tx_phase``, ``test=contexts``, ``test=reset_all``
      - passed
    * - 12
      - Asynchronous reset of the other domain's buffer half. With one reset
@@ -157,8 +160,8 @@ says whether the covering test or run has passed yet.
        reset comes in through a two-stage synchronizer on both edges and
        acts as a synchronous clear. The 49 ns minimum length covers that
        synchronizer at any phase.
-     - ``test=reset_core``, ``test=reset_rx``, ``test=reset_tx``, ``test=reset_all`` (resets swept over a
-       crossing), the crossing check of sign-off
+     - ``test=reset_core``, ``test=sync``, ``test=tx_phase``, ``test=contexts``, ``test=reset_all``
+       (resets swept over a crossing), the crossing check of sign-off
      - passed in simulation
    * - 13
      - Delay close to the ring length. If the read of a delayed sample
@@ -185,7 +188,7 @@ says whether the covering test or run has passed yet.
        count of all its downlink contexts. A context already restarted at
        each release of its link, so the rule was added to the specification
        and the model.
-     - ``test=sync``, ``test=reset_rx``
+     - ``test=sync``
      - passed
    * - 15
      - Uplink delay lost after an underflow. A context whose ring runs
@@ -195,7 +198,7 @@ says whether the covering test or run has passed yet.
      - medium
      - A read from an empty ring clears the context's started state, so it
        gives zeros until the ring again holds ``DELAY`` samples.
-     - ``test=registers`` (context underflow), ``test=hop``
+     - ``test=registers`` (context underflow), ``test=contexts``
      - passed; no test yet measures the delay after the source returns
 
 Rows 13 to 15 were found after the RTL was written.

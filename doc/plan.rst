@@ -557,9 +557,13 @@ slack                                                  0.18
 The 6.98 ns holds for a B_DOUT load of about 0.03 pF. At the 0.064 pF
 limit of the pin the slow table of the kit gives 6.70 ns, 7.03 ns derated, which leaves
 0.13 ns. For that reason the select's buffer is placed at the macro pins.
-Nothing else may sit on this path and each run reports its slack. If a run needs more,
-the banks' clock is taken early from a leaf branch that splits no more than
-about 1.5 ns above their clock pins, within the 0.8 ns skew limit.
+Nothing else may sit on this path and each run reports its slack. The
+routed top read it 0.40 ns late with the banks' clock pins as deep in the
+tree as the capture registers, so the banks' read clocks (``B_CLK``) now
+lead the rest of the tree by 0.5 ns. The clock-tree step builds that lead,
+and the write clocks (``A_CLK``) stay at the depth of the other sinks, since
+the write data comes from the partitions. The lead counts in the 0.8 ns
+skew limit.
 
 The uplink read data is registered beside its bank in the top, in the same
 way, and reaches its partition one core cycle later from that register. The
@@ -574,18 +578,21 @@ leaves about 1.8 ns inside the partition.
 Floorplan
 ---------
 
-All sizes in this section are a first cut. The outline is resized from the
-first synthesis.
+The outline below is the one that the layout scripts build
+(``flow/fde_top/settings.tcl`` and ``flow/fde_link/settings.tcl``). It replaced
+a first cut of 2.86 by 3.06 mm once the partition had been placed at its
+real size.
 
 Outline
 ~~~~~~~
 
 The outline is an L, the bounding rectangle less its north-west corner
 where the SerDes sits. The notch is a blockage on every layer, with no
-rows, cells, grid or wires. The bounding box is 2.86 mm (x) by 3.06 mm (y)
-and the notch 1.20 by 1.48 mm, 20.3% of it. The L is 8.75 - 1.78 = 6.98
-mm2, within the 7 mm2 allotment. It is sized from the stacks below rather than
-from the area sum.
+rows, cells, grid or wires. The bounding box is 2,773.92 um (x) by
+3,144.66 um (y) and the notch 1,145.76 by 1,512.96 um, 19.9% of it. The L is
+8.723 - 1.733 = 6.99 mm2, within the 7 mm2 allotment. The notch's east edge
+is the one free size: each micron that it moves east adds the 1,632 um
+height of the south leg to the L.
 
 .. list-table::
    :header-rows: 1
@@ -594,58 +601,67 @@ from the area sum.
    * - stack
      - parts (um)
      - total (um)
-   * - under the notch, south to north
-     - 20 margin, 730 ``u_link0``, 50 channel, 730 ``u_link1``, 50 setback
-     - 1,580
-   * - east of the notch, south to north
-     - 20 margin, 730 ``u_link0``, 50 channel, 730 ``u_link1``, 20 channel,
-       1,460 ``u_link2``, 50 lane channel
-     - 3,060
+   * - south leg, south to north
+     - 10.08 margin, 782.46 ``u_link0``, 25.2 channel, 782.46 ``u_link1``,
+       31.5 setback to the notch
+     - 1,631.7
    * - north leg, west to east
-     - 1,200 notch, 50 setback, 730 ``u_link2``, 50 channel, 730 ``u_link3``,
-       100 top strip
-     - 2,860
-
-The first row plus the 1,480 um of the notch gives the 3,060 um height.
+     - 1,145.76 notch, 30.24 setback, 782.46 ``u_link2``, 25.38 channel,
+       782.46 ``u_link3``, 7.62 margin
+     - 2,773.92
+   * - east of the notch, south to north
+     - 1,610.28 to the north leg, 1,500 ``u_link2`` and ``u_link3``, 34.38 margin
+     - 3,144.66
 
 Partitions
 ~~~~~~~~~~
 
-A partition is 1,500 x 782.46 um, which holds its 23,400 cells at 62.6% after
-scan swap and placement. Its two SRAMs stand side by side along the
-south long side (2 x 702.83 = 1,405.7 um) with their pins facing north.
-The SerDes pins are on the west part of the north long side and the
-core-side pins on the south part of the east short side. The three clock
-domains meet in the band along the SRAM pins, and the Gray pointer
-registers and their synchronizers are placed in that band next to the
-ports they serve.
+A partition is 1,500 x 782.46 um, which holds its 23,400 cells at 62.7%
+after scan swap and placement. Its two SRAMs stand side by side along the
+south long side with their pins facing north. The SerDes pins are on the
+west part of the north long side and the core-side pins on the south part
+of the east short side. The three clock domains meet in the band along the
+SRAM pins, and the Gray pointer registers and their synchronizers are
+placed in that band next to the ports they serve.
 
-``u_link0`` and ``u_link1`` sit in the south-west leg in orientation N,
-``u_link1`` under the notch. ``u_link2`` and ``u_link3`` stand in the
-north-east leg in orientation MYR90, written FE in DEF (north side to the west, east side to the
-south). This turns their SerDes pins towards the notch or the lane
-channel and their core-side pins towards the elbow. ``u_link2`` stands on the east end of
-``u_link1`` across a 20 um channel. Channels between partitions are 50 um at
-most.
+``u_link0`` and ``u_link1`` sit in the south-west leg in orientation N
+(origins 30.24, 10.08 and 30.24, 817.74), ``u_link1`` under the notch.
+``u_link2`` and ``u_link3`` stand in the north-east leg in orientation MYR90,
+written FE in DEF (north side to the west, east side to the south), at
+1,176.0, 1,610.28 and 1,983.84, 1,610.28. This turns their SerDes pins
+towards the notch or the lane channel and their core-side pins towards the
+elbow. The channels between partitions are 25.2 and 25.38 um wide.
 
-Elbow and pins
-~~~~~~~~~~~~~~
+Elbow and banks
+~~~~~~~~~~~~~~~
 
-All four partitions turn a short side to the elbow, the south-east region of
-the top (about 1.29 by 1.51 mm). The elbow holds the four bank pairs. A
-turned 512x32 bank is 219.77 um wide, and a pair with its channel is 0.50
-mm wide and 0.69 mm tall, and the four pairs two by two take about 1.02 by
-1.39 mm. The downlink pairs sit next to ``dfe_port`` on the east edge, and
-``reg_port``, ``frame_timing`` and ``tx_timing`` lie along the south edge.
+The elbow is the region east of ``u_link0`` and ``u_link1`` and south of
+``u_link2`` and ``u_link3``. It holds the four bank pairs two by two, the
+uplink pairs (banks 1 and 3, 5 and 7) to the west. Each pair faces its 35 um
+channel, the west bank turned R90 and the east one MXR90, so that equal bits
+face each other across the channel where the select and its capture
+registers sit. The two columns stand 540 um apart, nine strap pitches, so
+that every pair channel lies alike on the TopMetal1 grid. ``dfe_port``
+lies next to the downlink pairs on the east edge, and ``reg_port``,
+``frame_timing`` and ``tx_timing`` lie along the south edge.
+
+Pins and lane channels
+~~~~~~~~~~~~~~~~~~~~~~
 
 The lane pins follow lane order around the notch. Lane 0 is at the west
 end of the notch's south edge, lane 1 over ``u_link1``, ``tx_clk`` at the
 notch corner, lane 2 over ``u_link2`` and lane 3 at the north end of the
-notch's east edge. MYR90 mirrors a partition's pin order, and the
-pin-order script writes lanes 2 and 3 mirrored to match. Lanes 0 and 3 reach their
-partitions through the top, along the 50 um channel at the west (north)
-die edge into the channel between the two partitions of their leg, which
-the far partition's SerDes side faces.
+notch's east edge, packed at the Metal3 pitch. MYR90 mirrors a partition's
+pin order, and the pin-order script writes lanes 2 and 3 mirrored to match.
+
+Lanes 0 and 3 reach the far partition of their leg through the top: lane 0
+down the west margin and east through the channel between ``u_link0`` and
+``u_link1``, lane 3 along the north margin and down the channel between
+``u_link2`` and ``u_link3``. These strips have no rows, so no strap vias or
+cells stand in the way of a lane's 81 wires, and the global router is
+offered a tenth of their Metal2 and Metal3. The lane wires run up to 1.6
+mm, so the partition drives its 40 transmit outputs from ``sg13g2_buf_8``
+port buffers, which the repairs keep.
 
 ================  ====================================================  =====
 edge              pins                                                  count
@@ -662,27 +678,26 @@ Utilization and area
 Utilization is standard-cell area (scan, clock and repair cells included,
 fill, decap and taps left out) over the core area left to standard cells
 (the core less macro and partition footprints with their halos, and less
-the notch). The outline is sized for 62% at placement. Counting the macros
-too would need (2.4 + 1.98) / 0.62 = 7.06 mm2 before any channel, more than
-the allotment. Our script measures utilization on the L,
-because the sign-off figures count the bounding box.
+the notch). Counting the macros too would need (2.4 + 1.98) / 0.62 = 7.06
+mm2 before any channel, more than the allotment. Our script measures
+utilization on the L, because the sign-off figures count the bounding box.
 
-At the planning estimate of 2.4 mm2 for 136,000 cells (17.6 um2 a cell):
+==================================  ==========  ==============================================
+region                              mm2         derivation
+==================================  ==========  ==============================================
+partitions with their halos         4.79        4 x 1.510 x 0.792, each with 0.59 mm2 of
+                                                cells at 62.7%
+banks with their halos              1.28        8 x 0.695 x 0.230
+rows for the top's own cells        0.88        0.18 mm2 of cells at 20.4%
+lane channels and margins           0.04        the rest
+L outline                           6.99        8.723 - 1.733
+==================================  ==========  ==============================================
 
-=================================  =======  =================================================
-region                             mm2      derivation
-=================================  =======  =================================================
-partitions                         4.26     4 x 1.460 x 0.730. Each holds 0.49 mm2 of cells
-                                            at 62% (0.80), 0.19 of SRAM and 0.07 of halos
-bank pairs                         1.38     4 x 0.50 x 0.69
-top logic                          0.68     24,000 cells, 0.42 mm2 at 62%
-channels, setbacks, margins        0.65     the rest
-L outline                          6.98     2.86 x 3.06 - 1.20 x 1.48
-=================================  =======  =================================================
-
-Only 0.02 mm2 remains under the allotment, and the first synthesis decides
-the outline. If it needs more than 7.0 mm2, area is recovered in the
-design and not by cutting function, and the miss stays listed until then.
+The top's own logic came out at 0.18 mm2 against the 0.42 mm2 planned for
+24,000 cells, and the outline is set by the partitions, the banks and the
+lane channels, not by that logic. The top's utilization is therefore 20.4%
+against the 62% target, and the miss stays listed. Moving the notch's east
+edge west, the one way to shrink the L, would need a narrower partition.
 
 Power
 -----
@@ -711,11 +726,13 @@ The top may drop 1.0% and each partition 2.0%, 3.0% per rail in all.
 Clock structure
 ---------------
 
-``core_clk`` runs from its south pin to a point in the elbow and from there
-on a balanced trunk to the partitions' core-side clock pins and to the
-top's sinks. Insertion is at most 5.1 ns at the slow corner and skew at
-most 0.8 ns across the hierarchy, partition trees included, with any early
-clock given to the banks counted in it.
+``core_clk`` runs from its south pin through its clock mux to a balanced
+tree over the partitions' core-side clock pins and the top's sinks. The
+partitions' pins are joined near the root, so that their own trees (1.2 to
+1.5 ns at the slow corner) end level with the top's registers. Insertion is
+at most 5.1 ns at the slow corner and skew at most 0.8 ns across the
+hierarchy, partition trees and the banks' 0.5 ns read-clock lead included.
+The tree builder may not copy the clock muxes or gates.
 
 Each ``rx_clkN`` enters beside its lane and feeds partition N only, with
 insertion at most 2.7 ns from the top pin and skew at most 0.5 ns. The
@@ -730,6 +747,13 @@ the four partitions and ``tx_timing``, with at most 0.8 ns of skew across
 all four partitions. The transmit outputs have 16.276 - 0.488 - 6.5 = 9.29
 ns for insertion, clock-to-output and wire. The 0.8 ns hold is met once
 insertion and clock-to-output together pass 0.85 ns.
+
+``scan_clk`` reaches the six clock muxes only. Placement repairs it as data,
+so the shift-mode step takes out those buffers and inverters and builds a
+tree of its own from the pin to the mux inputs, balanced to the registers
+behind the muxes. Without it a partition saw ``scan_clk`` on ``rx_clk`` about
+1 ns before ``tx_clk``, and shift-mode hold failed across the partition's
+own crossings, which only flat timing shows.
 
 Our scripts measure insertion, skew, utilization, the
 Gray-bus bounds and the rx latency on flat timing over both levels.
@@ -750,8 +774,18 @@ chains                count   domains
 ====================  ======  ================================================
 
 Scan ports are declared in the RTL, with the outputs tied low until
-stitching. Clock gating uses ``clk_gate`` on ``sg13g2_slgcp_1`` throughout,
+stitching, which removes the tie and any buffers behind it. A flop's data
+source is traced back through buffers and inverters, so that no chain ends
+on a synchronizer's first stage behind a buffered net. Clock gating uses ``clk_gate`` on ``sg13g2_slgcp_1`` throughout,
 with its test enable on ``scan_en``.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit ``7537452``, the last that changed ``rtl/``,
+and every layout from r07 on is built from it. A later change to ``rtl/``
+needs a reason from a sign-off report, a review finding or a failing test,
+and is listed here with that reason. None has been made since.
 
 Risks
 -----
@@ -768,9 +802,9 @@ Risks
   has one spare core cycle, and any stage added must come out of it.
 * The delay-memory read has 0.18 ns of slack with nothing else on the
   path. The select is placed in the pair channel, each run reports the
-  slack, and an early bank clock is held in reserve.
-* The uplink read data has 0.48 ns for its wire into the partition. The
-  capture flops sit at the pins and flat timing covers the path.
+  slack, and the banks' read clocks lead by 0.5 ns.
+* The uplink read data is registered beside its bank, so the partition
+  gets the 5.0 ns budget of its other core inputs.
 * The rx inputs need hold delay that grows with the rx clock insertion.
   The input registers are kept at the head of the tree.
 * Only 0.02 mm2 remains under the area allotment. The first synthesis sets

@@ -18,10 +18,12 @@ r04_ci_placement, fde_top       a2a97b5   placement      +0.284    0        -0.1
 r05_partition_routed            7281fb5   GDS, views     +0.940    0        +0.070  0         0           0.59 mm2
 r06_first_signoff, fde_link     4a0e7e6   sign-off       +1.051    0        +0.068  0         0           0.65 mm2
 r06_first_signoff, fde_top      16ddd12   sign-off       -0.479    -14.7    +0.109  0         0           0.18 mm2
+r07_top_closed, fde_link        4ba6567   sign-off       +0.984    0        +0.070  0         0           0.65 mm2
+r07_top_closed, fde_top         4ba6567   sign-off       +0.696    0        +0.056  0         0           0.21 mm2
 ==============================  ========  =============  ========  =======  ======  ========  ==========  ===========
 
-In r05 and r06 the figures are after detailed routing on extracted wires,
-and r06's come from the sign-off run. In r02 and for the partition in r04 the WNS, TNS and hold are the flow's
+In r05 to r07 the figures are after detailed routing on extracted wires,
+and those of r06 and r07 come from the sign-off runs. In r02 and for the partition in r04 the WNS, TNS and hold are the flow's
 figures at global route, the
 overflow and DRC count those of detailed routing. Placement slack is taken
 with ideal clocks and before hold repair, so hold at that stage is not a

@@ -16,3 +16,20 @@ fde_link,setup_slack_ns,1.05126
 fde_link,synth_cells,23354
 fde_link,timed_endpoints,31987
 fde_link,wire_length_um,2.02584e+06
+fde_top,bench_cycles,12480
+fde_top,bench_dfe_msps,245.76
+fde_top,bench_link_word_rate_pct,100
+fde_top,bench_rx_latency_ns,161.09
+fde_top,cell_area_um2,212909
+fde_top,core_area_um2,8.67737e+06
+fde_top,die_area_um2,8.72304e+06
+fde_top,excepted_endpoints,220
+fde_top,exceptions,15
+fde_top,hold_slack_ns,0.055939
+fde_top,max_delays_ns,6
+fde_top,period_ns,8
+fde_top,power_mw,105.196
+fde_top,setup_slack_ns,0.696486
+fde_top,synth_cells,6188
+fde_top,timed_endpoints,11206
+fde_top,wire_length_um,2.15474e+06
