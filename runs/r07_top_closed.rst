@@ -108,8 +108,10 @@ passed every gate-level run.
     fde_top   PASS  mutants      2 of 2 items passed, 1325 s
     fde_top   OPEN  levels       0 of 1 items passed, 0 s
     fde_top   SIGNOFF OPEN fde_top (not signed off): 29 passed; open: levels
+    fde_link  PASS  drc          3 of 3 items passed, 2319 s
     fde_link  OPEN  mutants      1 of 2 items passed, 1374 s
               fail all: 83.333 % (at least 85), 25 of 30 caught
+    fde_link  SIGNOFF OPEN fde_link (not signed off): 27 passed; open: mutants
 
 The partition misses the mutant bar by one mutant, and the top's only open
 item is that partition verdict. The top ran its decks without the kit's

@@ -1,22 +1,22 @@
 name,figure,value
-fde_link,bench_cycles,12480
+fde_link,bench_cycles,11438
 fde_link,bench_dfe_msps,245.76
 fde_link,bench_link_word_rate_pct,100
 fde_link,bench_rx_latency_ns,161.09
-fde_link,cell_area_um2,646458
+fde_link,cell_area_um2,648017
 fde_link,core_area_um2,1.15863e+06
 fde_link,die_area_um2,1.17369e+06
 fde_link,excepted_endpoints,262
 fde_link,exceptions,17
-fde_link,hold_slack_ns,0.068403
+fde_link,hold_slack_ns,0.069608
 fde_link,max_delays_ns,6
 fde_link,period_ns,8
-fde_link,power_mw,21.3479
-fde_link,setup_slack_ns,1.05126
+fde_link,power_mw,20.7372
+fde_link,setup_slack_ns,0.98406
 fde_link,synth_cells,23354
 fde_link,timed_endpoints,31987
-fde_link,wire_length_um,2.02584e+06
-fde_top,bench_cycles,12480
+fde_link,wire_length_um,2.02283e+06
+fde_top,bench_cycles,11438
 fde_top,bench_dfe_msps,245.76
 fde_top,bench_link_word_rate_pct,100
 fde_top,bench_rx_latency_ns,161.09
@@ -28,7 +28,7 @@ fde_top,exceptions,15
 fde_top,hold_slack_ns,0.055939
 fde_top,max_delays_ns,6
 fde_top,period_ns,8
-fde_top,power_mw,105.196
+fde_top,power_mw,104.392
 fde_top,setup_slack_ns,0.696486
 fde_top,synth_cells,6188
 fde_top,timed_endpoints,11206
