@@ -121,6 +121,10 @@ them with.
 Not checked
 -----------
 
-The stricter copy of the antenna deck that the closing notes of the sign-off
-command describe was not run on the top's GDS. The top's utilization was not
-changed, and stays at 20.4%.
+The stricter copy of the kit's antenna deck that the sign-off command's
+notes describe (diodes counted only where a net has none of its own) was run
+once by hand on the top's GDS of ``4ba6567`` and reported no marker in 29
+minutes. One of the three edits that make that copy matched no line of this
+version of the deck, and the copy was not tried on a layout with a known
+fault, so its clean result is weaker than a sign-off item. The top's
+utilization was not changed, and stays at 20.4%.
