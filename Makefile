@@ -158,7 +158,7 @@ BAD_FLOORPLAN := tests/cases/floorplan_bad
 $(BAD_FLOORPLAN)/floorplan_bad.def: $(BAD_FLOORPLAN)/make_bad.tcl $(BAD_FLOORPLAN)/bad.v flow/tracks.tcl
 	$(OPENROAD) -exit -no_splash $(BAD_FLOORPLAN)/make_bad.tcl
 
-check-floorplan-bad: $(BAD_FLOORPLAN)/floorplan_bad.def
+check-floorplan-bad: $(BAD_FLOORPLAN)/floorplan_bad.def build/fde_top/3_place.odb
 	mkdir -p build/tests
 	if LEVEL=fde_link DEF=$< $(OPENROAD) -exit -no_splash checks/floorplan_check.tcl \
 		> build/tests/floorplan_bad.log 2>&1; then \
@@ -166,6 +166,14 @@ check-floorplan-bad: $(BAD_FLOORPLAN)/floorplan_bad.def
 	grep -E '^(PASS|FAIL)' build/tests/floorplan_bad.log
 	for item in keep_outs pin_sides macro_orientation scan_chains; do \
 		grep -q "^FAIL $$item:" build/tests/floorplan_bad.log || { echo "bad $$item not caught"; exit 1; }; done
+	if LEVEL=fde_top DEF=build/fde_top/3_place.def SETTINGS=$(BAD_FLOORPLAN)/top_settings.tcl PENDING=/dev/null \
+		PARTITION_VIEWS=$(VIEWS) \
+		$(OPENROAD) -exit -no_splash checks/floorplan_check.tcl > build/tests/floorplan_bad_top.log 2>&1; then \
+		cat build/tests/floorplan_bad_top.log; echo "floorplan check passed bad top settings"; exit 1; fi
+	grep -E '^(PASS|FAIL)' build/tests/floorplan_bad_top.log
+	for item in channels l_area notch_share; do \
+		grep -q "^FAIL $$item:" build/tests/floorplan_bad_top.log || { echo "bad $$item not caught"; exit 1; }; done
+
 
 clean-layout:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)/[0-9]_*.* build/$(level)/logs) $(VIEWS)

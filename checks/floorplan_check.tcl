@@ -4,11 +4,16 @@ set waived 0
 
 # A known miss is listed in signoff/pending under floorplan-LEVEL-ITEM, and is then reported
 # without failing the check. A listed item that passes fails, so that the list stays current.
+# PENDING can name another list, or none with /dev/null.
 set root [file dirname [file dirname [file normalize [info script]]]]
 set level $::env(LEVEL)
 set pending {}
-if {[file exists $root/signoff/pending]} {
-    set channel [open $root/signoff/pending]
+set pending_file $root/signoff/pending
+if {[info exists ::env(PENDING)]} {
+    set pending_file $::env(PENDING)
+}
+if {[file exists $pending_file]} {
+    set channel [open $pending_file]
     while {[gets $channel line] >= 0} {
         lappend pending [lindex [split [string trim $line]] 0]
     }
@@ -175,59 +180,131 @@ if {[info exists notch]} {
 }
 
 # UTILIZATION
-# Cell area over the core left to cells: the core less every macro and partition with its halo,
-# and less the notch. Fill, decap and tap cells do not count.
-set xs {}
-set ys {}
-foreach {x y} $core_polygon {
-    lappend xs $x
-    lappend ys $y
-}
-foreach box $keep_outs {
+# Cell area over the area of the rows. The floorplan lays rows only where standard cells may go,
+# so an area without rows is a routing channel. Fill, decap and tap cells do not count.
+set rows {}
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [box_of [$row getBBox]]
     lassign $box x0 y0 x1 y1
-    lappend xs $x0 $x1
-    lappend ys $y0 $y1
-}
-set xs [lsort -real -unique $xs]
-set ys [lsort -real -unique $ys]
-set free_area 0.0
-for {set i 0} {$i < [llength $xs] - 1} {incr i} {
-    set x0 [lindex $xs $i]
-    set x1 [lindex $xs [expr {$i + 1}]]
-    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
-        set y0 [lindex $ys $j]
-        set y1 [lindex $ys [expr {$j + 1}]]
-        set x [expr {($x0 + $x1) / 2.0}]
-        set y [expr {($y0 + $y1) / 2.0}]
-        if {![inside_polygon $x $y $core_polygon]} {
-            continue
-        }
-        set blocked 0
-        foreach box $keep_outs {
-            lassign $box bx0 by0 bx1 by1
-            if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
-                set blocked 1
-                break
-            }
-        }
-        if {!$blocked} {
-            set free_area [expr {$free_area + ($x1 - $x0) * ($y1 - $y0)}]
-        }
-    }
+    lappend rows $box
+    set row_area [expr {$row_area + ($x1 - $x0) * ($y1 - $y0)}]
 }
 set cell_area 0.0
 foreach inst $cells {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-if {$free_area <= 0} {
-    result utilization 0 "no core area left to cells"
+if {$row_area <= 0} {
+    result utilization 0 "no rows"
 } else {
-    set utilization [expr {100.0 * $cell_area / $free_area}]
+    set utilization [expr {100.0 * $cell_area / $row_area}]
     lassign $utilization_band low high
     result utilization [expr {$utilization >= $low && $utilization <= $high}] \
-        [format "%.1f%% (%.0f of %.0f um2), band %.1f to %.1f%%, target %.1f%%" \
-            $utilization $cell_area $free_area $low $high $utilization_target]
+        [format "%.1f%% (%.0f um2 of cells on %.0f um2 of rows), band %.1f to %.1f%%, target %.1f%%" \
+            $utilization $cell_area $row_area $low $high $utilization_target]
+}
+
+# CHANNELS
+# Every area without rows inside the core must be a macro with its halo or a channel that the
+# settings declare, and no row may lie in a declared channel.
+set channels {}
+foreach name {lane_channels routing_channels} {
+    if {[info exists $name]} {
+        set channels [concat $channels [set $name]]
+    }
+}
+set in_channels 0
+foreach box $rows {
+    foreach channel $channels {
+        if {[overlaps $box $channel]} {
+            incr in_channels
+            break
+        }
+    }
+}
+result channels [expr {$in_channels == 0}] "[llength $channels] channels, $in_channels rows in them"
+
+# Area of a union of boxes inside a polygon, summed over the grid that their edges make.
+proc covered_area {boxes polygon} {
+    set xs [lmap {x y} $polygon {set x}]
+    set ys [lmap {x y} $polygon {set y}]
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        lappend xs $x0 $x1
+        lappend ys $y0 $y1
+    }
+    set xs [lsort -real -unique $xs]
+    set ys [lsort -real -unique $ys]
+    set area 0.0
+    for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+        set x0 [lindex $xs $i]
+        set x1 [lindex $xs [expr {$i + 1}]]
+        for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+            set y0 [lindex $ys $j]
+            set y1 [lindex $ys [expr {$j + 1}]]
+            set x [expr {($x0 + $x1) / 2.0}]
+            set y [expr {($y0 + $y1) / 2.0}]
+            if {![inside_polygon $x $y $polygon]} {
+                continue
+            }
+            foreach box $boxes {
+                lassign $box bx0 by0 bx1 by1
+                if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+                    set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+                    break
+                }
+            }
+        }
+    }
+    return $area
+}
+
+# OUTLINE AREA
+# The L is held to its allotment and to the outline that the target utilization gives: macros
+# with their halos, declared channels, the edge margins and rows for the cells at the target.
+# Area without rows that is none of these is waste, and counts against the L. The notch is
+# held to its share of the bounding box.
+if {[info exists notch]} {
+    set die_l_area [covered_area [list $expected] $die_polygon]
+    set core_l_area [covered_area [list $expected] $core_polygon]
+    set margins [expr {$die_l_area - $core_l_area}]
+    set blocked [covered_area [concat $halo_boxes $channels] $core_polygon]
+    # The strips that the row grid leaves beside a halo, less than a row high, count with the
+    # macro.
+    set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+    set grown {}
+    foreach box $halo_boxes {
+        lappend grown [grow $box 0.0 $row_height]
+    }
+    set sliver 0.0
+    foreach box $rows {
+        foreach other $grown {
+            lassign $box x0 y0 x1 y1
+            lassign $other ox0 oy0 ox1 oy1
+            set dx [expr {min($x1, $ox1) - max($x0, $ox0)}]
+            set dy [expr {min($y1, $oy1) - max($y0, $oy0)}]
+            if {$dx > 0 && $dy > 0} {
+                set sliver [expr {$sliver - $dx * $dy}]
+            }
+        }
+    }
+    set sliver [expr {$sliver + [covered_area [concat $grown $channels] $core_polygon] - $blocked}]
+    set blocked [expr {$blocked + $sliver}]
+    set waste [expr {$core_l_area - $blocked - $row_area}]
+    set target_outline [expr {$blocked + $margins + $cell_area * 100.0 / $utilization_target}]
+    set limit [expr {min($target_outline, $outline_area_limit)}]
+    result l_area [expr {$die_l_area <= $limit}] \
+        [format "L %.3f mm2, limit %.3f mm2 (allotment %.3f, at %.1f%%: %.3f with macros and halos %.3f, channels %.3f, margins %.3f, waste %.3f)" \
+            [expr {$die_l_area / 1e6}] [expr {$limit / 1e6}] [expr {$outline_area_limit / 1e6}] $utilization_target \
+            [expr {$target_outline / 1e6}] [expr {[covered_area $halo_boxes $core_polygon] / 1e6}] \
+            [expr {($blocked - [covered_area $halo_boxes $core_polygon]) / 1e6}] [expr {$margins / 1e6}] [expr {$waste / 1e6}]]
+    lassign $expected bx0 by0 bx1 by1
+    set box_area [expr {($bx1 - $bx0) * ($by1 - $by0)}]
+    set share [expr {100.0 * ($box_area - $die_l_area) / $box_area}]
+    lassign $notch_band low high
+    result notch_share [expr {$share >= $low && $share <= $high}] \
+        [format "notch %.1f%% of the %.3f mm2 box, band %.1f to %.1f%%" $share [expr {$box_area / 1e6}] $low $high]
 }
 
 # KEEP-OUTS
@@ -493,20 +570,34 @@ if {$level eq "fde_link"} {
             lappend wrong "$name SerDes pins $serdes_side, core pins $core_side"
         }
     }
+    # The two banks of a pair face each other across their channel.
     foreach {pair origin} $bank_pairs {
-        lassign $pair west east
-        foreach index $pair side {east west} {
-            set found 0
+        set members {}
+        foreach index $pair {
             foreach macro $macros {
                 if {[regexp $bank_index_pattern [$macro getName] -> number] && $number == $index} {
-                    set found 1
-                    if {[signal_pin_side $macro] ne $side} {
-                        lappend wrong "bank $index pins [signal_pin_side $macro], not $side"
-                    }
+                    lappend members $macro
                 }
             }
-            if {!$found} {
-                lappend wrong "bank $index missing"
+        }
+        if {[llength $members] != 2} {
+            lappend wrong "pair $pair has [llength $members] banks"
+            continue
+        }
+        foreach macro $members other [lreverse $members] {
+            lassign [box_of [$macro getBBox]] x0 y0 x1 y1
+            lassign [box_of [$other getBBox]] ox0 oy0 ox1 oy1
+            if {$ox0 >= $x1} {
+                set side east
+            } elseif {$ox1 <= $x0} {
+                set side west
+            } elseif {$oy0 >= $y1} {
+                set side north
+            } else {
+                set side south
+            }
+            if {[signal_pin_side $macro] ne $side} {
+                lappend wrong "[$macro getName] pins [signal_pin_side $macro], not $side"
             }
         }
     }

@@ -676,28 +676,91 @@ Utilization and area
 ~~~~~~~~~~~~~~~~~~~~
 
 Utilization is standard-cell area (scan, clock and repair cells included,
-fill, decap and taps left out) over the core area left to standard cells
-(the core less macro and partition footprints with their halos, and less
-the notch). Counting the macros too would need (2.4 + 1.98) / 0.62 = 7.06
-mm2 before any channel, more than the allotment. Our script measures
-utilization on the L, because the sign-off figures count the bounding box.
+fill, decap and taps left out) over the area of the rows. The floorplan
+lays rows only where standard cells may go, so an area without rows is a
+routing channel, and each channel's width is derived below from what runs
+through it. Our floorplan check measures utilization on the rows and the
+outline on the L, because the sign-off figure counts the bounding box.
+
+The outline that the 62% target gives is the partitions and banks with
+their halos, rows for the top's own cells at 62%, the channels and the edge
+margins:
 
 ==================================  ==========  ==============================================
 region                              mm2         derivation
 ==================================  ==========  ==============================================
-partitions with their halos         4.79        4 x 1.510 x 0.792, each with 0.59 mm2 of
-                                                cells at 62.7%
+partitions with their halos         4.79        4 x 1.510 x 0.792
 banks with their halos              1.28        8 x 0.695 x 0.230
-rows for the top's own cells        0.88        0.18 mm2 of cells at 20.4%
-lane channels and margins           0.04        the rest
-L outline                           6.99        8.723 - 1.733
+rows for the top's own cells        0.29        0.18 mm2 of placed cells at 62%
+lane channels and setbacks          0.15        the four strips below
+edge margins                        0.04        core to die, all round
+L outline at 62%                    6.55
 ==================================  ==========  ==============================================
 
-The top's own logic came out at 0.18 mm2 against the 0.42 mm2 planned for
-24,000 cells, and the outline is set by the partitions, the banks and the
-lane channels, not by that logic. The top's utilization is therefore 20.4%
-against the 62% target, and the miss stays listed. Moving the notch's east
-edge west, the one way to shrink the L, would need a narrower partition.
+With a notch of a fifth, the bounding box of that L is 6.55 / 0.8 = 8.2 mm2.
+The specification's limits hold the bounding box to 8.2 mm2 at the top and
+to 1.19 mm2 at the partition, which is the partition's own 62% outline
+(1,500 x 782.46 um = 1.174 mm2 holds its cells at 63.0% of its rows). Our
+check also holds the L to 7.0 mm2 and to the 62% outline (macros with
+halos, declared channels, margins and rows for the cells at 62%, where the
+strips under a row height beside a halo count with the macro), and the
+notch to 18 to 22% of the box. A box of 8.2 mm2 with an 18% notch leaves an
+L of 6.72 mm2 at most.
+
+The locked cell limits are twice the first synthesis's counts, 50,000 for
+the partition and 12,500 for the top's own logic.
+
+The lane channels carry 81 wires each. Lane 0 runs down the west margin on
+Metal2 and Metal4, where 27.8 um give 2 x 57 tracks at the 0.48 um pitch,
+and east between ``u_link0`` and ``u_link1`` on Metal3 and Metal5, where
+25.2 um give 2 x 60 tracks at 0.42 um. Lane 3 takes the same widths along
+the north margin and between ``u_link2`` and ``u_link3``. The global router
+is offered nine tenths of those tracks, 104 to 108, for 81 wires.
+
+The built outline misses the target. At placement its rows hold the top's
+0.18 mm2 of cells at 23.2%, the L is 6.99 mm2 against 6.50 mm2 for the 62%
+outline of its own macros and channels, and the box is 8.72 mm2 against
+8.2. All three stay listed.
+
+Outline at 62%
+~~~~~~~~~~~~~~
+
+Three arrangements were laid out to reach 62% in a box of 8.2 mm2, each
+judged at placement and global routing with the partition as built (run
+record "Outline at 62%"). Each kept the partitions' pin sides, since a
+partition that turns its SerDes side to the notch has its core side on a
+fixed neighbouring side, and four partitions cannot all face the notch in
+such a box (both notch edges would need 1.59 mm).
+
+==========================================  =======  ======  ===========  ==========================================
+arrangement                                 box mm2  notch   utilization  global route
+==========================================  =======  ======  ===========  ==========================================
+A: the built L with the elbow narrowed,     8.19     18.2%   62.8%        1,306 nets across the bank field's top
+the banks two by two in turned pairs                                      edge, 754 tracks; 20% of the die over
+                                                                          capacity
+Z: ``u_link2`` and ``u_link3`` east of      8.19     18.1%   45.5%        996 nets across the bank field's top
+``u_link1`` and level with the banks,                                     edge, 764 tracks; 5% of the die over
+upright bank pairs two by two, rows                                       capacity
+beside the partitions and above the banks
+Z with the west column left as a channel    8.19     18.1%   60.5%        1,732 nets, 946 tracks; 14% over
+H: the top's logic between two bank         8.19     18.1%   43.3%        1,335 nets, 737 tracks; 7% over
+columns, reached over the banks on Metal5
+==========================================  =======  ======  ===========  ==========================================
+
+None of them routes. In each, the partitions and banks with their halos
+take 6.07 mm2 of the at most 6.72 mm2, and the lanes, their setbacks and
+the edge margins another 0.2 mm2. That leaves 0.45 mm2 for the top's own
+cells and for every wire between the blocks: 1,300 partition core pins,
+720 bank pins and 240 DFE and register pins meet there. The bank field,
+0.97 by 1.39 mm in any of them, blocks Metal2 to Metal4, so the wires
+between the partitions and the top's logic must pass through strips of
+40 to 150 um beside it, and the global router finds 23 to 45% fewer tracks
+across its edges than nets that must cross them. Fewer rows only moves the
+shortage, because rows at 62% and the channels share the same strips.
+The built outline gives those strips about 0.6 mm2 more and routes, so it
+stays the layout. Inside 8.2 mm2 the strips could only grow if the
+partitions shrank, and a partition already holds its cells at 63% of its
+rows.
 
 Power
 -----

@@ -15,7 +15,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-foreach channel $lane_channels {
+foreach channel [concat $lane_channels $routing_channels] {
     foreach layer [lrange [dict keys $routing_adjustments] 0 1] {
         set_global_routing_region_adjustment $channel -layer $layer -adjustment $lane_channel_adjustment
     }

@@ -73,6 +73,7 @@ set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # LANE CHANNELS
 set lane_channels {}
+set routing_channels {}
 
 # PICTURE
 set image_width 500   ;# pixels

@@ -84,13 +84,32 @@ foreach row [$block getRows] {
     }
 }
 cut_rows -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    foreach channel $lane_channels {
-        lassign [lmap value $channel {expr {round($value * $dbu)}}] cx0 cy0 cx1 cy1
-        if {[$box xMin] >= $cx0 && [$box xMax] <= $cx1 && [$box yMin] >= $cy0 && [$box yMax] <= $cy1} {
-            odb::dbRow_destroy $row
-            break
+
+# CHANNELS
+# Rows are cut out of every lane and routing channel, so that only wires go there.
+foreach channel [concat $lane_channels $routing_channels] {
+    lassign [lmap value $channel {expr {round($value * $dbu)}}] cx0 cy0 cx1 cy1
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $cy0 || [$box yMin] >= $cy1 || [$box xMax] <= $cx0 || [$box xMin] >= $cx1} {
+            continue
+        }
+        set site [$row getSite]
+        set site_width [$site getWidth]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set row_start [$box xMin]
+        set row_end [$box xMax]
+        set row_y [$box yMin]
+        odb::dbRow_destroy $row
+        set west_sites [expr {($cx0 - $row_start) / $site_width}]
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_w $site $row_start $row_y $orient HORIZONTAL $west_sites $site_width
+        }
+        set east_start [expr {$row_start + int(ceil(double($cx1 - $row_start) / $site_width)) * $site_width}]
+        set east_sites [expr {($row_end - $east_start) / $site_width}]
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_e $site $east_start $row_y $orient HORIZONTAL $east_sites $site_width
         }
     }
 }

@@ -14,6 +14,8 @@ set notch {0 1631.7 1145.76 3144.66}
 set notch_clearance 2.0
 set utilization_target 62.0
 set utilization_band {57.0 65.0}
+set outline_area_limit 7.0e6   ;# um2, the L that the chip floorplan allots
+set notch_band {18.0 22.0}     ;# percent of the bounding box
 
 # PARTITIONS
 # South-west leg from the south: 10 um margin, u_link0, 25 um channel, u_link1, 31 um setback.
@@ -45,6 +47,7 @@ set lane_channels {
     {1958.46 1610.28 1983.84 3137.4}
 }
 set lane_channel_adjustment 0.1
+set routing_channels {}
 
 # DELAY MEMORY BANKS
 # Bank 2p holds link p's downlink rings and bank 2p+1 its uplink rings. Each pair faces its
