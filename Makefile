@@ -92,7 +92,18 @@ build/$(1)/5_route.odb: build/$(1)/5_1_grt.odb flow/route.tcl $$(wildcard tools/
 	$$(STAGE_ENV_$(1)) $$(PNR) -threads $$(THREADS) -exit -no_splash \
 		-log build/$(1)/logs/5_route.log flow/route.tcl
 
-build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v &: build/$(1)/5_route.odb flow/finish.tcl
+# The ECO repairs each mode in a session of its own, shift-mode hold around the nets that the
+# functional pass found late, and a last session times the functional mode again.
+build/$(1)/5_2_eco.odb: build/$(1)/5_route.odb flow/eco.tcl constraints/$(1).shift.sdc \
+		$$(wildcard tools/hooks/eco.tcl)
+	$$(STAGE_ENV_$(1)) ECO_PASS=func $$(PNR) -threads $$(THREADS) -exit -no_splash \
+		-log build/$(1)/logs/5_2_eco_func.log flow/eco.tcl
+	$$(STAGE_ENV_$(1)) ECO_PASS=shift SDC=constraints/$(1).shift.sdc $$(PNR) -threads $$(THREADS) -exit -no_splash \
+		-log build/$(1)/logs/5_2_eco_shift.log flow/eco.tcl
+	$$(STAGE_ENV_$(1)) ECO_PASS=check $$(PNR) -threads $$(THREADS) -exit -no_splash \
+		-log build/$(1)/logs/5_2_eco_check.log flow/eco.tcl
+
+build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v &: build/$(1)/5_2_eco.odb flow/finish.tcl
 	$$(STAGE_ENV_$(1)) $$(PNR) -threads $$(THREADS) -exit -no_splash \
 		-log build/$(1)/logs/6_final.log flow/finish.tcl
 
@@ -104,13 +115,14 @@ doc/img/$(1)_routed.png: build/$(1)/6_final.def flow/image.tcl flow/$(1)/setting
 	QT_QPA_PLATFORM=offscreen LEVEL=$(1) OUT=build/$(1) DEF=build/$(1)/6_final.def PNG=$$@ PARTITION_VIEWS=$(VIEWS) \
 		$$(OPENROAD) -threads $$(THREADS) -exit -no_splash -log build/$(1)/logs/image.log flow/image.tcl
 
-.PHONY: $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final check-floorplan-$(1)
+.PHONY: $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final check-floorplan-$(1)
 $(1)-floorplan: build/$(1)/1_floorplan.odb
 $(1)-pdn: build/$(1)/2_pdn.odb
 $(1)-place: build/$(1)/3_place.odb
 $(1)-cts: build/$(1)/4_cts.odb
 $(1)-grt: build/$(1)/5_1_grt.odb
 $(1)-route: build/$(1)/5_route.odb
+$(1)-eco: build/$(1)/5_2_eco.odb
 $(1)-final: build/$(1)/6_final.gds
 
 check-floorplan-$(1): build/$(1)/3_place.odb
@@ -173,7 +185,6 @@ check-floorplan-bad: $(BAD_FLOORPLAN)/floorplan_bad.def build/fde_top/3_place.od
 	grep -E '^(PASS|FAIL)' build/tests/floorplan_bad_top.log
 	for item in channels l_area notch_share; do \
 		grep -q "^FAIL $$item:" build/tests/floorplan_bad_top.log || { echo "bad $$item not caught"; exit 1; }; done
-
 
 clean-layout:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)/[0-9]_*.* build/$(level)/logs) $(VIEWS)

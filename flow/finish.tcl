@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-resume 5_route 1
+resume 5_2_eco 1
 
 # FINAL NETLIST
 # Fill cells have no function and are left out of the netlist.

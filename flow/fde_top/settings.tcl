@@ -136,6 +136,16 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 10   ;# percent below the antenna ratios
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# ECO
+# Shift-mode hold keeps the clock tree stage's margin, because flat timing over both levels
+# reads the partition's shift hold about 0.08 ns lower than the partition alone. A shift-mode
+# hold buffer at the fast corner costs about twice its delay at the slow one, so nets within
+# the guard of functional setup get none.
+set eco_setup_margin 0.02        ;# ns
+set eco_hold_margin 0.02         ;# ns, functional mode
+set eco_shift_hold_margin 0.10   ;# ns
+set eco_func_guard 0.5           ;# ns of functional setup slack
+
 # GLOBAL ROUTING
 # Less of Metal2 and Metal3 is offered to the global router, because the cell pins and the
 # detailed router's way into them crowd those layers.
