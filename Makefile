@@ -5,6 +5,7 @@ $(foreach level,$(filter-out $(ROUTED_LEVELS),fde_link fde_top),$(eval STAGE_$(l
 
 include tools/tools.mk
 include checks/checks.mk
+include checks/reports.mk
 
 THREADS ?= 8
 LEVELS := fde_link fde_top

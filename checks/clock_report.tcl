@@ -116,4 +116,106 @@ foreach clock [dict keys $limit] {
     figures $clock $pins
 }
 
+# REPORT
+# Each clock by the part of the hierarchy that it reaches. The banks' read clocks are built to
+# lead the rest of core_clk by a set amount, and are shown apart with the lead they reach.
+set report [input REPORT ""]
+if {$report eq ""} {
+    finish
+}
+set settings [interp create]
+if {[catch {$settings eval [list source [input SETTINGS $root/flow/fde_top/settings.tcl]]} message]} {
+    stop "settings: $message"
+}
+set leads [$settings eval {set clock_leads}]
+interp delete $settings
+
+proc mean {found} {
+    return [expr {[tcl::mathop::+ {*}[lmap entry $found {lindex $entry 0}]] / [llength $found]}]
+}
+
+proc row {clock group pins {limits ""}} {
+    set found [arrivals $pins]
+    if {![llength $found]} {
+        return [string trimright [format "%-9s %-24s %6d %9s %9s %9s %9s  %s" $clock $group 0 - - - - $limits]]
+    }
+    set earliest [lindex $found 0 0]
+    set latest [lindex $found end 0]
+    set text [format "%-9s %-24s %6d %9.3f %9.3f %9.3f %9.3f  %s" $clock $group [llength $found] \
+        $earliest [mean $found] $latest [expr {$latest - $earliest}] $limits]
+    return [string trimright $text]
+}
+
+proc limits_of {clock} {
+    global limit
+    set text {}
+    foreach figure {insertion skew} {
+        if {[dict exists $limit $clock $figure]} {
+            lappend text "$figure [format %.2f [dict get $limit $clock $figure]]"
+        }
+    }
+    return [join $text ", "]
+}
+
+set rows {}
+set notes {}
+foreach clock [lsort [dict keys $limit]] {
+    if {![dict exists $sinks $clock]} {
+        lappend rows [row $clock "no sinks" {}]
+        continue
+    }
+    set groups [dict create]
+    foreach pin [dict get $sinks $clock] {
+        set name [string map {\\ {}} [get_full_name $pin]]
+        set group top
+        regexp {^(u_link[0-9]+)/} $name -> group
+        foreach {pattern lead} $leads {
+            if {[string match $pattern $name]} {
+                set group "bank read clocks"
+            }
+        }
+        dict lappend groups $group $pin
+    }
+    if {$clock eq "tx_clk"} {
+        set inside {}
+        dict for {group pins} $groups {
+            if {[string match u_link* $group]} {
+                lappend inside {*}$pins
+            }
+        }
+        lappend rows [row $clock "four partitions" $inside [limits_of $clock]]
+    } else {
+        lappend rows [row $clock "all sinks" [dict get $sinks $clock] [limits_of $clock]]
+    }
+    if {[dict size $groups] > 1} {
+        foreach group [lsort [dict keys $groups]] {
+            lappend rows [row $clock $group [dict get $groups $group]]
+        }
+    }
+    if {[dict exists $groups "bank read clocks"]} {
+        set others {}
+        dict for {group pins} $groups {
+            if {$group ne "bank read clocks"} {
+                lappend others {*}$pins
+            }
+        }
+        set lead [expr {[mean [arrivals $others]] - [mean [arrivals [dict get $groups "bank read clocks"]]]}]
+        lappend notes [format "The bank read clocks of %s (%s) lead its other sinks by %.3f ns on the mean, set %s ns." \
+            $clock [lindex $leads 0] $lead [lindex $leads 1]]
+    }
+}
+
+file mkdir [file dirname $report]
+set channel [open $report w]
+puts $channel "Clock insertion and skew, func mode, $corner corner, latest rising arrival at each sink"
+puts $channel ""
+puts $channel [format "%-9s %-24s %6s %9s %9s %9s %9s  %s" clock sinks count earliest mean latest skew "limits (ns)"]
+puts $channel [join $rows \n]
+if {[llength $notes]} {
+    puts $channel ""
+    puts $channel [join $notes \n]
+}
+close $channel
+puts "report in $report"
+
 finish

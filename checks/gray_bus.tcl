@@ -1,8 +1,9 @@
 source [file join [file dirname [info script]] flat_design.tcl]
 
-if {$mode ne "func" || $corner ne "slow"} {
-    stop "the Gray-bus bounds hold in func mode at the slow corner, not $mode at $corner"
+if {$mode ne "func" || $corner ni {slow fast}} {
+    stop "the Gray-bus bounds hold in func mode at the slow and fast corners, not $mode at $corner"
 }
+set report [input REPORT ""]
 
 set wrapper sync_gray
 set delay_limit [input GRAY_DELAY_LIMIT 6.0]    ;# ns, launching clock pin to first stage D
@@ -171,14 +172,19 @@ result gray-buses [expr {[llength $buses] >= $expected}] \
 # DELAY AND SPREAD
 # Each bit is timed from the launching flop's clock pin to the first stage's D on late arrival
 # times, so the figure holds the clock-to-output, the wire and any buffers.
-puts [format "%-44s %5s %10s %10s  %s" bus bits "delay (ns)" "spread (ns)" launch]
+set header [format "%-44s %5s %10s %10s  %s" bus bits "delay (ns)" "spread (ns)" "launch to capture"]
+puts $header
+set rows {}
 foreach bus $buses {
     set width $bus_width($bus)
     set delays {}
     set problems {}
     set launch_clocks {}
+    set capture_clocks {}
     foreach entry [lsort -integer -index 0 $bus_bits($bus)] {
         lassign $entry bit cell
+        set capture_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+        lappend capture_clocks {*}[lmap clock [get_property $capture_pin clocks] {get_name $clock}]
         set data [get_pins -of_objects $cell -filter "lib_pin_name == D"]
         set starts [get_fanin -to $data -startpoints_only -flat]
         if {[llength $starts] != 1} {
@@ -201,13 +207,30 @@ foreach bus $buses {
     }
     if {[llength $problems]} {
         result "gray-$bus" 0 [join $problems ", "]
+        lappend rows [format "%-44s %5d %10s %10s  %s" $bus $width - - [join $problems ", "]]
         continue
     }
     set worst [tcl::mathfunc::max {*}$delays]
     set spread [expr {$worst - [tcl::mathfunc::min {*}$delays]}]
-    puts [format "%-44s %5d %10.3f %10.3f  %s" $bus $width $worst $spread [lsort -unique $launch_clocks]]
+    set clocks "[lsort -unique $launch_clocks] to [lsort -unique $capture_clocks]"
+    set row [format "%-44s %5d %10.3f %10.3f  %s" $bus $width $worst $spread $clocks]
+    puts $row
+    lappend rows $row
     result "gray-$bus-delay" [expr {$worst <= $delay_limit}] [format "%.3f ns, limit %.1f ns" $worst $delay_limit]
     result "gray-$bus-spread" [expr {$spread <= $spread_limit}] [format "%.3f ns, limit %.1f ns" $spread $spread_limit]
+}
+
+# REPORT
+if {$report ne ""} {
+    file mkdir [file dirname $report]
+    set channel [open $report w]
+    puts $channel [format "Gray pointer buses, func mode, %s corner, limits %.1f ns delay and %.1f ns spread" \
+        $corner $delay_limit $spread_limit]
+    puts $channel ""
+    puts $channel $header
+    puts $channel [join $rows \n]
+    close $channel
+    puts "report in $report"
 }
 
 finish
