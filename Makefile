@@ -13,6 +13,7 @@ CORNERS := slow typ fast
 VIEWS := build/fde_link/abstract
 PYTHON_EXE ?= python3
 PNR_HOOKS ?= tools/hooks
+include flow/handoff.mk
 
 .PHONY: all ci place route final images check-floorplan check-floorplan-bad clean-layout
 all: place
