@@ -55,6 +55,20 @@ foreach port $test_clock_ports {
         -root_buf $clock_root_buffer -sink_clustering_size $clock_cluster_size {*}$tree_options
 }
 
+# SCAN MUX DELAYS
+# The scan clock reaches a partition's rx_clk port through a short tree and its core_clk port
+# through the long core tree, so a path inside the partition from the rx domain into the core
+# domain loses hold in shift mode, where the partition alone times its ports together. A delay
+# cell ahead of a mux's scan input takes back part of that difference, in shift mode only.
+foreach {pattern cell} $scan_mux_delays {
+    foreach pin [get_pins $pattern] {
+        set name [get_full_name $pin]
+        regsub -all {[^A-Za-z0-9]} $name _ base
+        insert_buffer -load_pins [list $pin] -buffer_cell $cell -buffer_name scan_delay_$base -net_name scan_delay_$base
+        puts "$name: $cell ahead of the scan input"
+    }
+}
+
 # HOLD REPAIR
 # The input port nets are held as they are, because the functional repair has already set
 # them between setup and hold, and shift-mode delay there would cost the uplink read data its

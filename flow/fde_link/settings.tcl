@@ -58,6 +58,7 @@ set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_max_skew 0.25   ;# ns, leaves the top 0.55 ns of the 0.8 ns across the hierarchy
 set clock_leads {}   ;# pin pattern and lead in ns
+set scan_mux_delays {}   ;# pin pattern and cell
 set hold_margin 0.10   ;# ns, the SRAM inputs need it at the fast corner
 
 # ROUTING REPAIR
