@@ -30,6 +30,9 @@ if {![info exists eco_shift_hold_margin]} {
 if {![info exists eco_func_guard]} {
     set eco_func_guard 0.5
 }
+if {![info exists eco_design_margin]} {
+    set eco_design_margin 15
+}
 set margins [dict create setup $eco_setup_margin hold [expr {$mode eq "shift" ? $eco_shift_hold_margin : $eco_hold_margin}]]
 
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
@@ -98,6 +101,19 @@ if {$pass eq "shift"} {
 # A check is repaired when its worst slack at either corner is under its margin.
 set before [worst_slacks]
 set repairs {}
+lassign [layout_snapshot] cells_before nets_before
+
+# DESIGN RULES
+# Sign-off extracts about a tenth more capacitance at the slow corner than the flow does, so a
+# load that the routing repair left just under its limit can break it there. The functional pass
+# repairs slew and capacitance with a margin kept in hand, and goes on to the routing below only
+# if that changed a cell.
+if {$pass eq "func"} {
+    repair_design -cap_margin $eco_design_margin -slew_margin $eco_design_margin
+    if {[lindex [layout_snapshot] 0] ne $cells_before} {
+        lappend repairs design
+    }
+}
 if {$pass ne "check"} {
     dict for {check corners} $before {
         set worst [tcl::mathfunc::min {*}[dict values $corners]]
@@ -113,7 +129,6 @@ if {$pass ne "check"} {
 set record [dict create added 0 resized 0 removed 0 moved 0 rerouted 0 changed 0 before $before after $before]
 
 if {[llength $repairs]} {
-    lassign [layout_snapshot] cells_before nets_before
     remove_fillers
 
     # INCREMENTAL GLOBAL ROUTE
@@ -132,7 +147,7 @@ if {[llength $repairs]} {
     # A tool may be told to repair only the ends that miss their margin.
     set repair_options {setup {} hold {}}
     hook eco
-    foreach check $repairs {
+    foreach check [lsearch -all -inline -not -exact $repairs design] {
         repair_timing -$check -${check}_margin [dict get $margins $check] -skip_pin_swap -skip_gate_cloning \
             {*}[dict get $repair_options $check]
     }

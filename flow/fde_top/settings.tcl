@@ -150,6 +150,7 @@ set eco_setup_margin 0.02        ;# ns
 set eco_hold_margin 0.02         ;# ns, functional mode
 set eco_shift_hold_margin 0.10   ;# ns
 set eco_func_guard 0.5           ;# ns of functional setup slack
+set eco_design_margin 15         ;# percent of each slew and capacitance limit
 
 # GLOBAL ROUTING
 # Less of Metal2 and Metal3 is offered to the global router, because the cell pins and the
