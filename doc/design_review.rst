@@ -208,3 +208,98 @@ arithmetic, the bank port loads, the ring lengths, the macro sizes, the
 pins per edge, the partition SRAM read, the SerDes port budgets, the split
 of the IR drop, the pointer widths, the scan chains and the level sizes,
 and found them sound.
+
+Corrected outline
+-----------------
+
+The plan's section on the outline at 62% was reviewed in the same way,
+after the three arrangements had been laid out, by a reviewer who had only
+the requirements and the plan. The review worked seven further
+arrangements on paper (the built topology with the elbow narrowed, the link
+pairs' banks split between the elbow's rows, both south-west partitions
+along the south edge, the north-east partitions unturned or stacked, the
+south-west partitions turned, the north-east banks in a column, and all
+four partitions in one column). None fits an 8.2 mm2 box with an 18 to 22%
+notch, 62% of the rows and channels that the nets can cross: the nearest,
+with the upper bank row given to ``u_link2`` and ``u_link3``, needs about
+590 nets across the bank field's top edge against about 550 tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 31 18 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 16
+     - The 62% outline holds 0.15 mm2 of channels, which the lanes and
+       setbacks alone take, so it leaves nothing for the wiring between the
+       partitions, the banks and the top's logic. At an 18% notch the
+       8.2 mm2 box allows only 0.17 mm2 more than that outline.
+     - medium
+     - None possible in the layout: the box is the specification's limit.
+       The plan now names this as the cause of the miss, and the miss stays
+       listed with its figures.
+     - floorplan check (``utilization``, ``l_area``), sign-off goal
+       ``die_area_um2``
+     - open
+   * - 17
+     - The plan said the built outline gives the strips beside the bank
+       field 0.6 mm2 more than the failing arrangements. The built elbow
+       has 0.578 mm2 of strips and arrangement A 0.309 mm2, a difference of
+       0.27 mm2.
+     - medium
+     - Corrected in the plan.
+     - run record "Outline at 62%"
+     - closed
+   * - 18
+     - The bank field was given as 0.97 mm wide. Two columns of facing
+       pairs 540 um apart measure 1.02 mm.
+     - low
+     - Corrected to about 1.0 by 1.4 mm.
+     - plan
+     - closed
+   * - 19
+     - Lane track counts. The channel between ``u_link2`` and ``u_link3``
+       runs north-south on Metal2 and Metal4 at 0.48 um (2 x 52 tracks),
+       not at the 0.42 um pitch of the horizontal channels, and the text
+       said a tenth of the tracks is offered where a tenth is kept back.
+     - low
+     - Restated per channel and direction: 93 to 104 tracks for 81 wires.
+     - global route of r07 and r08, no overflow
+     - closed
+   * - 20
+     - The area margin under the 7 mm2 allotment is 0.0105 mm2, not 0.02.
+     - low
+     - Corrected in the risks.
+     - floorplan check (``l_area``)
+     - closed
+   * - 21
+     - The partition was given as 23,400 cells at 62.7% in one place and at
+       63.0% in another.
+     - low
+     - Utilization is now measured on rows: 63.0% at placement, inside the
+       57 to 65% band.
+     - floorplan check (``utilization``)
+     - closed
+   * - 22
+     - The bank read budget shows +0.18 ns, but the routed top read the
+       path 0.40 ns late without the lead: the table leaves out the late
+       derate on the capture branch and the wire from the channel.
+     - low
+     - The plan names the missing terms; with the 0.5 ns lead the path
+       reads +0.67 ns.
+     - r08 flat timing, setup at the slow corner
+     - closed
+   * - 23
+     - The plan did not say where the clock muxes sit. Every route from the
+       notch's setbacks to the elbow, the transmit clock and the scan clock
+       to the rx and transmit muxes among them, runs through the 10.08 um
+       gap between ``u_link1`` and ``u_link2``, which offers 48 tracks.
+     - low
+     - The plan now places the muxes and names the gap.
+     - detailed routing of r08, no violation
+     - closed

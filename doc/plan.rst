@@ -560,7 +560,10 @@ limit of the pin the slow table of the kit gives 6.70 ns, 7.03 ns derated, which
 Nothing else may sit on this path and each run reports its slack. The
 routed top read it 0.40 ns late with the banks' clock pins as deep in the
 tree as the capture registers, so the banks' read clocks (``B_CLK``) now
-lead the rest of the tree by 0.5 ns. The clock-tree step builds that lead,
+lead the rest of the tree by 0.5 ns. The table leaves out the late derate
+on the capture clock's own branch and the wire from the channel, which
+together cost about 0.58 ns. With the lead, the routed top reads +0.67 ns
+on this path, its worst setup path (r08). The clock-tree step builds that lead,
 and the write clocks (``A_CLK``) stay at the depth of the other sinks, since
 the write data comes from the partitions. The lead counts in the 0.8 ns
 skew limit.
@@ -616,8 +619,9 @@ height of the south leg to the L.
 Partitions
 ~~~~~~~~~~
 
-A partition is 1,500 x 782.46 um, which holds its 23,400 cells at 62.7%
-after scan swap and placement. Its two SRAMs stand side by side along the
+A partition is 1,500 x 782.46 um. Its 23,400 synthesized cells, with scan,
+ties, diodes and repair, fill 63.0% of its rows at placement, inside the
+57 to 65% band around the 62% target. Its two SRAMs stand side by side along the
 south long side with their pins facing north. The SerDes pins are on the
 west part of the north long side and the core-side pins on the south part
 of the east short side. The three clock domains meet in the band along the
@@ -645,21 +649,31 @@ that every pair channel lies alike on the TopMetal1 grid. ``dfe_port``
 lies next to the downlink pairs on the east edge, and ``reg_port``,
 ``frame_timing`` and ``tx_timing`` lie along the south edge.
 
+Each rx clock mux sits beside its lane's ``rx_clkN`` pin, the transmit
+clock mux beside the notch corner and the core clock mux in the elbow. The
+only way from the notch's setbacks to the elbow is the 10.08 um gap between
+``u_link1`` and ``u_link2``, 354 um long, which offers 48 tracks on Metal3 and
+Metal5. The transmit clock, the scan clock to the rx and transmit muxes and
+the lane buffers' nets share it, and the router completes it without a
+violation.
+
 Pins and lane channels
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The lane pins follow lane order around the notch. Lane 0 is at the west
 end of the notch's south edge, lane 1 over ``u_link1``, ``tx_clk`` at the
 notch corner, lane 2 over ``u_link2`` and lane 3 at the north end of the
-notch's east edge, packed at the Metal3 pitch. MYR90 mirrors a partition's
-pin order, and the pin-order script writes lanes 2 and 3 mirrored to match.
+notch's east edge, packed at the Metal3 pitch. Pins on the notch's south
+edge are on Metal4 and those on its east edge on Metal3. MYR90 mirrors a
+partition's pin order, and the pin-order script writes lanes 2 and 3
+mirrored to match.
 
 Lanes 0 and 3 reach the far partition of their leg through the top: lane 0
 down the west margin and east through the channel between ``u_link0`` and
 ``u_link1``, lane 3 along the north margin and down the channel between
 ``u_link2`` and ``u_link3``. These strips have no rows, so no strap vias or
-cells stand in the way of a lane's 81 wires, and the global router is
-offered a tenth of their Metal2 and Metal3. The lane wires run up to 1.6
+cells stand in the way of a lane's 81 wires, and the global router keeps
+back only a tenth of their Metal2 and Metal3, against 0.3 elsewhere. The lane wires run up to 1.6
 mm, so the partition drives its 40 transmit outputs from ``sg13g2_buf_8``
 port buffers, which the repairs keep.
 
@@ -713,14 +727,17 @@ the partition and 12,500 for the top's own logic.
 The lane channels carry 81 wires each. Lane 0 runs down the west margin on
 Metal2 and Metal4, where 27.8 um give 2 x 57 tracks at the 0.48 um pitch,
 and east between ``u_link0`` and ``u_link1`` on Metal3 and Metal5, where
-25.2 um give 2 x 60 tracks at 0.42 um. Lane 3 takes the same widths along
-the north margin and between ``u_link2`` and ``u_link3``. The global router
-is offered nine tenths of those tracks, 104 to 108, for 81 wires.
+25.2 um give 2 x 60 tracks at 0.42 um. Lane 3 runs along the north margin
+on Metal3 and Metal5 and down the 25.38 um between ``u_link2`` and
+``u_link3`` on Metal2 and Metal4, which gives 2 x 52 tracks. The global
+router keeps back a tenth of Metal2 and Metal3 there and 0.15 of Metal4 and
+Metal5, which leaves 93 to 104 tracks for 81 wires.
 
 The built outline misses the target. At placement its rows hold the top's
 0.18 mm2 of cells at 23.2%, the L is 6.99 mm2 against 6.50 mm2 for the 62%
 outline of its own macros and channels, and the box is 8.72 mm2 against
-8.2. All three stay listed.
+8.2. All three stay listed. The check's 6.50 mm2 counts the built lane
+channels (0.10 mm2) where the table above allows 0.15 mm2.
 
 Outline at 62%
 ~~~~~~~~~~~~~~
@@ -752,15 +769,19 @@ take 6.07 mm2 of the at most 6.72 mm2, and the lanes, their setbacks and
 the edge margins another 0.2 mm2. That leaves 0.45 mm2 for the top's own
 cells and for every wire between the blocks: 1,300 partition core pins,
 720 bank pins and 240 DFE and register pins meet there. The bank field,
-0.97 by 1.39 mm in any of them, blocks Metal2 to Metal4, so the wires
+about 1.0 by 1.4 mm in any of them, blocks Metal2 to Metal4, so the wires
 between the partitions and the top's logic must pass through strips of
 40 to 150 um beside it, and the global router finds 23 to 45% fewer tracks
 across its edges than nets that must cross them. Fewer rows only moves the
 shortage, because rows at 62% and the channels share the same strips.
-The built outline gives those strips about 0.6 mm2 more and routes, so it
-stays the layout. Inside 8.2 mm2 the strips could only grow if the
-partitions shrank, and a partition already holds its cells at 63% of its
-rows.
+
+The cause lies in the 62% outline itself: its 0.15 mm2 of channels is what
+the lanes and setbacks alone take, and it leaves nothing for the wiring
+between the partitions, the banks and the top's logic. The built outline
+has 0.58 mm2 of strips beside its bank field, 0.27 mm2 more than
+arrangement A, and it routes, so it stays the layout. Inside 8.2 mm2 the
+strips could only grow if the partitions shrank, and a partition already
+holds its cells at 63% of its rows.
 
 Power
 -----
@@ -870,7 +891,7 @@ Risks
   gets the 5.0 ns budget of its other core inputs.
 * The rx inputs need hold delay that grows with the rx clock insertion.
   The input registers are kept at the head of the tree.
-* Only 0.02 mm2 remains under the area allotment. The first synthesis sets
-  the outline.
+* The L is 6.9895 mm2, 0.0105 mm2 under the area allotment, which is
+  about 6 um of the notch's east edge.
 * The SRAMs' fast view is characterized at -55 C and the cells' at -40 C.
   We take the fast view of each as the kit ships it.
