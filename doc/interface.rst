@@ -107,21 +107,28 @@ DFE lanes
 Downlink port
     A sample moves on lane ``L`` at a rising edge of ``core_clk`` where
     ``dfe_dl_valid[L]`` and ``dfe_dl_ready`` are both high. The downlink
-    never stalls the links. Each lane has a two-entry skid buffer, which
-    is empty and bypassed while ``dfe_dl_ready`` is high. A sample that
-    reaches a lane whose skid buffer is full is dropped, the drop counter
-    of its tag counts it, and the tag's drop event is set. Samples of one
-    tag leave in their order on the link. The order between lanes is free.
+    never stalls the links. While ``dfe_dl_ready`` is low, a lane holds
+    its output sample and puts the samples that arrive into a two-entry
+    skid buffer. A sample that arrives while the skid buffer is full is
+    dropped and the samples already held are kept. The drop counter of its
+    tag counts it, and the tag's drop event is set. The skid buffer is sent
+    in order ahead of new samples, so with ``dfe_dl_ready`` high it empties
+    by one entry in each cycle in which no new sample arrives. Samples of
+    one tag leave in their order on the link. The order between lanes is
+    free.
 
 Uplink port
     A sample moves on lane ``L`` at a rising edge where
     ``dfe_ul_valid[L]`` and ``dfe_ul_ready`` are both high. It goes to
     the enabled uplink context, on the lane's two links, whose source is
-    the DFE and whose tag equals the sample's tag. A tag owned on both
+    the DFE and whose tag equals the sample's tag. A context that stays
+    silent under the programming rules owns no tag. A tag owned on both
     links of a lane is a programming error, and both links take the
-    sample. A sample
-    whose tag no such context owns is dropped and sets the unowned-tag
-    event of its tag. ``dfe_ul_ready`` is low while the core domain is in
+    sample. A sample whose tag no such context owns is dropped and sets
+    the unowned-tag event of its tag. A sample that reaches its context
+    while the transmit side is not aligned is dropped without an event.
+    The block takes I from bits 30:16 and Q from bits 14:0 and ignores
+    bits 31 and 15. ``dfe_ul_ready`` is low while the core domain is in
     reset and whenever the sample FIFO of some enabled DFE-fed context has
     fewer than four free entries. The DFE may drive valid while ready is
     low, and such a sample is not taken. Two samples of one link can never
@@ -137,10 +144,25 @@ Register port
     that holds no register reads as 0, ignores writes, and is acknowledged
     like any other.
 
+    A write takes effect at the access edge of its request, and a read
+    returns the register as it stood just before that edge. The access
+    edge is the rising edge at which ``reg_ack`` rises for blocks 4 to 15,
+    and the edge before it for the links (blocks 0 to 3). A request is
+    carried out once ``reg_req`` has been sampled high, even if it falls
+    before ``reg_ack``. While ``reg_req`` stays high after ``reg_ack`` no
+    new access starts, and the next one starts once ``reg_req`` has been
+    sampled low. The block serves one request at a time. A request that is
+    raised again, or whose fields change, before ``reg_ack`` is not
+    supported. It can be lost, can take the ``reg_ack`` of the earlier
+    request, or can leave the port without an answer until ``core_rst_n``.
+
 Frame pulse
     ``frame_pulse`` is high for at least one core cycle at each 10 ms frame
     start. Its rising edge is the event. Pulses closer than 1,000 core
-    cycles to the previous one are not supported.
+    cycles to the previous one are not supported. The block acts on a
+    pulse at the edge after the one that first samples it high. A pulse
+    that is high when the core domain leaves reset counts as a rising
+    edge.
 
 Resets
 ------
@@ -175,16 +197,28 @@ What other domains see while a reset is held:
   low. ``reg_irq`` is low. The links keep their comma alignment and sync,
   drop their receive words at the buffer and send frames with zero IQ.
 * ``rx_rstN_n``: link N loses sync. Its downlink contexts stop, and after
-  release they restart as after an enable. ``LINK_STATUS`` keeps the
-  received HFN and BFN of the latest mark. No other link is touched.
+  release they restart as after an enable. From five core cycles after
+  the reset falls, ``LINK_STATUS`` reads 0 in bits 2:0, and bit 2 does
+  not fall before bit 1. It keeps the received HFN and BFN of the latest
+  mark. No other link is touched.
 * ``tx_rst_n``: every link sends all-zero words (not valid 8b/10b) while
   the reset is held. The uplink contexts of every link drop their samples
-  and restart as after an enable once the transmit side runs again. The
-  downlink is not touched.
+  and restart as after an enable once the transmit side runs again.
+  From four core cycles after the reset falls, ``TMG_STATUS`` bit 1 and
+  ``LINK_STATUS`` bit 3 read 0 until transmit timing and the framers
+  align again. The downlink is not touched.
 
-After release, the first request at the register port and the first DFE
-transfer are accepted in the first cycle in which the block shows
-``dfe_ul_ready`` high or can acknowledge, with no further wait. A toggle
+Neither ``rx_rstN_n`` nor ``tx_rst_n`` touches the register port or
+``dfe_ul_ready``.
+
+The core domain leaves reset at the second rising edge of ``core_clk``
+after ``core_rst_n`` rises, or at the third when the rise comes too close
+to the first edge for the synchronizer. ``reg_req`` is sampled from the
+next edge on and ``dfe_ul_ready`` rises two edges after the release, so a
+request or an uplink sample that is offered during the reset or in the
+first cycle after it is taken with no further wait. A request that was
+pending when ``core_rst_n`` fell gets no ``reg_ack``. If ``reg_req`` is
+still high after the release, the request is carried out afresh. A toggle
 that crosses between domains (the frame event into ``tx_clk``, the
 hyperframe marks of the buffers) is ignored while either of its domains is
 in reset, and after both releases the edge detector starts from the
@@ -322,23 +356,28 @@ Round-trip delay
 Hop forwarding
     A downlink context with its hop bit set sends each delayed sample to
     uplink context ``HOP_CTX`` of link ``HOP_LINK``, whose source must be
-    the hop switch. When the two link pairs address one link in the same
-    cycle, the sample from links 0 and 1 passes first and the other
-    follows in the next cycle. Up to four samples wait for each link, and
-    a sample that finds the queue full is dropped (hop event). A sample
-    sent to a context that is disabled, takes the DFE or stays silent
-    under the programming rules is dropped with the same event. A sample
-    that reaches a hop-fed context while the transmit side is not aligned
-    is dropped without an event. The delay from link to link is fixed to
-    within one word for a given set of registers.
+    the hop switch. Each link takes one hop sample per cycle, and up to
+    four more wait in its queue. Samples leave in the order queue, links
+    0 and 1, links 2 and 3, so when the two link pairs address one link in
+    the same cycle, the sample from links 0 and 1 passes first and the
+    other follows. The queue grows by one in each cycle in which both
+    pairs address the link and shrinks by one in each cycle in which
+    neither does. When both pairs address a link whose queue holds four
+    samples, the sample from links 2 and 3 is dropped and sets the hop
+    event of the addressed link. A sample sent to a context that is
+    disabled, takes the DFE, stays silent under the programming rules or
+    does not exist (``HOP_CTX`` at or above ``CONTEXTS``) is dropped with
+    the same event. A sample that reaches a hop-fed context while the
+    transmit side is not aligned is dropped without an event. The delay
+    from link to link is fixed to within one word for a given set of
+    registers.
 
 Register map
 ------------
 
 ``reg_addr[15:12]`` selects the block and ``reg_addr[11:0]`` the register.
 Every register is 32 bits, unused bits read 0, and "W1C" bits clear when a
-1 is written to them. When the hardware sets an event bit in the cycle in
-which a write clears it, the bit stays set.
+1 is written to them.
 
 Link N (block N, N = 0 to 3)
 
@@ -349,7 +388,7 @@ offset     name                type  fields
                                      15:8 received HFN, 27:16 received BFN (both at the latest mark)
 0x001      ``LINK_EVENTS``     W1C   0 sync lost, 1 rx overflow, 2 code error, 3 disparity error,
                                      4 tx underflow, 5 context underflow, 6 context overflow
-0x002      ``LINK_IRQ_MASK``   RW
+0x002      ``LINK_IRQ_MASK``   RW    6:0 one bit per ``LINK_EVENTS`` bit, 1 passes it to ``reg_irq``
 0x003      ``RX_DESKEW``       RW    13:0 arming point in core cycles after the common strobe (0)
 0x004      ``TX_FILL``         RW    7:0 transmit buffer fill in words, 8 to 240 (16)
 0x005      ``RTD``             RO    11:0 round-trip delay in words, 31 valid
@@ -378,8 +417,16 @@ Frame timing (block 4)
 0x001      ``TMG_EVENTS``    W1C   0 frame pulse off the core count, 1 frame event off the
                                    transmit count
 0x002      ``TMG_IRQ_MASK``  RW    as ``LINK_IRQ_MASK``
-0x003      ``TMG_CTRL``      RW    0 re-arm: the next frame pulse aligns both counts (self-clearing)
+0x003      ``TMG_CTRL``      RW    0 re-arm: writing 1 makes the next frame pulse align both counts,
+                                   and the bit reads 1 until that pulse
 =========  ================  ====  =================================================================
+
+A frame pulse is on the core count when its rising edge comes a whole
+number of frames (1,250,000 core cycles) after that of the pulse that
+aligned the count. It is on the transmit count when it reaches transmit
+timing within one word of a transmit frame start. A pulse that is off an
+aligned count sets that count's event bit and leaves the count as it is.
+A pulse that aligns a count does not set its bit.
 
 Delay memory and DFE port (block 5)
 
@@ -393,7 +440,7 @@ Delay memory and DFE port (block 5)
 Hop switch (block 6)
 
 =========  ================  ====  =================================================================
-0x000      ``HOP_EVENTS``    W1C   3:0 hop sample dropped for link N
+0x000      ``HOP_EVENTS``    W1C   3:0 hop sample addressed to link N dropped
 0x001      ``HOP_IRQ_MASK``  RW    as ``LINK_IRQ_MASK``
 =========  ================  ====  =================================================================
 
@@ -403,17 +450,61 @@ Programming rules and collisions
 * While a context is enabled, writes to its ``POS``, ``RING`` and
   ``DELAY`` registers and to every ``CTRL`` bit but enable are ignored and
   the registers keep their values. A context is reprogrammed by clearing
-  enable, writing, and setting enable again. Clearing enable stops its
-  output after at most 4 core cycles.
-* A context whose ``DELAY`` is 0 or not below its ring length, or whose
-  container passes slot 15, stays silent while enabled.
+  enable, writing, and setting enable again. A ``CTRL`` write to a
+  disabled context takes every field together with enable. Clearing
+  enable stops its output after at most 4 core cycles.
+* A context whose ``DELAY`` is 0 or not below its ring length, whose slot
+  count is 0, or whose container passes slot 15, stays silent while
+  enabled.
 * Rings of one link that overlap corrupt each other's samples, and the
   block does not check for it.
 * ``RX_DESKEW`` and ``TX_FILL`` written while a link runs take effect at
   its next release or alignment.
-* Event bits set by the hardware in the cycle of a W1C write stay set.
-  ``DROP_COUNT`` counts a drop in the cycle of a clearing write as 1.
 * ``reg_irq`` is the OR of every event bit and its mask bit, registered.
+  It follows a change of an event or mask bit one cycle later for blocks
+  4 to 6 and two cycles later for a link.
+
+Collisions and ordering
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Registers meet the hardware at the access edge of a request (see Register
+port):
+
+* A read does not see a hardware update at its access edge.
+* An event bit that the hardware sets at the access edge of a write that
+  clears it stays set. Bits written as 0 keep their value.
+* A drop of tag ``t`` counted at the access edge of a write to
+  ``DROP_COUNT`` t leaves the count at 1.
+* A ``TMG_CTRL`` re-arm whose access edge is the edge at which the block
+  acts on a frame pulse applies to the next pulse.
+
+Samples meet on the delay memory, the DFE lanes and the hop path as
+follows:
+
+* Bank 2N serves the downlink of link N and bank 2N+1 its uplink, and no
+  other link uses them. A downlink sample is written in the cycle in
+  which the sample ``DELAY`` before it is read, at another address for
+  every legal ``DELAY``. An uplink ring entry is read one cycle after its
+  write at the earliest. Only rings of one link that overlap can make a
+  read and a write meet on one address.
+* The two links of a pair (0 and 1, 2 and 3) share one DFE lane and one
+  hop register. Their bank reads alternate by cycle (see Partition
+  boundary), so the two links do not meet there, and each lane and each
+  hop register gets at most one sample per cycle. A sample that is ready
+  in the other link's cycle waits in its link's two-entry queue. A sample
+  that finds that queue full is dropped and sets the context overflow
+  event of its link, which does not happen at the line rate.
+* A downlink sample sent to both the DFE and the hop switch goes to both,
+  and a drop on one path does not touch the other.
+* When both lanes drop samples of one tag in the same cycle, which the
+  tag rule excludes, ``DROP_COUNT`` counts one.
+* An uplink context takes one source (``UL_CTRL`` bit 1) and does not
+  match a sample from the other, so a DFE sample and a hop sample cannot
+  meet on one context. A DFE sample and a hop sample for two contexts of
+  one link are both taken in the same cycle.
+* The block does not check that an uplink context has a single hop
+  source. Samples from several downlink contexts enter its FIFO in the
+  order in which the hop switch delivers them.
 
 Partition boundary
 ------------------
