@@ -1,135 +1,182 @@
 Integration notes
 =================
 
-The delay engine (``fde_top``) is a hard block of the radio-unit chip in IHP
-SG13G2. It sits in an L-shaped outline whose north-west notch holds the
-quad SerDes, and it joins the four SerDes lanes to the DFE on the east edge
-and to the register bus on the south edge. Port behaviour is specified in
-Interface and the floorplan and clocking in Plan. These notes collect what
-the chip needs to place, connect and time it.
+The fronthaul delay engine (``fde_top``) is a hard block of the radio-unit
+chip in IHP SG13G2. It terminates four CPRI links from the quad SerDes,
+delays every antenna-carrier stream by a programmed amount and exchanges the
+samples with the DFE, on a 125 MHz core clock. It holds four copies of the
+link partition ``fde_link`` and eight delay-memory banks in an L-shaped
+outline of 2,773.92 x 3,144.66 um, whose north-west notch of 1,145.76 x
+1,512.96 um is left to the SerDes. Port behaviour is specified in Interface,
+and the floorplan and clocking in Plan.
 
-Hand-off views
---------------
+Clocks
+------
 
-The Makefile builds every view from a checkout of the block.
+==============  ======================  =========  ========================  ================================
+clock           pin                     frequency  driven by                 limit inside the block
+==============  ======================  =========  ========================  ================================
+``core_clk``    south edge, Metal4      125 MHz    system PLL                insertion 5.1 ns, skew 0.8 ns
+``rx_clkN``     notch, in lane N        61.44 MHz  SerDes lane N, recovered  insertion 2.7 ns, skew 0.5 ns
+``tx_clk``      notch corner, Metal3    61.44 MHz  SerDes transmit PLL       skew 0.8 ns over the partitions
+``scan_clk``    south edge, Metal4      25 MHz     tester, shift only        none
+==============  ======================  =========  ========================  ================================
 
-====================  ============================================================
-view                  contents
-====================  ============================================================
-GDS                   the merged layout, partitions and SRAM macros included
-LEF                   the bounding rectangle, pins, and obstructions over the L
-                      only
-Liberty               one model per corner: ``slow_1p08V_125C``, ``typ_1p20V_25C``,
-                      ``fast_1p32V_m40C``
-netlist               the final Verilog netlist of the top and the partition,
-                      scan included
-SPEF                  extracted parasitics per corner
-SDC                   one file per mode, ``func`` and ``shift``
-pin order             the SerDes-edge pin order, pin by pin
-reports               the Gray-bus bounds and the rx latency, from flat timing
-====================  ============================================================
+The limits count from the block's pin, and the chip's insertion up to the
+pin comes on top of them. The ``core_clk`` skew spans the whole hierarchy,
+banks included. The functional clocks are asynchronous to each other, and
+every budget counts from the rising edge. The measured figures are in the
+report "Clock insertion and skew" (``doc/reports/clocks.txt``, written by
+``make report-clocks``).
 
-The SRAMs' fast view is characterized at -55 C, beside the cells' -40 C,
-and the block's fast model is built from the two as the kit ships them.
+``scan_clk`` reaches only the six clock muxes, which pass it to every
+domain while ``test_mode`` is 1. Of the 24 scan chains, on the south edge,
+``scan_in[4N+3:4N]`` serve partition N and ``scan_in[23:16]`` the top. The
+tester shifts with ``test_mode``, ``scan_en`` and every reset at 1. In
+functional use ``test_mode`` and ``scan_en`` must be tied to 0.
 
-SerDes edge
------------
+Resets
+------
 
-The notch edges face the SerDes and carry all 325 SerDes pins. Going round
-the notch from the west end of its south edge to the north end of its east
-edge, the order is lane 0, lane 1, ``tx_clk`` at the inner corner, lane 2,
-lane 3. Each lane has its 40 receive bits, ``rx_clkN`` and its 40 transmit
-bits together. Lanes 0 and 1 keep the partition's own pin order. Lanes 2
-and 3 come in the mirrored order, because their partitions are placed in
-orientation MYR90 (FE in DEF). The pin-order view gives every pin with its edge and
-offset, and it is written from the same run as the LEF.
+The resets are active low, on the south edge, asserted asynchronously and
+released to their own clock by a synchronizer inside the block. Paths from
+their pins are bounded at 6.0 ns and have no hold requirement. Every clock
+must run while a reset is held, and the resets may be asserted together in
+any order. What the ports show during and after a reset is given in
+Interface, section "Resets".
 
-The notch contains no rows, cells, wires or grid of the block. The LEF's
-size is the bounding rectangle, but its obstructions cover the L only, so
-the chip must let the SerDes overlap the block's rectangle in the notch.
-
-Clocks and resets
------------------
-
-=============  =========  ============  ==========================================
-pin            frequency  edge          note
-=============  =========  ============  ==========================================
-``core_clk``   125 MHz    south         up to 5.1 ns of insertion inside the block
-``rx_clkN``    61.44 MHz  notch         recovered clock of lane N, beside its lane
-``tx_clk``     61.44 MHz  notch corner  one pin for all four lanes
-``scan_clk``   25 MHz     south         shift mode only
-=============  =========  ============  ==========================================
-
-The functional clocks are asynchronous to each other, and every one of
-them must run while any reset is held. The chip should balance its
-``core_clk`` tree to the block's port registers, because the DFE and
-register budgets below count from there.
-
-The resets ``core_rst_n``, ``rx_rst0_n`` to ``rx_rst3_n`` and ``tx_rst_n`` are
-active low and asynchronous, on the south edge. Each must be held for at
-least 49 ns, and they may be asserted together in any order. Their effect
-on the ports is given in Interface, section "Resets".
+=================  ==========  ==================================================================
+reset              min length  clears
+=================  ==========  ==================================================================
+``core_rst_n``     49 ns       the whole core domain (registers, contexts, skid buffers, frame
+                               timing) and the core halves of both link buffers of every link
+``rx_rstN_n``      49 ns       lane N's receive domain and, by synchronous clear, the core half
+                               of its rx buffer
+``tx_rst_n``       49 ns       the transmit domain of all links and ``tx_timing`` and, by
+                               synchronous clear, the core half of every tx buffer
+=================  ==========  ==================================================================
 
 Port budgets
 ------------
 
-The SerDes budgets count from the clock at the block's pin. The DFE and
-register budgets count from the mean arrival of ``core_clk`` at the block's
-port registers. Input figures give when the signal may change at the pin
-after the clock edge, and output figures give how long the path outside the
-block may take, capture setup included.
+========================  ======  ============  =================  =================
+ports                     edge    clock         input (min, max)   output (min, max)
+========================  ======  ============  =================  =================
+``serdes_rxN_data``       notch   ``rx_clkN``   1.0 ns, 7.3 ns     .
+``serdes_txN_data``       notch   ``tx_clk``    .                  -0.8 ns, 6.5 ns
+``dfe_*``                 east    ``core_clk``  0.0 ns, 4.2 ns     0.0 ns, 4.2 ns
+``reg_*``                 south   ``core_clk``  0.0 ns, 2.8 ns     0.0 ns, 2.8 ns
+``frame_pulse``           south   ``core_clk``  0.0 ns, 2.8 ns     .
+all data ports, shift     .       ``scan_clk``  0.0 ns, 10.0 ns    0.0 ns, 10.0 ns
+========================  ======  ============  =================  =================
 
-========================  ======  ===========  =================  =================
-ports                     edge    clock        input (min, max)   output (min, max)
-========================  ======  ===========  =================  =================
-``serdes_rxN_data``       notch   ``rx_clkN``  1.0 ns, 7.3 ns     .
-``serdes_txN_data``       notch   ``tx_clk``   .                  -0.8 ns, 6.5 ns
-``dfe_*``                 east    core_clk     0.0 ns, 4.2 ns     0.0 ns, 4.2 ns
-``reg_*``                 south   core_clk     0.0 ns, 2.8 ns     0.0 ns, 2.8 ns
-``frame_pulse``           south   core_clk     0.0 ns, 2.8 ns     .
-========================  ======  ===========  =================  =================
+An input figure is when the signal may change at the pin after the clock
+edge. An output figure is the time the path outside the block may take,
+capture setup included, and -0.8 ns is the SerDes' 0.8 ns hold. The SerDes
+budgets count from ``rx_clkN`` or ``tx_clk`` at the block's pin. The others
+count from the mean arrival of their clock in the block's layout, so the
+chip's flops on the DFE and register ports should be clocked at the block's
+mean ``core_clk`` insertion, or the budgets move by the difference. Every
+input is timed as driven by ``sg13g2_buf_4`` and every output into 10 fF,
+in both modes. The chip must drive and load the pins no worse than that,
+with repeaters where its wires are long.
 
-The -0.8 ns is the SerDes' 0.8 ns hold. Every input is timed as driven by
-``sg13g2_buf_4`` and every output with a 10 fF load, so the chip must drive
-and load the pins no worse than that, with repeaters where its wires are
-long.
+SerDes edge
+-----------
+
+The two notch edges carry all 325 SerDes pins, in lane order from the west
+end of the notch's south edge to the north end of its east edge.
+
+=========  ===========  ===================================  ======  ===================================================
+order      pins         edge                                 layer   order within the lane
+=========  ===========  ===================================  ======  ===================================================
+1-81       lane 0       notch south, west end                Metal4  ``rx_clk0``, rx bits 0 to 39, tx bits 0 to 39
+82-162     lane 1       notch south, over ``u_link1``        Metal4  as lane 0
+163        ``tx_clk``   notch east, at the inner corner      Metal3  .
+164-244    lane 2       notch east, over ``u_link2``         Metal3  mirrored: tx bits 39 to 0, rx bits 39 to 0, ``rx_clk2``
+245-325    lane 3       notch east, north end                Metal3  mirrored, as lane 2
+=========  ===========  ===================================  ======  ===================================================
+
+The floorplan stage places each lane pin opposite its partition's pin, so
+lanes 2 and 3 come mirrored from their partitions' orientation MYR90 (FE in
+DEF). Lanes 0 and 3 are packed at the ends of the notch edges and routed
+through the top to the far partition of their leg. ``make report-pins``
+reads the final database with ``checks/pin_order.tcl``, checks that every
+lane pin is on the notch and that the lanes come once each and in order, and
+writes the report "SerDes-edge pins of fde_top in lane order"
+(``doc/reports/pin_order.txt``) with every pin's edge, layer and centre. The
+notch holds no part of the block, so the SerDes may overlap its rectangle.
 
 Power
 -----
 
-The block has one supply, ``VDD`` and ``VSS``, on a TopMetal1 and TopMetal2
-grid. The chip's grid feeds the TopMetal2 straps at their ends on the
-outer edges of the L, never in the notch. The block's static IR drop limit
-is 3% per rail, of which the top takes 1.0% and each partition 2.0%, as
-measured from those strap ends. The chip's own drop up to the strap ends
-comes on top of it and belongs to the chip's budget.
+The block has one supply, ``VDD`` and ``VSS``. The top layer of its grid is
+TopMetal2, in horizontal straps 5 um wide at a 60 um pitch, with ``VDD``
+and ``VSS`` alternating every 30 um. Each strap runs out to the die edge,
+where its last 10 um is a supply pin. The pins are on the outer west and
+east edges, never in the notch, so the straps of the north-east leg are fed
+from the east edge only. The chip's grid must feed every supply pin.
 
-Scan
-----
+Static IR drop is shared out between the levels because their drops add.
+The top may drop 1.0% and each partition 2.0%, 3% per rail in all, measured
+from the supply pins. The chip's drop up to the pins belongs to the chip's
+budget. The measured drop and the workload power are in the report
+"Workload power and static IR drop" (``doc/reports/power.txt``).
 
-Every flop of the block is on one of 24 scan chains, with ``scan_in[23:0]``
-and ``scan_out[23:0]`` on the south edge. Chains follow clock domains.
-``scan_in[4N+3:4N]`` feed the four chains of partition N (receive,
-transmit and two core chains) and ``scan_in[23:16]`` the top's eight.
+Hand-off views
+--------------
 
-To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and clocks
-``scan_clk`` at 25 MHz. The block then runs every domain on ``scan_clk``,
-opens its clock gates and lets every internal reset follow its pin. In
-functional use ``test_mode`` and ``scan_en`` are tied to 0.
+``make handoff`` writes the views of each level, named after it, into
+``build/handoff/fde_top`` and ``build/handoff/fde_link``. It then writes
+``build/handoff/manifest.txt`` (commit, tree state, size and SHA-256 of each
+file), but only when every view is present and not empty.
 
-Open items
-----------
+=======================  ======================================================================
+file                     contents
+=======================  ======================================================================
+``.odb``                 final database
+``.gds``                 layout with the cells and SRAMs as drawn, the top's merged with the
+                         partition's
+``.lef``                 abstract, sized to the bounding box. The top's blocks the L only, so
+                         the notch stays open to the chip.
+``_CORNER.lib``          timing model at ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) and
+                         ``fast`` (1.32 V, -40 C), each written in a session of its own
+``.v``, ``_pg.v``        final netlist, without and with supply connections
+``_CORNER.spef``         parasitics of one extraction, copied under each corner's name
+``.MODE.sdc``            the constraints of mode ``func`` or ``shift``, as the flow reads them
+=======================  ======================================================================
 
-The block is not signed off yet, and the README carries its current status
-and measured figures. Until then the following are open.
+The timing models are written from the functional constraints. The top's
+model of a corner reads the partition's model of that corner, the same one
+that the top's layout and sign-off read. The pin order, Gray-bus and rx latency
+reports are in ``doc/reports``, and ``make reports`` writes them again.
 
-* The outline (2.86 x 3.06 mm with a 1.20 x 1.48 mm notch, 6.98 mm2) is a
-  first cut and may change after the first synthesis, within the 7 mm2
-  allotment.
-* The number of contexts per link is fixed at the first synthesis, so the
-  cell count and power are not known yet.
-* The within-lane pin order, chain lengths and every timing figure come
-  from the first routed block.
-* Only the shift mode is timed among the test modes. Capture with
-  ``test_mode`` at 1 and ``scan_en`` at 0 runs on ``scan_clk`` but has no
-  constraints of its own.
+Known limits
+------------
+
+The block is not signed off. The README's table carries the figures of the
+release run, and ``signoff/pending`` lists the first four items below.
+
+* The top's bounding box is 8.72 mm2 against the specification's limit of
+  8.2 mm2. No arrangement inside 8.2 mm2 routed (Plan, section "Outline at
+  62%").
+* The L is 6.99 mm2, within the 7 mm2 allotment by 0.0105 mm2, which is
+  about 6 um of the notch's east edge. It is above the 6.50 mm2 that the 62%
+  outline of its own macros and channels would take.
+* The top's own cells fill 23.2% of its rows at placement, against 62%
+  (Plan, section "Utilization and area").
+* The partition's testbench caught 25 of 30 mutants in run r07, against a
+  bar of 26, so the partition's sign-off and, through it, the top's read
+  OPEN. The README's table gives the count of the release run.
+* The three SPEF files of a level are identical. The kit's extraction rules
+  hold one nominal model and no corner models, and nothing was scaled.
+* The SDC files source ``/opt/signoff/sdc.tcl``, a helper of the sign-off
+  installation on this machine that sets the DFE, register and shift budgets
+  against the mean clock arrival. Elsewhere the helper must be supplied, or
+  those budgets set against the chip's own clock.
+* The Liberty models cover the functional mode only, with wire parasitics
+  estimated from placement rather than extracted.
+* The SRAMs' fast view is characterized at -55 C and the cells' at -40 C,
+  and the fast models take each as the kit ships it.
+* Scan capture (``test_mode`` at 1, ``scan_en`` at 0) runs on ``scan_clk``
+  but has no constraints of its own. Only the shift mode is timed.
