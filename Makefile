@@ -46,15 +46,27 @@ ci-early: ci-layout
 # SIGN-OFF
 # Every level to GDS, the sign-off command on each, partition first, and the project's own
 # checks. Every part runs even when an earlier one fails, and the target fails if any did.
-SIGNOFF_CHECKS := check-floorplan check-flat check-flat-bad scan-sim scan-sim-bad four-state four-state-bad \
-	equiv-final equiv-final-bad
-.PHONY: signoff
+# The integration reports read the sign-off runs, so they come last.
+SIGNOFF_CHECKS := check-floorplan check-floorplan-bad check-flat check-flat-bad scan-sim scan-sim-bad \
+	four-state four-state-bad equiv-final equiv-final-bad reports reports-bad
+.PHONY: signoff release
 signoff:
 	status=0; \
 	$(MAKE) final fde_link-abstract images || status=1; \
 	$(SIGNOFF) run signoff/fde_link.toml --out build/signoff/fde_link || status=1; \
 	$(SIGNOFF) run signoff/fde_top.toml --out build/signoff/fde_top || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
+	exit $$status
+
+# RELEASE
+# The same databases judged with the release bars and their figures recorded, then the hand-off
+# views. A miss that signoff/pending lists fails a release run, which still records it.
+release:
+	status=0; \
+	$(MAKE) final fde_link-abstract images || status=1; \
+	$(SIGNOFF) run signoff/fde_link.toml --release --record --out build/signoff/fde_link || status=1; \
+	$(SIGNOFF) run signoff/fde_top.toml --release --record --out build/signoff/fde_top || status=1; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) handoff || status=1; \
 	exit $$status
 
 # LAYOUT
