@@ -76,6 +76,80 @@ proc hook {name} {
     }
 }
 
+# Less of the lower layers is offered to the global router everywhere, and in the channels less
+# is kept back.
+proc set_routing_adjustments {} {
+    global routing_adjustments lane_channels routing_channels lane_channel_adjustment
+    foreach {layer adjustment} $routing_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    foreach channel [concat $lane_channels $routing_channels] {
+        foreach layer [lrange [dict keys $routing_adjustments] 0 1] {
+            set_global_routing_region_adjustment $channel -layer $layer -adjustment $lane_channel_adjustment
+        }
+    }
+}
+
+# Violations in the router's reports, and signal nets with pins but no wire.
+proc router_violations {args} {
+    set violations 0
+    foreach report $args {
+        set channel [open $report]
+        while {[gets $channel line] >= 0} {
+            if {[string match "violation type:*" $line]} {
+                incr violations
+            }
+        }
+        close $channel
+    }
+    return $violations
+}
+proc unrouted_nets {} {
+    set unrouted {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+            lappend unrouted [$net getName]
+        }
+    }
+    return $unrouted
+}
+
+# Each check is a key, whether it failed and a detail. A failure stops the stage unless
+# signoff/pending lists its key. The keys that failed are returned.
+proc judge {checks} {
+    global flow_dir
+    set pending {}
+    set pending_file [file join [file dirname $flow_dir] signoff pending]
+    if {[file exists $pending_file]} {
+        set channel [open $pending_file]
+        while {[gets $channel line] >= 0} {
+            lappend pending [lindex [split [string trim $line]] 0]
+        }
+        close $channel
+    }
+    set failures {}
+    foreach {key bad detail} $checks {
+        set listed 0
+        foreach pattern $pending {
+            if {$pattern ne "" && ([string match $pattern $key] || [string match $pattern:* $key])} {
+                set listed 1
+            }
+        }
+        if {!$bad} {
+            puts "PASS $key: $detail"
+        } elseif {$listed} {
+            puts "PENDING $key: $detail"
+        } else {
+            puts "FAIL $key: $detail"
+            lappend failures $key
+        }
+    }
+    return $failures
+}
+
 # Every stage starts from the checkpoint of the one before. Once the clock tree is built, the
 # constraints take the clocks as propagated.
 proc resume {name {clock_tree_built 0}} {

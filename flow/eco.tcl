@@ -133,14 +133,7 @@ if {[llength $repairs]} {
 
     # INCREMENTAL GLOBAL ROUTE
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-    foreach {layer adjustment} $routing_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-    foreach channel [concat $lane_channels $routing_channels] {
-        foreach layer [lrange [dict keys $routing_adjustments] 0 1] {
-            set_global_routing_region_adjustment $channel -layer $layer -adjustment $lane_channel_adjustment
-        }
-    }
+    set_routing_adjustments
     global_route -start_incremental
 
     # TIMING REPAIR
@@ -253,25 +246,8 @@ report_worst_slack -min -digits 3
 report_checks -path_delay min -group_path_count 5 -format end
 set checks {}
 if {$pass eq "check" || [dict get $record changed]} {
-    set violations 0
-    foreach report [expr {$pass eq "check" ? [glob -nocomplain {*}$drc_reports] : [list $drc_report]}] {
-        set channel [open $report]
-        while {[gets $channel line] >= 0} {
-            if {[string match "violation type:*" $line]} {
-                incr violations
-            }
-        }
-        close $channel
-    }
-    set unrouted {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-            continue
-        }
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-            lappend unrouted [$net getName]
-        }
-    }
+    set violations [router_violations {*}[expr {$pass eq "check" ? [glob -nocomplain {*}$drc_reports] : [list $drc_report]}]]
+    set unrouted [unrouted_nets]
     lappend checks \
         $level:routing:drc [expr {$violations > 0}] "$violations router violations" \
         $level:routing:unrouted [expr {[llength $unrouted] > 0}] "[llength $unrouted] unrouted nets [lrange $unrouted 0 4]"
@@ -282,33 +258,7 @@ dict for {check corners} [dict get $record after] {
             [format "%s slack %.3f ns at %s" $check $slack $corner]
     }
 }
-
-set pending {}
-set pending_file [file join [file dirname $flow_dir] signoff pending]
-if {[file exists $pending_file]} {
-    set channel [open $pending_file]
-    while {[gets $channel line] >= 0} {
-        lappend pending [lindex [split [string trim $line]] 0]
-    }
-    close $channel
-}
-set failures {}
-foreach {key bad detail} $checks {
-    set listed 0
-    foreach pattern $pending {
-        if {$pattern ne "" && ([string match $pattern $key] || [string match $pattern:* $key])} {
-            set listed 1
-        }
-    }
-    if {!$bad} {
-        puts "PASS $key: $detail"
-    } elseif {$listed} {
-        puts "PENDING $key: $detail"
-    } else {
-        puts "FAIL $key: $detail"
-        lappend failures $key
-    }
-}
+set failures [judge $checks]
 
 # SUMMARY
 # The last session reports both repair passes, with the functional slack as it now stands.

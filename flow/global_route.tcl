@@ -12,14 +12,7 @@ global_connect
 
 # GLOBAL ROUTING
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-foreach {layer adjustment} $routing_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-foreach channel [concat $lane_channels $routing_channels] {
-    foreach layer [lrange [dict keys $routing_adjustments] 0 1] {
-        set_global_routing_region_adjustment $channel -layer $layer -adjustment $lane_channel_adjustment
-    }
-}
+set_routing_adjustments
 global_route -congestion_report_file $out/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
