@@ -303,3 +303,32 @@ with the upper bank row given to ``u_link2`` and ``u_link3``, needs about
      - The plan now places the muxes and names the gap.
      - detailed routing of r08, no violation
      - closed
+
+After the freeze
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 31 18 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 24
+     - False round-trip stamp. A receive reset of one link while that
+       link's receive-hyperframe toggle in ``rtd_capture`` stands at 1
+       clears the toggle, and the transmit side takes that edge as a stamp
+       before it sees the reset, so ``RTD`` reads a value with the valid bit
+       set that no receive hyperframe start gave (0x14E for 0xFD4 in five
+       seeds). The edge is detected one stage ahead of the arm that should
+       block it.
+     - medium
+     - Detect the edge one stage later and gate it with the receive domain's
+       running level directly. The RTL is frozen, so the fix waits for an
+       ECO.
+     - Verification, "Not covered"; the check fails on the frozen RTL and
+       is not in the runs
+     - open
