@@ -3,7 +3,7 @@ fde_link,bench_cycles,11438
 fde_link,bench_dfe_msps,245.76
 fde_link,bench_link_word_rate_pct,100
 fde_link,bench_rx_latency_ns,161.09
-fde_link,cell_area_um2,648017
+fde_link,cell_area_um2,648055
 fde_link,core_area_um2,1.15863e+06
 fde_link,die_area_um2,1.17369e+06
 fde_link,excepted_endpoints,262
@@ -11,11 +11,11 @@ fde_link,exceptions,17
 fde_link,hold_slack_ns,0.069608
 fde_link,max_delays_ns,6
 fde_link,period_ns,8
-fde_link,power_mw,20.7372
-fde_link,setup_slack_ns,0.98406
+fde_link,power_mw,20.7387
+fde_link,setup_slack_ns,0.983833
 fde_link,synth_cells,23354
 fde_link,timed_endpoints,31987
-fde_link,wire_length_um,2.02283e+06
+fde_link,wire_length_um,2.02294e+06
 fde_top,bench_cycles,11438
 fde_top,bench_dfe_msps,245.76
 fde_top,bench_link_word_rate_pct,100
