@@ -20,16 +20,16 @@ fde_top,bench_cycles,11438
 fde_top,bench_dfe_msps,245.76
 fde_top,bench_link_word_rate_pct,100
 fde_top,bench_rx_latency_ns,161.09
-fde_top,cell_area_um2,212909
-fde_top,core_area_um2,8.67737e+06
+fde_top,cell_area_um2,209819
+fde_top,core_area_um2,8.59013e+06
 fde_top,die_area_um2,8.72304e+06
-fde_top,excepted_endpoints,220
+fde_top,excepted_endpoints,222
 fde_top,exceptions,15
-fde_top,hold_slack_ns,0.055939
+fde_top,hold_slack_ns,0.103106
 fde_top,max_delays_ns,6
 fde_top,period_ns,8
-fde_top,power_mw,104.392
-fde_top,setup_slack_ns,0.696486
+fde_top,power_mw,103.066
+fde_top,setup_slack_ns,0.707959
 fde_top,synth_cells,6188
-fde_top,timed_endpoints,11206
-fde_top,wire_length_um,2.15474e+06
+fde_top,timed_endpoints,11207
+fde_top,wire_length_um,2.17846e+06
