@@ -154,8 +154,9 @@ reports are in ``doc/reports``, and ``make reports`` writes them again.
 Known limits
 ------------
 
-The block is not signed off. The README's table carries the figures of the
-release run, and ``signoff/pending`` lists the first four items below.
+The partition is signed off and the top is not. The README's table carries
+the figures of the release run, and ``signoff/pending`` lists the first
+three items below.
 
 * The top's bounding box is 8.72 mm2 against the specification's limit of
   8.2 mm2. No arrangement inside 8.2 mm2 routed (Plan, section "Outline at
@@ -165,9 +166,9 @@ release run, and ``signoff/pending`` lists the first four items below.
   outline of its own macros and channels would take.
 * The top's own cells fill 23.2% of its rows at placement, against 62%
   (Plan, section "Utilization and area").
-* The partition's testbench caught 25 of 30 mutants in run r07, against a
-  bar of 26, so the partition's sign-off and, through it, the top's read
-  OPEN. The README's table gives the count of the release run.
+* A receive reset while a link's round-trip receive toggle stands at 1
+  gives a false ``RTD`` value with its valid bit set (Design review, row
+  24). The frozen RTL keeps it until an ECO.
 * The three SPEF files of a level are identical. The kit's extraction rules
   hold one nominal model and no corner models, and nothing was scaled.
 * The SDC files source ``/opt/signoff/sdc.tcl``, a helper of the sign-off
