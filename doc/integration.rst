@@ -129,27 +129,86 @@ Hand-off views
 ``make handoff`` writes the views of each level, named after it, into
 ``build/handoff/fde_top`` and ``build/handoff/fde_link``. It then writes
 ``build/handoff/manifest.txt`` (commit, tree state, size and SHA-256 of each
-file), but only when every view is present and not empty.
+file), but only when every view is present and not empty and the checks
+below have passed.
 
-=======================  ======================================================================
-file                     contents
-=======================  ======================================================================
-``.odb``                 final database
-``.gds``                 layout with the cells and SRAMs as drawn, the top's merged with the
-                         partition's
-``.lef``                 abstract, sized to the bounding box. The top's blocks the L only, so
-                         the notch stays open to the chip.
-``_CORNER.lib``          timing model at ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) and
-                         ``fast`` (1.32 V, -40 C), each written in a session of its own
-``.v``, ``_pg.v``        final netlist, without and with supply connections
-``_CORNER.spef``         parasitics of one extraction, copied under each corner's name
-``.MODE.sdc``            the constraints of mode ``func`` or ``shift``, as the flow reads them
-=======================  ======================================================================
+=========================  ====================================================================
+file                       contents
+=========================  ====================================================================
+``.odb``                   final database
+``.gds``                   layout with the cells and SRAMs as drawn, the top's merged with the
+                           partition's
+``.lef``                   abstract, sized to the bounding box. The top's blocks the L only, so
+                           the notch stays open to the chip.
+``_CORNER.lib``            timing model at ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C)
+                           and ``fast`` (1.32 V, -40 C), each written in a session of its own
+``.v``, ``_pg.v``          final netlist, without and with supply connections
+``_CORNER.spef``           parasitics at the RC corner of each timing corner
+``.MODE.CORNER.sdc``       constraints of mode ``func`` or ``shift`` at one corner, in plain
+                           SDC
+=========================  ====================================================================
 
 The timing models are written from the functional constraints. The top's
 model of a corner reads the partition's model of that corner, the same one
 that the top's layout and sign-off read. The pin order, Gray-bus and rx latency
 reports are in ``doc/reports``, and ``make reports`` writes them again.
+
+Parasitics
+~~~~~~~~~~
+
+Each level is extracted once from its final DEF with the kit's rules
+(``IHP_rcx_patterns.rules``), which hold a single nominal model. Sign-off
+times the slow corner at maximum RC and the fast corner at minimum RC, and
+the files are scaled to match:
+
+============  =========  ==============================================
+file          RC corner  capacitance, ground and coupling
+============  =========  ==============================================
+``_typ``      nominal    as extracted
+``_slow``     maximum    nominal times 1.12
+``_fast``     minimum    nominal times 0.88
+============  =========  ==============================================
+
+Resistance is nominal in all three. The extractor scales the values before
+it writes them (``adjust_rc``), so every file keeps units of 1 pF and 1 ohm.
+A comment line below ``*DESIGN`` names the RC corner of each file.
+``make handoff-spef-check`` requires that every net of 1 fF or more carries
+its nominal total capacitance times exactly 1.12 or 0.88, to the six digits
+of the file, and that the header names the corner.
+
+Constraints
+~~~~~~~~~~~
+
+The committed constraint files source a helper of the sign-off installation,
+which sets the DFE, register-port, core-side and shift budgets against the
+mean clock arrival of the loaded layout. A chip's timer has no such helper,
+so the hand-off carries the constraints as they were timed, in plain SDC.
+For each mode and corner the committed file is read in OpenROAD as sign-off
+reads it, on the final DEF with that corner's Liberty and SPEF and every
+clock propagated, and written back by ``write_sdc``. Each file holds:
+
+* the clocks with their uncertainty, as propagated clocks;
+* case analysis, derates, and the driving cell and load of every port;
+* every port delay, one line per port;
+* the bounds and false paths of the crossings and resets.
+
+A budget that counts from the mean clock arrival names the clock pin of one
+register with ``-reference_pin``, the register whose arrival lies nearest
+the mean at that corner, and the chip's timer adds that pin's propagated
+arrival. That register differs between corners, so each corner has a file
+of its own. The SerDes budgets count from the clock pins, as before. The
+files source nothing, read no variable and call no procedure, and the pin
+names are those of the hand-off netlist. The comments and written reasons
+stay in the committed files.
+
+``make handoff-sdc-check`` reads each file alone in a fresh OpenSTA session
+with the hand-off netlist and the SPEF of its corner. It requires the worst
+setup and hold slack of the committed constraints within 1 ps, and fails on
+a ``source``, a file path, a Tcl variable or a command other than an object
+query. ``make handoff-check-bad`` must see the checks fail on three bad
+inputs: the partition's slow functional file with one late input delay
+raised by 8 ns, the committed file itself, and the nominal SPEF given as the
+maximum one.
 
 Known limits
 ------------
@@ -169,12 +228,8 @@ three items below.
 * A receive reset while a link's round-trip receive toggle stands at 1
   gives a false ``RTD`` value with its valid bit set (Design review, row
   24). The frozen RTL keeps it until an ECO.
-* The three SPEF files of a level are identical. The kit's extraction rules
-  hold one nominal model and no corner models, and nothing was scaled.
-* The SDC files source ``/opt/signoff/sdc.tcl``, a helper of the sign-off
-  installation on this machine that sets the DFE, register and shift budgets
-  against the mean clock arrival. Elsewhere the helper must be supplied, or
-  those budgets set against the chip's own clock.
+* The SPEF corners are the nominal extraction scaled, because the kit gives
+  no corner rules. They are the corners that sign-off times.
 * The Liberty models cover the functional mode only, with wire parasitics
   estimated from placement rather than extracted.
 * The SRAMs' fast view is characterized at -55 C and the cells' at -40 C,

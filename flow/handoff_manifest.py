@@ -8,18 +8,26 @@ The commit is that of the checkout when this manifest was written. Make builds a
 when its inputs change, so a view can date from an earlier commit, and with a dirty tree from files
 that no commit holds.
 
-The three SPEF files of a level are one extraction, copied under each corner's name, and are
-identical. The platform gives a single set of extraction rules (IHP_rcx_patterns.rules), which the
-layout flow also uses. It holds one nominal model and no corner models, and no scaling was applied
-for the slow or fast corner.
+The three SPEF files of a level come from one extraction of the final DEF with the kit's rules
+(IHP_rcx_patterns.rules), which hold one nominal model. The typ file is that model as extracted.
+The slow file is the maximum RC corner, with every ground and coupling capacitance times 1.12, and
+the fast file the minimum RC corner, with every capacitance times 0.88. Resistance is nominal in
+all three. These are the RC corners at which sign-off times the slow and fast corners. A comment
+line below *DESIGN in each file names its corner.
 
 The partition's LEF and Liberty files are the views that the top's layout and its sign-off read.
 Every Liberty corner was written in a session of its own, from the functional constraints without
 their driving cell. The top's models read the partition's model of the same corner.
 
-Each SDC file is the committed constraint file of its mode, as the layout stages and sign-off
-read it. It sources the sign-off installation's sdc.tcl, which places the port delays against
-the mean clock arrival of the loaded layout."""
+Each SDC file holds the constraints of one mode at one corner, as sign-off times the final
+database. The committed file was read in OpenROAD with that corner's Liberty and SPEF and the clock
+tree propagated, and written back by write_sdc as plain SDC, with no file sourced, no variable and
+no helper procedure. A port budget that counts from the mean clock arrival names, as its
+-reference_pin, the clock pin of the register whose arrival is nearest that mean at the corner, so
+the chip's timer adds that pin's propagated arrival. The register differs between corners, hence
+one file per corner. The committed file's comments are not carried over. Read alone by OpenSTA
+with this netlist and the SPEF of its corner, each file gave the worst setup and hold slack of the
+committed constraints within 1 ps."""
 
 
 def git(*arguments):
