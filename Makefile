@@ -13,6 +13,8 @@ CORNERS := slow typ fast
 VIEWS := build/fde_link/abstract
 PYTHON_EXE ?= python3
 PNR_HOOKS ?= tools/hooks
+include flow/eco/eco.mk
+include flow/eco/top.mk
 include flow/handoff.mk
 
 .PHONY: all ci place route final images check-floorplan check-floorplan-bad clean-layout
@@ -32,9 +34,13 @@ CI_TARGETS += tools-present ci-bench ci-layout check-floorplan-bad check-floorpl
 ci: $(CI_TARGETS)
 
 .PHONY: ci-bench ci-layout ci-early
-ci-bench:
-	$(SIGNOFF) run signoff/fde_link.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fde_link
-	$(SIGNOFF) run signoff/fde_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fde_top
+# The bench with coverage and mutants runs on the patched RTL of the ECO, and the bench alone on
+# the release RTL, whose known faults signoff/pending lists.
+ci-bench: eco-rtl
+	$(SIGNOFF) run signoff/fde_link_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fde_link-eco
+	$(SIGNOFF) run signoff/fde_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fde_top-eco
+	$(SIGNOFF) run signoff/fde_link.toml --only lock,design,bench --out $(CI_OUT)/fde_link
+	$(SIGNOFF) run signoff/fde_top.toml --only lock,design,bench --out $(CI_OUT)/fde_top
 
 ci-layout: $(foreach level,$(ROUTED_LEVELS),build/$(level)/5_route.odb) \
 	$(foreach level,$(filter-out $(ROUTED_LEVELS),$(LEVELS)),build/$(level)/4_cts.odb)
@@ -44,29 +50,38 @@ ci-early: ci-layout
 	$(SIGNOFF) run signoff/fde_top.toml --early build/fde_top/3_place.def --out $(CI_OUT)/fde_top.early
 
 # SIGN-OFF
-# Every level to GDS, the sign-off command on each, partition first, and the project's own
-# checks. Every part runs even when an earlier one fails, and the target fails if any did.
-# The integration reports read the sign-off runs, so they come last.
+# Every level to GDS as released, the ECO on the partition and the top's GDS with it, the sign-off
+# command on each ECO level, partition first, and the project's own checks on the ECO databases
+# and the patched RTL. Every part runs even when an earlier one fails, and the target fails if any
+# did. The integration reports read the sign-off runs, so they come last.
 SIGNOFF_CHECKS := check-floorplan check-floorplan-bad check-flat check-flat-bad scan-sim scan-sim-bad \
 	four-state four-state-bad equiv-final equiv-final-bad reports reports-bad
+RELEASE_CONFIGS := signoff/fde_link_eco.toml signoff/fde_top_eco.toml
+RECORD_CHECKS := bench,size,placement,routing,power,slack,constrained,exceptions
 .PHONY: signoff release
 signoff:
 	status=0; \
 	$(MAKE) final fde_link-abstract images || status=1; \
-	$(SIGNOFF) run signoff/fde_link.toml --out build/signoff/fde_link || status=1; \
-	$(SIGNOFF) run signoff/fde_top.toml --out build/signoff/fde_top || status=1; \
-	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
+	$(MAKE) eco || status=1; \
+	for config in $(RELEASE_CONFIGS); do \
+		$(SIGNOFF) run $$config --out build/signoff/$$(basename $$config .toml | tr _ -) || status=1; done; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) $(ECO_CHECK_VARS) || status=1; \
 	exit $$status
 
 # RELEASE
-# The same databases judged with the release bars and their figures recorded, then the hand-off
-# views. A miss that signoff/pending lists fails a release run, which still records it.
+# A run that records the figures comes first, at each level, since a release run cannot record.
+# The release runs then judge the same databases with the release bars, and the hand-off views
+# follow. A miss that signoff/pending lists fails a release run.
 release:
 	status=0; \
 	$(MAKE) final fde_link-abstract images || status=1; \
-	$(SIGNOFF) run signoff/fde_link.toml --release --record --out build/signoff/fde_link || status=1; \
-	$(SIGNOFF) run signoff/fde_top.toml --release --record --out build/signoff/fde_top || status=1; \
-	$(MAKE) -k $(SIGNOFF_CHECKS) handoff || status=1; \
+	$(MAKE) eco || status=1; \
+	for config in $(RELEASE_CONFIGS); do \
+		name=$$(basename $$config .toml | tr _ -); \
+		$(SIGNOFF) run $$config --record --only $(RECORD_CHECKS) --out build/signoff/$$name.record || status=1; \
+		$(SIGNOFF) run $$config --release --out build/signoff/$$name || status=1; done; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) $(ECO_CHECK_VARS) || status=1; \
+	$(MAKE) handoff handoff-check-bad || status=1; \
 	exit $$status
 
 # LAYOUT

@@ -5,15 +5,18 @@ CHECKS_OUT := build/checks
 CHECK_THREADS ?= 4
 CHECK_STAGE_fde_link ?= 6_final
 CHECK_STAGE_fde_top ?= 6_final
+CHECK_DB_fde_link ?= build/fde_link/$(CHECK_STAGE_fde_link).odb
+CHECK_DB_fde_top ?= build/fde_top/$(CHECK_STAGE_fde_top).odb
+CHECK_VIEWS ?= $(VIEWS)
 CHECK_RUN = $(PNR) -threads $(CHECK_THREADS) -exit -no_splash
 FLAT_RUNS := func-slow func-fast shift-slow shift-fast
 
 # $(1) level
 define check_extract_rule
-$(CHECKS_OUT)/$(1).v $(CHECKS_OUT)/$(1).spef &: build/$(1)/$$(CHECK_STAGE_$(1)).odb checks/extract.tcl
+$(CHECKS_OUT)/$(1).v $(CHECKS_OUT)/$(1).spef &: $$(CHECK_DB_$(1)) checks/extract.tcl
 	mkdir -p $(CHECKS_OUT)/logs
 	LEVEL=$(1) DATABASE=$$< NETLIST_OUT=$(CHECKS_OUT)/$(1).v SPEF_OUT=$(CHECKS_OUT)/$(1).spef \
-		PARTITION_VIEWS=$$(VIEWS) $$(CHECK_RUN) -log $(CHECKS_OUT)/logs/extract_$(1).log checks/extract.tcl \
+		PARTITION_VIEWS=$$(CHECK_VIEWS) $$(CHECK_RUN) -log $(CHECKS_OUT)/logs/extract_$(1).log checks/extract.tcl \
 		> $(CHECKS_OUT)/logs/extract_$(1).out 2>&1 || { tail -n 20 $(CHECKS_OUT)/logs/extract_$(1).out; exit 1; }
 	grep -E '^(NOTE|FAIL)' $(CHECKS_OUT)/logs/extract_$(1).out || true
 endef
@@ -27,7 +30,7 @@ CHECK_SCRIPTS := checks/flat_design.tcl
 # $(1) log name, $(2) environment, $(3) script
 define run_check
 	mkdir -p $(CHECKS_OUT)/logs
-	$(2) $(CHECK_RUN) $(3) > $(CHECKS_OUT)/logs/$(1).log 2>&1; status=$$?; \
+	CHECKS_OUT=$(CHECKS_OUT) $(2) $(CHECK_RUN) $(3) > $(CHECKS_OUT)/logs/$(1).log 2>&1; status=$$?; \
 		grep -vE '^(read |wrote |generated-by|\[INFO)' $(CHECKS_OUT)/logs/$(1).log; \
 		grep -qE '^[0-9]+ passed, 0 failed$$' $(CHECKS_OUT)/logs/$(1).log && [ $$status -eq 0 ]
 endef
@@ -36,7 +39,7 @@ endef
 # $(1) log name, $(2) environment, $(3) script, $(4) pattern of the expected failure
 define run_bad_check
 	mkdir -p $(CHECKS_OUT)/logs
-	if $(2) $(CHECK_RUN) $(3) > $(CHECKS_OUT)/logs/$(1).log 2>&1; then \
+	if CHECKS_OUT=$(CHECKS_OUT) $(2) $(CHECK_RUN) $(3) > $(CHECKS_OUT)/logs/$(1).log 2>&1; then \
 		grep -E '^(PASS|FAIL|[0-9]+ passed)' $(CHECKS_OUT)/logs/$(1).log; echo "$(3) passed a bad input"; exit 1; fi
 	grep -E '$(4)' $(CHECKS_OUT)/logs/$(1).log || { tail -n 20 $(CHECKS_OUT)/logs/$(1).log; \
 		echo "$(3) failed, but not on $(4)"; exit 1; }

@@ -1,5 +1,8 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 set checks_out $root/build/checks
+if {[info exists ::env(CHECKS_OUT)] && $::env(CHECKS_OUT) ne ""} {
+    set checks_out [file normalize $::env(CHECKS_OUT)]
+}
 
 # RESULTS
 # A known miss is listed in signoff/pending under its item name and is then reported without

@@ -17,7 +17,7 @@ reports-bad: report-pins-bad report-gray-buses-bad report-latency-bad report-clo
 # $(1) log name, $(2) environment, $(3) command
 define run_report
 	mkdir -p $(REPORTS_OUT)/logs
-	$(2) $(3) > $(REPORTS_OUT)/logs/$(1).log 2>&1; status=$$?; \
+	CHECKS_OUT=$(CHECKS_OUT) $(2) $(3) > $(REPORTS_OUT)/logs/$(1).log 2>&1; status=$$?; \
 		grep -E '^(PASS|FAIL|PENDING|[0-9]+ passed|[0-9]+ listed)' $(REPORTS_OUT)/logs/$(1).log; \
 		grep -qE '^[0-9]+ passed, 0 failed$$' $(REPORTS_OUT)/logs/$(1).log && [ $$status -eq 0 ]
 endef
@@ -26,7 +26,7 @@ endef
 # $(1) log name, $(2) environment, $(3) command, $(4) quoted patterns of the expected failures
 define run_bad_report
 	mkdir -p $(REPORTS_OUT)/logs
-	if $(2) $(3) > $(REPORTS_OUT)/logs/$(1).log 2>&1; then \
+	if CHECKS_OUT=$(CHECKS_OUT) $(2) $(3) > $(REPORTS_OUT)/logs/$(1).log 2>&1; then \
 		grep -E '^(PASS|FAIL|[0-9]+ passed)' $(REPORTS_OUT)/logs/$(1).log; echo "$(1): a bad input passed"; exit 1; fi
 	for pattern in $(4); do \
 		grep -E "$$pattern" $(REPORTS_OUT)/logs/$(1).log || { tail -n 20 $(REPORTS_OUT)/logs/$(1).log; \
