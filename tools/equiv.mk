@@ -3,6 +3,9 @@
 # scan outputs are taken off both sides, because the stitched chains have no RTL counterpart.
 # The top keeps fde_link as a black box on both sides.
 FINAL_EQUIV_THREADS ?= 4
+EQUIV_OUT ?= build/equiv
+SYNTH_DIR_fde_link ?= build/fde_link
+SYNTH_DIR_fde_top ?= build/fde_top
 equiv_lib_files := $(kit_libs)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(kit_libs)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
 	$(kit_libs)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -14,7 +17,7 @@ drop_scan_out := awk 'header && /^ *scan_out,? *$$/ { next } header && /^ *scan_
 	/^module / { header = 1 } header && /\);/ { header = 0 } \
 	/^ *output +(\[[0-9]+:0\] +)?scan_out;/ { sub(/output/, "wire") } { print }'
 
-# $(1) level, $(2) job folder below build/equiv
+# $(1) level, $(2) job folder below $(EQUIV_OUT)
 define equiv_job
 	printf '%s\n' \
 		"input_paths:" \
@@ -29,34 +32,34 @@ define equiv_job
 		"clock: [$(equiv_clocks_$(1))]" \
 		"control_rule: off" \
 		"constants: {scan_en: 0}" \
-		$(if $(wildcard build/$(1)/synth_stages),"hints: ['$(1)/stages']") \
+		$(if $(wildcard $(SYNTH_DIR_$(1))/synth_stages),"hints: ['$(1)/stages']") \
 		"threads: $(FINAL_EQUIV_THREADS)" \
 		"budget_wall_s: 1800" \
 		"report_json: '$(2)/equiv.json'" \
-		"log_file: '$(2)/equiv.log'" > build/equiv/$(2)/job.yaml
+		"log_file: '$(2)/equiv.log'" > $(EQUIV_OUT)/$(2)/job.yaml
 endef
 
 # $(1) level
 define equiv_final_rule
-build/equiv/$(1)/reference.v: $$(call design_files,$(1))
-	mkdir -p build/equiv/$(1)
+$(EQUIV_OUT)/$(1)/reference.v: $$(call design_files,$(DESIGN_$(1)))
+	mkdir -p $(EQUIV_OUT)/$(1)
 	$$(GATESYN) ref --top $(1) $$(addprefix --lib ,$$(equiv_lib_files)) $$(equiv_boxes_$(1)) --remove-port scan_out \
-		--findings build/equiv/$(1)/reference_findings.txt -o $$@ $$(call design_files,$(1)) \
-		> build/equiv/$(1)/reference.log 2>&1 || { tail -n 20 build/equiv/$(1)/reference.log; exit 1; }
+		--findings $(EQUIV_OUT)/$(1)/reference_findings.txt -o $$@ $$(call design_files,$(DESIGN_$(1))) \
+		> $(EQUIV_OUT)/$(1)/reference.log 2>&1 || { tail -n 20 $(EQUIV_OUT)/$(1)/reference.log; exit 1; }
 
-build/equiv/$(1)/final/netlist.v: $$(netlist_$(1))
-	mkdir -p build/equiv/$(1)/final
+$(EQUIV_OUT)/$(1)/final/netlist.v: $$(netlist_$(1))
+	mkdir -p $(EQUIV_OUT)/$(1)/final
 	$$(drop_scan_out) $$< > $$@
-	echo $$< > build/equiv/$(1)/final/netlist_source.txt
+	echo $$< > $(EQUIV_OUT)/$(1)/final/netlist_source.txt
 
 # The inner stages of synthesis guide the search and are copied next to the job, since the
 # checker reads nothing outside its own folder.
-build/equiv/$(1)/final/equiv.json: build/equiv/$(1)/reference.v build/equiv/$(1)/final/netlist.v
-	rm -rf build/equiv/$(1)/stages
-	$$(if $$(wildcard build/$(1)/synth_stages),cp -r build/$(1)/synth_stages build/equiv/$(1)/stages)
+$(EQUIV_OUT)/$(1)/final/equiv.json: $(EQUIV_OUT)/$(1)/reference.v $(EQUIV_OUT)/$(1)/final/netlist.v
+	rm -rf $(EQUIV_OUT)/$(1)/stages
+	$$(if $$(wildcard $(SYNTH_DIR_$(1))/synth_stages),cp -r $(SYNTH_DIR_$(1))/synth_stages $(EQUIV_OUT)/$(1)/stages)
 	$$(call equiv_job,$(1),$(1)/final)
-	echo "$(1): $$$$(cat build/equiv/$(1)/final/netlist_source.txt)"
-	cd $$$$(realpath build/equiv) && start=$$$$(date +%s) && \
+	echo "$(1): $$$$(cat $(EQUIV_OUT)/$(1)/final/netlist_source.txt)"
+	cd $$$$(realpath $(EQUIV_OUT)) && start=$$$$(date +%s) && \
 		{ $$(EQCHECK) --config $(1)/final/job.yaml > $(1)/final/equiv.out 2>&1; status=$$$$?; } ; \
 		grep -m1 Verdict $(1)/final/equiv.out; \
 		echo "$(1): exit $$$$status after $$$$(( $$$$(date +%s) - start )) s"; \
@@ -69,19 +72,19 @@ endef
 $(foreach level,fde_link fde_top,$(eval $(call equiv_final_rule,$(level))))
 
 .PHONY: equiv-final equiv-final-bad
-equiv-final: build/equiv/fde_link/final/equiv.json build/equiv/fde_top/final/equiv.json
+equiv-final: $(EQUIV_OUT)/fde_link/final/equiv.json $(EQUIV_OUT)/fde_top/final/equiv.json
 
 # The proof must fail, with exit 1, on a copy of a final netlist in which one NAND2 has become a
 # NOR2.
 EQUIV_BAD_LEVEL ?= fde_link
 
-equiv-final-bad: build/equiv/$(EQUIV_BAD_LEVEL)/reference.v build/equiv/$(EQUIV_BAD_LEVEL)/final/netlist.v
-	mkdir -p build/equiv/$(EQUIV_BAD_LEVEL)/bad
+equiv-final-bad: $(EQUIV_OUT)/$(EQUIV_BAD_LEVEL)/reference.v $(EQUIV_OUT)/$(EQUIV_BAD_LEVEL)/final/netlist.v
+	mkdir -p $(EQUIV_OUT)/$(EQUIV_BAD_LEVEL)/bad
 	awk '!done && /sg13g2_nand2_1 / { sub(/sg13g2_nand2_1/, "sg13g2_nor2_1"); done = 1 } { print }' \
-		build/equiv/$(EQUIV_BAD_LEVEL)/final/netlist.v > build/equiv/$(EQUIV_BAD_LEVEL)/bad/netlist.v
-	rm -rf build/equiv/$(EQUIV_BAD_LEVEL)/stages
-	$(if $(wildcard build/$(EQUIV_BAD_LEVEL)/synth_stages),cp -r build/$(EQUIV_BAD_LEVEL)/synth_stages build/equiv/$(EQUIV_BAD_LEVEL)/stages)
+		$(EQUIV_OUT)/$(EQUIV_BAD_LEVEL)/final/netlist.v > $(EQUIV_OUT)/$(EQUIV_BAD_LEVEL)/bad/netlist.v
+	rm -rf $(EQUIV_OUT)/$(EQUIV_BAD_LEVEL)/stages
+	$(if $(wildcard $(SYNTH_DIR_$(EQUIV_BAD_LEVEL))/synth_stages),cp -r $(SYNTH_DIR_$(EQUIV_BAD_LEVEL))/synth_stages $(EQUIV_OUT)/$(EQUIV_BAD_LEVEL)/stages)
 	$(call equiv_job,$(EQUIV_BAD_LEVEL),$(EQUIV_BAD_LEVEL)/bad)
-	cd $$(realpath build/equiv) && { $(EQCHECK) --config $(EQUIV_BAD_LEVEL)/bad/job.yaml > $(EQUIV_BAD_LEVEL)/bad/equiv.out 2>&1; status=$$?; } ; \
+	cd $$(realpath $(EQUIV_OUT)) && { $(EQCHECK) --config $(EQUIV_BAD_LEVEL)/bad/job.yaml > $(EQUIV_BAD_LEVEL)/bad/equiv.out 2>&1; status=$$?; } ; \
 		grep -m1 Verdict $(EQUIV_BAD_LEVEL)/bad/equiv.out; \
 		if [ $$status -ne 1 ]; then echo "equivalence did not fail on a damaged netlist (exit $$status)"; exit 1; fi

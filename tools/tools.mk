@@ -22,6 +22,8 @@ included_goal := $(.DEFAULT_GOAL)
 # RTL FILE LISTS
 # Each level's list is the "files" entry of its design description, package first. A change to the
 # bench entries of that file does not start synthesis again.
+DESIGN_fde_link ?= fde_link
+DESIGN_fde_top ?= fde_top
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
 # SYNTHESIS
@@ -38,6 +40,9 @@ endef
 
 $(eval $(call synth_rule,fde_link,build/fde_link,fde_link,))
 $(eval $(call synth_rule,fde_top,build/fde_top,fde_top,fde_link))
+
+# The link partition again from the RTL with the ECO patches applied.
+$(eval $(call synth_rule,fde_link,build/eco/fde_link,fde_link_eco,))
 
 # The whole design in one netlist, only to count cells when CONTEXTS is set.
 $(eval $(call synth_rule,fde_top,build/synth/flat,fde_top,))
