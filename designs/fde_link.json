@@ -86,12 +86,12 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_core",
-      "+test=reset_all",
+      "+test=reset_all +verilator+rand+reset+2",
       "+test=sync",
-      "+test=contexts",
+      "+test=contexts +verilator+rand+reset+2",
       "+test=tx_phase",
-      "+test=registers",
-      "+test=limits"
+      "+test=registers +verilator+rand+reset+2",
+      "+test=limits +verilator+rand+reset+2"
     ],
     "instance": "dut.u_link0"
   },

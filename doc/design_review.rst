@@ -327,8 +327,25 @@ After the freeze
        block it.
      - medium
      - Detect the edge one stage later and gate it with the receive domain's
-       running level directly. The RTL is frozen, so the fix waits for an
-       ECO.
-     - Verification, "Not covered"; the check fails on the frozen RTL and
-       is not in the runs
+       running level directly. Done in the ECO of release 1.1
+       (``eco/rtd_stamp.patch``), with ``OFFSET`` one word larger for the
+       added stage.
+     - ``test=tx_phase`` (receive reset of every link with the toggle at 1)
+       and ``test=reset_sweep``; fails on the frozen RTL, passes with the ECO
+     - closed in 1.1
+   * - 25
+     - ``RTD`` misses the one-word bound when the comma lies at bit offset 0.
+       ``rx_align`` searches window offsets 1 to 40, so a comma at bit 0 of
+       a SerDes word is taken from the newer word, and its delay from the
+       pins to the aligned word is one ``rx_clk`` shorter than at bit 1. The
+       stamp's fixed offset does not allow for that step, so ``RTD`` reads
+       199 where the pins give 200.473 (``test=tx_phase +rtd_offset=0``,
+       seed 1). The release and the ECO RTL give the same value.
+     - medium
+     - Not fixed. The stamp must take the comma's bit offset into account,
+       or the aligner must give every offset the same delay. Both change
+       ``rx_align`` or ``rtd_capture`` beyond the ECO of 1.1.
+     - ``make -f tb/bench.mk rtd-offset0``, in ``make signoff``; listed in
+       ``signoff/pending``. The other runs draw bit offsets 1 to 39 for
+       ``RTD``.
      - open

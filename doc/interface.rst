@@ -191,22 +191,33 @@ must clear (3 x 16.276 ns), so the synchronous clear in the other domain
 is seen for at least one cycle at any phase. Every clock must run during a
 reset. All resets may be asserted together in any order.
 
-What other domains see while a reset is held:
+What the ports and registers show while a reset is held and once it has
+ended, with the other domains running:
 
 * ``core_rst_n``: no ``reg_ack``, ``dfe_ul_ready`` low, ``dfe_dl_valid``
   low. ``reg_irq`` is low. The links keep their comma alignment and sync,
   drop their receive words at the buffer and send frames with zero IQ.
+  After the release every register reads its reset value, ``LINK_STATUS``
+  shows bits 0 and 1 as the links stand and bit 2 clear, ``TMG_STATUS``
+  keeps bit 1, and no event bit is set except by a sample offered at the
+  DFE port. ``RTD`` reads 0 until a receive hyperframe start reaches the
+  core side after the transmit half of its buffer runs again, so a stamp
+  in flight at the release may be taken.
 * ``rx_rstN_n``: link N loses sync. Its downlink contexts stop, and after
   release they restart as after an enable. From five core cycles after
   the reset falls, ``LINK_STATUS`` reads 0 in bits 2:0, and bit 2 does
   not fall before bit 1. It keeps the received HFN and BFN of the latest
-  mark. No other link is touched.
+  mark, and ``RX_FILL`` reads 0. ``RTD`` of link N keeps its value and
+  valid bit until a receive hyperframe start is stamped after the link is
+  in sync again. ``LINK_EVENTS`` bit 0 is set if the link was in sync,
+  and the reset sets no other event bit. No other link is touched.
 * ``tx_rst_n``: every link sends all-zero words (not valid 8b/10b) while
   the reset is held. The uplink contexts of every link drop their samples
   and restart as after an enable once the transmit side runs again.
   From four core cycles after the reset falls, ``TMG_STATUS`` bit 1 and
   ``LINK_STATUS`` bit 3 read 0 until transmit timing and the framers
-  align again. The downlink is not touched.
+  align again, and from five core cycles ``RTD`` reads invalid on every
+  link. The reset sets no event bit. The downlink is not touched.
 
 Neither ``rx_rstN_n`` nor ``tx_rst_n`` touches the register port or
 ``dfe_ul_ready``.
@@ -223,6 +234,53 @@ that crosses between domains (the frame event into ``tx_clk``, the
 hyperframe marks of the buffers) is ignored while either of its domains is
 in reset, and after both releases the edge detector starts from the
 settled synchronizer output, so a release never looks like an event.
+
+Resets across a transfer
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset may fall in any cycle of a transfer between clocks, on the
+sending side or on the receiving side. The transfer is then either
+completed or lost as a whole, and nothing else is seen:
+
+================================  ==============================================================
+crossing                          outcome when either side is reset during the transfer
+================================  ==============================================================
+buffer pointers (Gray)            both halves of the buffer are cleared, the receive buffer
+                                  flushed and released again, the transmit buffer aligned again
+receive and transmit marks        the mark is taken or not, and a link or framer is released
+                                  or aligned only from a mark written after the reset
+comma locked, in sync,            the level reads its value before or after the reset, never a
+transmit aligned                  third, and ``released`` does not outlive ``in sync``
+receive and underflow events      the event is reported or not, and a toggle cleared by the
+                                  reset is never an event
+``RTD`` receive toggle and        the hyperframe start in flight is stamped or not, and ``RTD``
+``RTD`` value                     never shows a stamp that no receive hyperframe start gave
+frame event, re-arm               the pulse acts or not, and transmit timing never aligns
+                                  without one
+================================  ==============================================================
+
+After every such reset the traffic comes back as given above: a receive
+reset needs a new sync (two hyperframes) and a release, a transmit reset a
+frame pulse, and a core reset new registers, a frame pulse and a release.
+
+The state from power-up
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every flop and memory word starts at an unknown value, and a domain that
+has not been reset has no defined state. A reset alone defines its own
+domain and the far halves that it clears, but not the other domains, so
+after power-up all resets must be asserted at least once. Of a reset alone
+from power-up, exactly this is defined:
+
+* ``core_rst_n``: the port rules while it is held, then every register at
+  its reset value, ``LINK_STATUS`` bit 2, ``RX_FILL``, ``RTD`` and
+  ``TMG_STATUS`` bit 0 at 0, no downlink sample, and ``dfe_ul_ready`` high
+  two edges after the release while no context is enabled.
+* ``tx_rst_n``: all-zero words while it is held, then for at most 8 words,
+  and then words of four D0.0 characters on every link, from negative
+  running disparity, until a frame pulse.
+* ``rx_rstN_n``: link N neither locked nor in sync, which ``LINK_STATUS``
+  shows once ``core_rst_n`` has followed, with no receive event bit set.
 
 Receive path
 ------------

@@ -13,7 +13,13 @@ BENCH_THREADS ?= 8
 TEST ?= workload
 SEED ?= 1
 
-.PHONY: bench bench-build bench-run FORCE
+# Runs that start from a random state. Sign-off gives these the same options, with its own
+# simulator seed; here each run takes its own.
+BENCH_RANDOM := reset_all contexts registers limits
+bench_start = $(if $(filter $(1),$(BENCH_RANDOM)),+verilator+rand+reset+2 +verilator+seed+$(2))
+bench_index = $(strip $(foreach i,1 2 3 4 5 6 7 8 9 10 11 12,$(if $(filter $(1),$(word $(i),$(BENCH_TESTS))),$(i))))
+
+.PHONY: bench bench-build bench-run reset-sweep reset-sweep-bad rtd-offset0 FORCE
 
 bench-build: $(BENCH_DIR)/obj/fde_tb
 
@@ -22,19 +28,67 @@ $(BENCH_DIR)/files.txt: FORCE
 	@mkdir -p $(BENCH_DIR)
 	@echo $(BENCH_FILES) | cmp -s - $@ || echo $(BENCH_FILES) > $@
 
+# The build options follow those of sign-off, so that run times compare.
 $(BENCH_DIR)/obj/fde_tb: $(BENCH_FILES) tb/fde_tb_tests.svh $(BENCH_DIR)/files.txt
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -Itb \
+	  --x-assign unique --output-groups $(BENCH_THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 	  --top-module fde_tb --Mdir $(BENCH_DIR)/obj -o fde_tb -j $(BENCH_THREADS) $(BENCH_FILES) \
 	  > $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; false)
 
 bench-run: bench-build
-	$(BENCH_DIR)/obj/fde_tb +test=$(TEST) +seed=$(SEED) +period_ns=8 | tee $(BENCH_DIR)/$(TEST).log
+	$(BENCH_DIR)/obj/fde_tb +test=$(TEST) +seed=$(SEED) $(call bench_start,$(TEST),$(SEED)) +period_ns=8 \
+	  | tee $(BENCH_DIR)/$(TEST).log
 
 bench: bench-build
-	@for test in $(BENCH_TESTS); do \
-	  start=$$(date +%s.%N); \
-	  $(BENCH_DIR)/obj/fde_tb +test=$$test +seed=$(SEED) +period_ns=8 > $(BENCH_DIR)/$$test.log 2>&1; \
+	@$(foreach test,$(BENCH_TESTS),start=$$(date +%s.%N); \
+	  $(BENCH_DIR)/obj/fde_tb +test=$(test) +seed=$(SEED) $(call bench_start,$(test),$(call bench_index,$(test))) \
+	    +period_ns=8 > $(BENCH_DIR)/$(test).log 2>&1; \
 	  end=$$(date +%s.%N); \
-	  printf '%-14s %-12s %6.2f s\n' $$test "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$test.log | tail -1)" \
-	    $$(echo "$$end - $$start" | bc); \
-	done
+	  printf '%-14s %-12s %6.2f s\n' $(test) "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$(test).log | tail -1)" \
+	    $$(echo "$$end - $$start" | bc);)
+
+# FULL RESET SWEEP
+# Every step of the receive, core and transmit sweeps, as three runs side by side. It fails when
+# any run does not end in BENCH PASS, unless signoff/pending lists it as bench-reset-sweep.
+SWEEP_PARTS := rx core tx
+
+reset-sweep: bench-build
+	@start=$$(date +%s); \
+	$(foreach part,$(SWEEP_PARTS),$(BENCH_DIR)/obj/fde_tb +test=reset_sweep +sweep=full +part=$(part) +seed=$(SEED) \
+	  +verilator+rand+reset+2 +verilator+seed+$(SEED) +period_ns=8 > $(BENCH_DIR)/sweep_$(part).log 2>&1 &) \
+	wait; \
+	status=0; \
+	for part in $(SWEEP_PARTS); do \
+	  result="$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/sweep_$$part.log | tail -1)"; \
+	  printf '%-6s %-24s %s\n' $$part "$${result:-no verdict}" "$$(grep -h 'reset sweep' $(BENCH_DIR)/sweep_$$part.log)"; \
+	  [ "$$result" = "BENCH PASS" ] || status=1; \
+	done; \
+	echo "reset sweep took $$(( $$(date +%s) - start )) s"; \
+	listed=$$(grep -c '^bench-reset-sweep ' signoff/pending); \
+	if [ $$status -ne 0 ] && [ $$listed -gt 0 ]; then echo "PENDING bench-reset-sweep: listed in signoff/pending"; status=0; \
+	elif [ $$status -eq 0 ] && [ $$listed -gt 0 ]; then echo "FAIL bench-reset-sweep: passes, but signoff/pending lists it"; status=1; fi; \
+	exit $$status
+
+# The sample sweep must fail on the release RTL, whose false round-trip stamp after a receive
+# reset (design review, row 24) it meets. Build this bench from rtl/ for it.
+reset-sweep-bad: bench-build
+	@$(BENCH_DIR)/obj/fde_tb +test=reset_sweep +seed=$(SEED) +verilator+rand+reset+2 +verilator+seed+$(SEED) \
+	  +period_ns=8 > $(BENCH_DIR)/sweep_bad.log 2>&1; \
+	if grep -q '^BENCH PASS' $(BENCH_DIR)/sweep_bad.log; then echo "reset sweep passed the release RTL"; exit 1; fi; \
+	grep -m 3 'RTD went' $(BENCH_DIR)/sweep_bad.log || { tail -n 5 $(BENCH_DIR)/sweep_bad.log; \
+	  echo "reset sweep failed, but not on a false round-trip stamp"; exit 1; }
+
+# ROUND-TRIP DELAY AT BIT OFFSET 0
+# RTD misses the one-word bound when the comma lies at bit offset 0 (design review, row 25). The
+# run is listed in signoff/pending under bench-rtd-offset0 until that is fixed. It fails on any
+# other error, and when it passes while still listed.
+rtd-offset0: bench-build
+	@$(BENCH_DIR)/obj/fde_tb +test=tx_phase +seed=$(SEED) +rtd_offset=0 +period_ns=8 > $(BENCH_DIR)/rtd_offset0.log 2>&1; \
+	result="$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/rtd_offset0.log | tail -1)"; \
+	grep -E 'RTD [0-9]+ words|RTD is' $(BENCH_DIR)/rtd_offset0.log; \
+	others=$$(grep 'ERROR' $(BENCH_DIR)/rtd_offset0.log | grep -vc 'RTD'); \
+	listed=$$(grep -c '^bench-rtd-offset0 ' signoff/pending); \
+	if [ "$$result" = "BENCH PASS" ] && [ $$listed -eq 0 ]; then echo "PASS bench-rtd-offset0"; \
+	elif [ "$$result" = "BENCH PASS" ]; then echo "FAIL bench-rtd-offset0: passes, but signoff/pending lists it"; exit 1; \
+	elif [ $$listed -gt 0 ] && [ $$others -eq 0 ] && [ -n "$$result" ]; then echo "PENDING bench-rtd-offset0: RTD off by more than one word"; \
+	else echo "FAIL bench-rtd-offset0: $${result:-no verdict}, $$others other errors"; exit 1; fi
