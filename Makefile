@@ -66,6 +66,7 @@ signoff:
 	for config in $(RELEASE_CONFIGS); do \
 		$(SIGNOFF) run $$config --out build/signoff/$$(basename $$config .toml | tr _ -) || status=1; done; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) $(ECO_CHECK_VARS) || status=1; \
+	$(MAKE) bench-sweeps || status=1; \
 	exit $$status
 
 # RELEASE
@@ -81,6 +82,7 @@ release:
 		$(SIGNOFF) run $$config --record --only $(RECORD_CHECKS) --out build/signoff/$$name.record || status=1; \
 		$(SIGNOFF) run $$config --release --out build/signoff/$$name || status=1; done; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) $(ECO_CHECK_VARS) || status=1; \
+	$(MAKE) bench-sweeps || status=1; \
 	$(MAKE) handoff handoff-check-bad || status=1; \
 	exit $$status
 

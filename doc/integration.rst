@@ -213,7 +213,9 @@ maximum one.
 Known limits
 ------------
 
-The partition is signed off and the top is not. The README's table carries
+Release 1.1 is the release layout with a functional ECO of the partition.
+The top's own database is the release's, and its GDS carries the ECO
+partition. The README's table carries
 the figures of the release run, and ``signoff/pending`` lists the first
 three items below.
 
@@ -225,9 +227,12 @@ three items below.
   outline of its own macros and channels would take.
 * The top's own cells fill 23.2% of its rows at placement, against 62%
   (Plan, section "Utilization and area").
-* A receive reset while a link's round-trip receive toggle stands at 1
-  gives a false ``RTD`` value with its valid bit set (Design review, row
-  24). The frozen RTL keeps it until an ECO.
+* ``RTD`` can be 1.5 words below the delay at the pins when a link's comma
+  lies at bit offset 0 (Design review, row 25), so software should allow
+  two words, not one, until that is fixed. The false stamp after a receive
+  reset (row 24) is closed by the ECO of release 1.1.
+* The bench's reset sweep through every crossing does not yet pass
+  (Verification, section "Open").
 * The SPEF corners are the nominal extraction scaled, because the kit gives
   no corner rules. They are the corners that sign-off times.
 * The Liberty models cover the functional mode only, with wire parasitics

@@ -11,10 +11,17 @@ arithmetic. The partition is tested inside the top as ``u_link0`` to
 ``tb/fde_tb_tests.svh``, and ``make -f tb/bench.mk bench`` runs them all.
 
 A run is chosen with ``+test=NAME`` and passes when its last line is
-``BENCH PASS``. Sign-off runs all eight in Verilator with ``+period_ns=8``
-on the RTL, again for every mutant from a random start, and on both
-netlists of each level from three random starts and from all ones.
-Together they simulate about 1.03 ms and take 22 to 27 s in sign-off.
+``BENCH PASS``. Sign-off runs the first eight of the table below in Verilator with ``+period_ns=8``
+on the RTL, again for every mutant, and on both netlists of each level
+from three random starts and from all ones. Four of them start from a random
+state (``+verilator+rand+reset+2``), and every run prints its start state
+and simulator seed. Sign-off gives the seed (``+verilator+seed+1`` on the
+RTL), while ``make -f tb/bench.mk bench`` gives each run its own. Note that
+the simulator gives every word of one memory array the same random value,
+so the memories start random per array and seed, not per word. CI runs the
+eight sign-off runs on every landing, on the ECO RTL with coverage and
+mutants and on the release RTL alone, where ``test=tx_phase`` fails on design
+review row 24 and ``signoff/pending`` lists it.
 
 Checks in every run
 -------------------
@@ -63,7 +70,9 @@ run                  covers
                      ``tx_rst_n`` alone in mid-traffic, and hop forwarding with its
                      fixed delay, collisions and drops.
 ``test=tx_phase``    ``tx_rst_n`` with a realignment at four ``tx_clk`` phases, and
-                     ``RTD`` against the pins to within one word on every link.
+                     ``RTD`` against the pins to within one word on every link, with
+                     the comma at bit offsets 1 to 39. ``+rtd_offset=0`` puts every
+                     comma at bit offset 0 (design review, row 25).
 ``test=registers``   Reset values, read-back of every writable register, unmapped and
                      read-only addresses, comma alignment at all 40 bit offsets with
                      a receive reset at each, events, interrupt masks, W1C
@@ -71,22 +80,40 @@ run                  covers
 ``test=limits``      The longest delays on 16 and 256-entry rings, a delay equal to
                      the ring length, link 1 sliding against link 0 over two basic
                      frames, and single low cycles of ``dfe_dl_ready``.
+``test=reset_sweep`` Not in the sign-off runs (see Open below). The sample of the reset
+                     sweep: receive resets of the four
+                     links across the comma at which they enter sync, two of them with
+                     the ``RTD`` receive toggle at 1, a transmit reset pair, and a core
+                     reset while the links wait for sync again.
 ===================  ====================================================================
+
+``test=contexts``, ``test=limits`` and ``test=registers`` open with one
+reset alone from the random start (core, transmit and receive, in that
+order) before their usual first reset, and ``test=tx_phase`` resets each
+link's receive side once its ``RTD`` receive toggle stands at 1.
 
 Resets
 ------
 
 Interface, section "Resets", gives each reset a minimum length of 49 ns and
-says what the ports show while it is held. The core reset alone falls at a
-random phase of ``core_clk``. The receive reset of link 1 falls 0.1 ns
-before a ``core_clk`` edge, and the transmit resets at phases stepped
-across ``tx_clk`` and the frame event. A receive reset has no port of its
-own clock, so its effect is read at the register port.
+says what the ports and registers show while it is held, once it has ended
+and when it falls during a transfer between clocks. The core reset alone
+falls at a random phase of ``core_clk``. The receive reset of link 1 falls
+0.1 ns before a ``core_clk`` edge, and the transmit resets at phases
+stepped across ``tx_clk`` and the frame event. A receive reset has no port
+of its own clock, so its effect is read at the register port.
 In ``test=reset_core`` the read of ``LINK_STATUS`` is taken at the first core
 edge after ``rx_rst0_n`` falls, and the reset falls just after an
 ``rx_clk0`` edge. The in-sync level is cleared by the reset and crosses in
 two stages, while the clear of the buffer takes one stage more, so no read
 may show the link in sync and no longer released.
+
+The bench models ``RTD`` from the pins. The receiver takes the first K28.5
+after its reset as a lock and flips the receive toggle of ``rtd_capture``
+at every later hyperframe start, which is stamped once the transmit side
+has started a hyperframe since its reset and the core side runs. The bench
+therefore knows when the toggle stands at 1 and which stamp ``RTD`` must
+show, to within one word.
 
 .. list-table::
    :header-rows: 1
@@ -109,50 +136,105 @@ may show the link in sync and no longer released.
      - every run, at 0.01 ns
    * - access in the first cycle after the reset ends
      - a register read and a DFE sample raised before the release
-       (``test=reset_core``, ``test=reset_all``)
+       (``test=reset_core``, ``test=reset_all``, ``test=reset_sweep`` (open))
      - a ``LINK_STATUS`` read (``test=reset_core``, ``test=sync``)
      - the DFE supply resumes (``test=contexts``, ``test=tx_phase``,
        ``test=reset_all``), and a ``LINK_STATUS`` read is raised in that
-       cycle (``test=reset_all``)
+       cycle (``test=reset_all``, ``test=reset_sweep`` (open))
    * - minimum length, alone
-     - ``test=reset_all``, 5 times
-     - ``test=reset_core``, ``test=sync``, ``test=registers``
-     - ``test=reset_all``, 12 times
+     - ``test=reset_all``, 5 times, ``test=reset_sweep`` (open)
+     - ``test=reset_core``, ``test=sync``, ``test=registers``,
+       ``test=tx_phase``, ``test=reset_sweep`` (open)
+     - ``test=reset_all``, 12 times, ``test=reset_sweep`` (open)
    * - minimum length, together
      - ``test=reset_all``: all six, started within 5 ns in random order
      - as for ``core_rst_n``
      - as for ``core_rst_n``
-   * - from a random start
-     - ``test=reset_all``: together only, after 300 to 500 ns of clocks
-       with no reset. Alone is not covered.
+   * - from a random start, alone
+     - ``test=contexts``: registers, ports and ``RTD`` as Interface,
+       section "The state from power-up", gives
+     - ``test=registers``: each link in turn, read after a core reset
+     - ``test=limits``: zero words, then D0.0 words on all links
+   * - from a random start, together
+     - ``test=reset_all``, after 300 to 500 ns of clocks with no reset
      - as for ``core_rst_n``
      - as for ``core_rst_n``
+   * - with the ``RTD`` receive toggle at 1
+     - .
+     - ``test=tx_phase`` (every link), ``test=reset_sweep`` (open) (links 2 and 3)
+     - .
    * - in each cycle of a transfer between clocks
-     - the frame event into ``tx_clk``, at 5 phases 8 ns apart
-       (``test=reset_all``). Other crossings are not covered.
-     - not covered
-     - the frame event into ``tx_clk``, at 7 phases half a ``tx_clk``
-       cycle apart (``test=reset_all``). Other crossings are not
-       covered.
+     - the frame event (``test=reset_all``), one sample step
+       (``test=reset_sweep`` (open)), and the full sweep (open)
+     - one step on each link across the sync comma
+       (``test=reset_sweep`` (open)), and the full sweep (open)
+     - the frame event (``test=reset_all``), one pair
+       (``test=reset_sweep`` (open)), and the full sweep (open)
 
 In the other runs the first reset also follows the start state, after
 64 ns of clocks, but it is long: it is released at 120 to 260 ns.
 
-Not covered
+Reset sweep
 -----------
 
-* A reset alone from a random start. The other domains would keep random
-  states, which the specification does not define.
-* Resets stepped through each cycle of the crossings other than the frame
-  event: the buffer marks, the receive and transmit event toggles, the
-  ``RTD`` toggles, the Gray pointers and the status levels. A receive reset
-  needs a new sync of about 133 us after it, so stepping it through a
-  receive crossing costs far more than the run time allows.
-* A receive reset while the receive-hyperframe toggle of ``rtd_capture``
-  stands at 1. The reset clears the toggle, and the transmit side takes
-  that edge as a stamp before it sees the reset, so ``RTD`` reads a value
-  that no receive hyperframe start gave. Interface, section "Round-trip
-  delay", does not allow this, and Plan, section "Crossings", says that
-  such an edge is dropped. ``test=reset_core`` moved one hyperframe later
-  shows it: ``RTD`` goes from 0xFD4 to 0x14E with the valid bit set. The
-  check stays out of the runs until the RTL is fixed.
+The sweep resets one domain at an offset from the K28.5 of a hyperframe
+start at the pins. The receive marks, the ``RTD`` receive toggle and its
+stamp, the in-sync level and the buffer pointers all cross within 16 words
+after it. Between the commas, transmit resets are also stepped from the
+first transmit hyperframe start after a frame pulse, which covers the
+transmit strobe, the transmit mark, the framer's alignment and the
+transmit-aligned level. After every step the bench checks what Interface,
+section "Resets", gives for that reset (status bits, ``RX_FILL``, ``RTD``
+against the pins, every event register) and that the traffic recovers:
+the links are released again, and the downlink and uplink of every link
+move samples.
+
+The common strobe falls 2 us after the commas. A receive step restarts the
+far end 0.5 us after the comma, so the link is in sync again just before
+the next strobe and a round of four receive steps (one per link) takes one
+hyperframe. Each receive round moves the commas 0.5 us towards the strobe,
+and a core round, whose frame pulse places the strobe afresh, puts it back.
+
+==================  ====================================  ========  ============
+part                steps                                 offsets   rounds
+==================  ====================================  ========  ============
+receive             every link, -2 to +18 words           1/4 word  one per four
+core                -2 to +16 words                       8 ns      two each
+transmit, comma     -2 to +16 words                       1/2 word  one each
+transmit, between   -4 to +12 words after the strobe      1/2 word  in the rounds
+==================  ====================================  ========  ============
+
+The core offsets carry a random part of a cycle. ``+sweep=full`` runs every
+step and ``+part=rx``, ``core`` or ``tx`` one part, while the default
+(``+sweep=sample``) runs the fixed sample that sign-off and CI run. The full
+sweep is ``make -f tb/bench.mk reset-sweep``, which runs the three parts side
+by side and fails when one of them does not end in ``BENCH PASS``, unless
+``signoff/pending`` lists it. It is part of ``make signoff`` and of the
+release, but not of CI. Items marked (open) in the table above rest on the
+sweep, which does not yet pass (see Open).
+
+Open
+----
+
+The runs below were made on commit ``173b283`` (run r09) and fail. Each is
+listed in ``signoff/pending``.
+
+* ``make -f tb/bench.mk rtd-offset0`` (``test=tx_phase +rtd_offset=0``):
+  ``RTD`` reads 179, 199 and 192 words where the pins give 180.543,
+  200.473 and 193.543, on the release and the ECO RTL alike (design review,
+  row 25). It reports PENDING while listed.
+* ``make -f tb/bench.mk reset-sweep`` (the full sweep, about 50 s of CPU a
+  part, three parts side by side) ends in ``BENCH FAIL`` in every part on
+  the ECO RTL, with 5 errors each: in the receive part a core-domain
+  output active while ``core_rst_n`` is low, and in the core and transmit
+  parts uplink samples -2 sent where 32766 was due. The sample
+  (``test=reset_sweep``) fails its uplink check after the receive resets.
+  We have not yet found whether the bench or the design is at fault, so
+  neither counts as a design finding, and the sample is left out of the
+  sign-off runs. On the release RTL the sample also shows the false stamp
+  of row 24 (``make -f tb/bench.mk reset-sweep-bad``).
+* The full sweep has not been seen to pass, so the crossings other than the
+  frame event are not yet covered by a passing step in each cycle, and the
+  mutants of flops without a reset that a random start should expose (the
+  partition's mark synchronizer, ``dfe_in_take``, ``dl_wr_en``, the top's
+  ``hop_valid_q`` in ``u_link1``) were not checked again.

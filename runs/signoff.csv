@@ -16,6 +16,23 @@ fde_link,setup_slack_ns,0.983833
 fde_link,synth_cells,23354
 fde_link,timed_endpoints,31987
 fde_link,wire_length_um,2.02294e+06
+fde_link-eco,bench_cycles,11436
+fde_link-eco,bench_dfe_msps,245.76
+fde_link-eco,bench_link_word_rate_pct,100
+fde_link-eco,bench_rx_latency_ns,161.09
+fde_link-eco,cell_area_um2,648194
+fde_link-eco,core_area_um2,1.15863e+06
+fde_link-eco,die_area_um2,1.17369e+06
+fde_link-eco,excepted_endpoints,262
+fde_link-eco,exceptions,17
+fde_link-eco,hold_slack_ns,0.069646
+fde_link-eco,max_delays_ns,6
+fde_link-eco,period_ns,8
+fde_link-eco,power_mw,20.7419
+fde_link-eco,setup_slack_ns,0.983873
+fde_link-eco,synth_cells,23450
+fde_link-eco,timed_endpoints,31987
+fde_link-eco,wire_length_um,2.02408e+06
 fde_top,bench_cycles,11438
 fde_top,bench_dfe_msps,245.76
 fde_top,bench_link_word_rate_pct,100

@@ -29,3 +29,15 @@ ECO_CHECK_VARS := CHECK_DB_fde_link=$(ECO_OUT)/fde_link/6_final.odb CHECK_VIEWS=
 HANDOFF_DB_fde_link ?= $(ECO_OUT)/fde_link
 HANDOFF_GDS_fde_top ?= $(ECO_OUT)/fde_top/6_final.gds
 HANDOFF_VIEWS ?= $(ECO_VIEWS)
+
+# BENCH SWEEPS
+# The full reset sweep and the RTD case at bit offset 0 on the patched RTL, and the sample sweep
+# on the release RTL, where it must fail.
+ECO_BENCH_VARS = BENCH_DIR=$(ECO_OUT)/tb BENCH_RTL="$(filter-out %/fde_pkg.sv,$(filter %.sv,$(ECO_RTL)))"
+
+.PHONY: bench-sweeps
+bench-sweeps: eco-rtl
+	status=0; \
+	$(MAKE) -f tb/bench.mk reset-sweep rtd-offset0 $(ECO_BENCH_VARS) || status=1; \
+	$(MAKE) -f tb/bench.mk reset-sweep-bad BENCH_DIR=build/tb || status=1; \
+	exit $$status
