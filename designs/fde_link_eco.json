@@ -91,7 +91,8 @@
       "+test=contexts +verilator+rand+reset+2",
       "+test=tx_phase",
       "+test=registers +verilator+rand+reset+2",
-      "+test=limits +verilator+rand+reset+2"
+      "+test=limits +verilator+rand+reset+2",
+      "+test=reset_sweep +verilator+rand+reset+2"
     ],
     "instance": "dut.u_link0"
   },

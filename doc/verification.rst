@@ -11,17 +11,18 @@ arithmetic. The partition is tested inside the top as ``u_link0`` to
 ``tb/fde_tb_tests.svh``, and ``make -f tb/bench.mk bench`` runs them all.
 
 A run is chosen with ``+test=NAME`` and passes when its last line is
-``BENCH PASS``. Sign-off runs the first eight of the table below in Verilator with ``+period_ns=8``
+``BENCH PASS``. Sign-off runs all nine of the table below in Verilator with ``+period_ns=8``
 on the RTL, again for every mutant, and on both netlists of each level
-from three random starts and from all ones. Four of them start from a random
+from three random starts and from all ones. Five of them start from a random
 state (``+verilator+rand+reset+2``), and every run prints its start state
 and simulator seed. Sign-off gives the seed (``+verilator+seed+1`` on the
 RTL), while ``make -f tb/bench.mk bench`` gives each run its own. Note that
 the simulator gives every word of one memory array the same random value,
 so the memories start random per array and seed, not per word. CI runs the
-eight sign-off runs on every landing, on the ECO RTL with coverage and
-mutants and on the release RTL alone, where ``test=tx_phase`` fails on design
-review row 24 and ``signoff/pending`` lists it.
+nine sign-off runs on every landing, on the ECO RTL with coverage and
+mutants and on the release RTL alone, where ``test=tx_phase`` and
+``test=reset_sweep`` fail on design review row 24 and ``signoff/pending``
+lists them.
 
 Checks in every run
 -------------------
@@ -80,8 +81,7 @@ run                  covers
 ``test=limits``      The longest delays on 16 and 256-entry rings, a delay equal to
                      the ring length, link 1 sliding against link 0 over two basic
                      frames, and single low cycles of ``dfe_dl_ready``.
-``test=reset_sweep`` Not in the sign-off runs (see Open below). The sample of the reset
-                     sweep: receive resets of the four
+``test=reset_sweep`` The sample of the reset sweep: receive resets of the four
                      links across the comma at which they enter sync, two of them with
                      the ``RTD`` receive toggle at 1, a transmit reset pair, and a core
                      reset while the links wait for sync again.
@@ -136,16 +136,16 @@ show, to within one word.
      - every run, at 0.01 ns
    * - access in the first cycle after the reset ends
      - a register read and a DFE sample raised before the release
-       (``test=reset_core``, ``test=reset_all``, ``test=reset_sweep`` (open))
+       (``test=reset_core``, ``test=reset_all``, ``test=reset_sweep``)
      - a ``LINK_STATUS`` read (``test=reset_core``, ``test=sync``)
      - the DFE supply resumes (``test=contexts``, ``test=tx_phase``,
        ``test=reset_all``), and a ``LINK_STATUS`` read is raised in that
-       cycle (``test=reset_all``, ``test=reset_sweep`` (open))
+       cycle (``test=reset_all``, ``test=reset_sweep``)
    * - minimum length, alone
-     - ``test=reset_all``, 5 times, ``test=reset_sweep`` (open)
+     - ``test=reset_all``, 5 times, ``test=reset_sweep``
      - ``test=reset_core``, ``test=sync``, ``test=registers``,
-       ``test=tx_phase``, ``test=reset_sweep`` (open)
-     - ``test=reset_all``, 12 times, ``test=reset_sweep`` (open)
+       ``test=tx_phase``, ``test=reset_sweep``
+     - ``test=reset_all``, 12 times, ``test=reset_sweep``
    * - minimum length, together
      - ``test=reset_all``: all six, started within 5 ns in random order
      - as for ``core_rst_n``
@@ -161,15 +161,15 @@ show, to within one word.
      - as for ``core_rst_n``
    * - with the ``RTD`` receive toggle at 1
      - .
-     - ``test=tx_phase`` (every link), ``test=reset_sweep`` (open) (links 2 and 3)
+     - ``test=tx_phase`` (every link), ``test=reset_sweep`` (links 2 and 3)
      - .
    * - in each cycle of a transfer between clocks
      - the frame event (``test=reset_all``), one sample step
-       (``test=reset_sweep`` (open)), and the full sweep (open)
+       (``test=reset_sweep``), and the full sweep
      - one step on each link across the sync comma
-       (``test=reset_sweep`` (open)), and the full sweep (open)
+       (``test=reset_sweep``), and the full sweep
      - the frame event (``test=reset_all``), one pair
-       (``test=reset_sweep`` (open)), and the full sweep (open)
+       (``test=reset_sweep``), and the full sweep
 
 In the other runs the first reset also follows the start state, after
 64 ns of clocks, but it is long: it is released at 120 to 260 ns.
@@ -210,8 +210,26 @@ step and ``+part=rx``, ``core`` or ``tx`` one part, while the default
 sweep is ``make -f tb/bench.mk reset-sweep``, which runs the three parts side
 by side and fails when one of them does not end in ``BENCH PASS``, unless
 ``signoff/pending`` lists it. It is part of ``make signoff`` and of the
-release, but not of CI. Items marked (open) in the table above rest on the
-sweep, which does not yet pass (see Open).
+release, but not of CI: CI runs the sample, which is one of the sign-off
+runs. On the ECO RTL the full sweep passes in all three parts
+(SWEEP_FIGURES).
+
+After a core reset the links are released at the strobe of the new frame
+pulse, and the bench checks the downlink there. The uplink runs again only
+once the framers have aligned to the mapper at a transmit hyperframe strobe
+after that pulse, so the bench checks it a hyperframe later, in the sample
+as in the core part.
+
+The sweep first failed for three faults of the bench, not of the design,
+fixed before it passed: a counted uplink sample whose serial number was
+32766 was taken for an injected one and offered again, so each tag's
+stream broke after 32,766 samples, and the junk samples' serial field
+0x7FFF was also that of a real sample (serial fields now count modulo
+32,767); the
+sample checked the uplink too soon after its core reset; and the check of
+the core-domain outputs during ``core_rst_n`` judged them at the very edge
+at which the reset fell, before they could follow it in the same time step
+(the check 0.01 ns after the fall covers that instant).
 
 Open
 ----

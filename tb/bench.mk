@@ -8,14 +8,14 @@ BENCH_RTL ?= $(filter-out rtl/fde_pkg.sv,$(wildcard rtl/*.sv))
 BENCH_FILES := rtl/fde_pkg.sv model/fde_model.sv $(BENCH_RTL) $(BENCH_CELLS) \
   $(BENCH_KIT)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(BENCH_KIT)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   $(BENCH_KIT)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(BENCH_TOP)
-BENCH_TESTS := workload reset_core reset_all sync contexts tx_phase registers limits
+BENCH_TESTS := workload reset_core reset_all sync contexts tx_phase registers limits reset_sweep
 BENCH_THREADS ?= 8
 TEST ?= workload
 SEED ?= 1
 
 # Runs that start from a random state. Sign-off gives these the same options, with its own
 # simulator seed; here each run takes its own.
-BENCH_RANDOM := reset_all contexts registers limits
+BENCH_RANDOM := reset_all contexts registers limits reset_sweep
 bench_start = $(if $(filter $(1),$(BENCH_RANDOM)),+verilator+rand+reset+2 +verilator+seed+$(2))
 bench_index = $(strip $(foreach i,1 2 3 4 5 6 7 8 9 10 11 12,$(if $(filter $(1),$(word $(i),$(BENCH_TESTS))),$(i))))
 
@@ -70,12 +70,13 @@ reset-sweep: bench-build
 	exit $$status
 
 # The sample sweep must fail on the release RTL, whose false round-trip stamp after a receive
-# reset (design review, row 24) it meets. Build this bench from rtl/ for it.
+# reset (design review, row 24) it meets: RTD read with its valid bit set after a receive reset,
+# where the pins give another count or no stamp. Build this bench from rtl/ for it.
 reset-sweep-bad: bench-build
 	@$(BENCH_DIR)/obj/fde_tb +test=reset_sweep +seed=$(SEED) +verilator+rand+reset+2 +verilator+seed+$(SEED) \
 	  +period_ns=8 > $(BENCH_DIR)/sweep_bad.log 2>&1; \
 	if grep -q '^BENCH PASS' $(BENCH_DIR)/sweep_bad.log; then echo "reset sweep passed the release RTL"; exit 1; fi; \
-	grep -m 3 'RTD went' $(BENCH_DIR)/sweep_bad.log || { tail -n 5 $(BENCH_DIR)/sweep_bad.log; \
+	grep -m 3 -E 'ERROR .*receive reset .* RTD reads [89a-f]' $(BENCH_DIR)/sweep_bad.log || { tail -n 5 $(BENCH_DIR)/sweep_bad.log; \
 	  echo "reset sweep failed, but not on a false round-trip stamp"; exit 1; }
 
 # ROUND-TRIP DELAY AT BIT OFFSET 0
