@@ -231,8 +231,6 @@ three items below.
   lies at bit offset 0 (Design review, row 25), so software should allow
   two words, not one, until that is fixed. The false stamp after a receive
   reset (row 24) is closed by the ECO of release 1.1.
-* The bench's reset sweep through every crossing does not yet pass
-  (Verification, section "Open").
 * The SPEF corners are the nominal extraction scaled, because the kit gives
   no corner rules. They are the corners that sign-off times.
 * The Liberty models cover the functional mode only, with wire parasitics
