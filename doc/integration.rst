@@ -217,7 +217,7 @@ Release 1.1 is the release layout with a functional ECO of the partition.
 The top's own database is the release's, and its GDS carries the ECO
 partition. The README's table carries
 the figures of the release run, and ``signoff/pending`` lists the first
-three items below.
+four items below.
 
 * The top's bounding box is 8.72 mm2 against the specification's limit of
   8.2 mm2. No arrangement inside 8.2 mm2 routed (Plan, section "Outline at

@@ -49,43 +49,43 @@ These checks run from the first judged cycle to the end of every run:
 Runs
 ----
 
-===================  ====================================================================
-run                  covers
-===================  ====================================================================
-``test=workload``    All eight carriers each way at full rate. It measures the DFE
-                     rate of both directions, the link word rate and the rx latency,
-                     and gives the activity for power.
-``test=reset_core``  Downlink backpressure (``dfe_dl_ready`` low for 1, 3 and 100
-                     cycles and at random), drop counts and events. ``core_rst_n``
-                     alone in mid-traffic, reprogramming, a frame pulse off the
-                     transmit count, and ``rx_rst0_n`` alone in mid-traffic.
-``test=reset_all``   All six resets together from a random start, then
-                     ``tx_rst_n`` and ``core_rst_n`` across the frame-event crossing,
-                     and ``RTD`` invalid until a new stamp after ``tx_rst_n``.
-``test=sync``        Sync loss and new release, deskew of links 4.2 us apart, the
-                     overflow of a link 4.7 us early, code and disparity errors, hop
-                     forwarding at a delay of 200 samples and ``rx_rst1_n`` alone in
-                     mid-traffic.
-``test=contexts``    Shortest and longest delays, overlapping and silent contexts,
-                     writes to live contexts, disable and enable in mid-traffic,
-                     ``tx_rst_n`` alone in mid-traffic, and hop forwarding with its
-                     fixed delay, collisions and drops.
-``test=tx_phase``    ``tx_rst_n`` with a realignment at four ``tx_clk`` phases, and
-                     ``RTD`` against the pins to within one word on every link, with
-                     the comma at bit offsets 1 to 39. ``+rtd_offset=0`` puts every
-                     comma at bit offset 0 (design review, row 25).
-``test=registers``   Reset values, read-back of every writable register, unmapped and
-                     read-only addresses, comma alignment at all 40 bit offsets with
-                     a receive reset at each, events, interrupt masks, W1C
-                     collisions, context underflow and overflow, and the re-arm.
-``test=limits``      The longest delays on 16 and 256-entry rings, a delay equal to
-                     the ring length, link 1 sliding against link 0 over two basic
-                     frames, and single low cycles of ``dfe_dl_ready``.
-``test=reset_sweep`` The sample of the reset sweep: receive resets of the four
-                     links across the comma at which they enter sync, two of them with
-                     the ``RTD`` receive toggle at 1, a transmit reset pair, and a core
-                     reset while the links wait for sync again.
-===================  ====================================================================
+====================  ====================================================================
+run                   covers
+====================  ====================================================================
+``test=workload``     All eight carriers each way at full rate. It measures the DFE
+                      rate of both directions, the link word rate and the rx latency,
+                      and gives the activity for power.
+``test=reset_core``   Downlink backpressure (``dfe_dl_ready`` low for 1, 3 and 100
+                      cycles and at random), drop counts and events. ``core_rst_n``
+                      alone in mid-traffic, reprogramming, a frame pulse off the
+                      transmit count, and ``rx_rst0_n`` alone in mid-traffic.
+``test=reset_all``    All six resets together from a random start, then
+                      ``tx_rst_n`` and ``core_rst_n`` across the frame-event crossing,
+                      and ``RTD`` invalid until a new stamp after ``tx_rst_n``.
+``test=sync``         Sync loss and new release, deskew of links 4.2 us apart, the
+                      overflow of a link 4.7 us early, code and disparity errors, hop
+                      forwarding at a delay of 200 samples and ``rx_rst1_n`` alone in
+                      mid-traffic.
+``test=contexts``     Shortest and longest delays, overlapping and silent contexts,
+                      writes to live contexts, disable and enable in mid-traffic,
+                      ``tx_rst_n`` alone in mid-traffic, and hop forwarding with its
+                      fixed delay, collisions and drops.
+``test=tx_phase``     ``tx_rst_n`` with a realignment at four ``tx_clk`` phases, and
+                      ``RTD`` against the pins to within one word on every link, with
+                      the comma at bit offsets 1 to 39. ``+rtd_offset=0`` puts every
+                      comma at bit offset 0 (design review, row 25).
+``test=registers``    Reset values, read-back of every writable register, unmapped and
+                      read-only addresses, comma alignment at all 40 bit offsets with
+                      a receive reset at each, events, interrupt masks, W1C
+                      collisions, context underflow and overflow, and the re-arm.
+``test=limits``       The longest delays on 16 and 256-entry rings, a delay equal to
+                      the ring length, link 1 sliding against link 0 over two basic
+                      frames, and single low cycles of ``dfe_dl_ready``.
+``test=reset_sweep``  The sample of the reset sweep: receive resets of the four
+                      links across the comma at which they enter sync, two of them with
+                      the ``RTD`` receive toggle at 1, a transmit reset pair, and a core
+                      reset while the links wait for sync again.
+====================  ====================================================================
 
 ``test=contexts``, ``test=limits`` and ``test=registers`` open with one
 reset alone from the random start (core, transmit and receive, in that
@@ -212,7 +212,8 @@ by side and fails when one of them does not end in ``BENCH PASS``, unless
 ``signoff/pending`` lists it. It is part of ``make signoff`` and of the
 release, but not of CI: CI runs the sample, which is one of the sign-off
 runs. On the ECO RTL the full sweep passes in all three parts
-(SWEEP_FIGURES).
+(commit ``0058a0c``, run r09, seed 1: 90 receive, 37 core and 103 transmit
+steps, 260 s side by side).
 
 After a core reset the links are released at the strobe of the new frame
 pulse, and the bench checks the downlink there. The uplink runs again only
@@ -234,25 +235,35 @@ at which the reset fell, before they could follow it in the same time step
 Open
 ----
 
-The runs below were made on commit ``173b283`` (run r09) and fail. Each is
-listed in ``signoff/pending``.
+The runs below were made on commit ``0058a0c`` (run r09).
 
-* ``make -f tb/bench.mk rtd-offset0`` (``test=tx_phase +rtd_offset=0``):
-  ``RTD`` reads 179, 199 and 192 words where the pins give 180.543,
+* ``make -f tb/bench.mk rtd-offset0`` (``test=tx_phase +rtd_offset=0``)
+  fails: ``RTD`` reads 179, 199 and 192 words where the pins give 180.543,
   200.473 and 193.543, on the release and the ECO RTL alike (design review,
-  row 25). It reports PENDING while listed.
-* ``make -f tb/bench.mk reset-sweep`` (the full sweep, about 50 s of CPU a
-  part, three parts side by side) ends in ``BENCH FAIL`` in every part on
-  the ECO RTL, with 5 errors each: in the receive part a core-domain
-  output active while ``core_rst_n`` is low, and in the core and transmit
-  parts uplink samples -2 sent where 32766 was due. The sample
-  (``test=reset_sweep``) fails its uplink check after the receive resets.
-  We have not yet found whether the bench or the design is at fault, so
-  neither counts as a design finding, and the sample is left out of the
-  sign-off runs. On the release RTL the sample also shows the false stamp
-  of row 24 (``make -f tb/bench.mk reset-sweep-bad``).
-* The full sweep has not been seen to pass, so the crossings other than the
-  frame event are not yet covered by a passing step in each cycle, and the
-  mutants of flops without a reset that a random start should expose (the
-  partition's mark synchronizer, ``dfe_in_take``, ``dl_wr_en``, the top's
-  ``hop_valid_q`` in ``u_link1``) were not checked again.
+  row 25). It is listed in ``signoff/pending`` and reports PENDING while
+  listed.
+* The partition's ECO sign-off run drew 30 mutants over all modules and 20
+  in control logic; 26 and 19 were caught or proved equivalent, as in the
+  release. Five survive, the same five with the sweep's sample in the runs
+  as without it: ``u_dl.u_buf.u_mark_sync.q``, ``u_ul.dfe_in_take`` and
+  ``u_dl.u_port.dl_wr_en`` with their reset taken away, ``run`` stuck at 1
+  in the issue condition of ``tx_map``, and ``event_toggle ^ rx_event``
+  stuck at 0 in ``link_dl``. They are not counted as caught. Read from
+  the RTL (not proved), each of the three flops without a reset loads,
+  while the reset is held, a value that the same reset holds at 0 (the
+  synchronizer's first stage, ``dfe_owned != 0`` and ``write_now``), so
+  one clock edge inside a reset of the minimum length, with the clocks
+  running as Interface, section "Resets", requires, gives it the reset
+  value. The five runs from a random start did not tell them apart, and no
+  run within that section's rules is expected to. The other two need a run
+  that meets their conditions; none has been written.
+* The top's ECO sign-off run caught all 30 mutants over all modules and 16
+  of 20 in control logic, the same four surviving as in the release:
+  ``k28`` inverted in one symbol decoder of ``u_link1``, a constant bit of
+  the framer's control-word case in ``u_link2``, ``u_link1.hop_valid_q``
+  with its reset taken away, and bit 3 of the mapper's ``frame_q`` in
+  ``u_link0`` stuck at 0. They are not counted as caught. The random starts
+  and the sweep's sample did not catch ``hop_valid_q``; read from the RTL
+  (not proved), it loads ``hop_in_valid`` while the reset is held, which a
+  flop of the top's hop switch on the same core reset holds low, as for the
+  partition's three flops above.

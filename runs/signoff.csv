@@ -50,3 +50,20 @@ fde_top,setup_slack_ns,0.707959
 fde_top,synth_cells,6188
 fde_top,timed_endpoints,11207
 fde_top,wire_length_um,2.17846e+06
+fde_top-eco,bench_cycles,11436
+fde_top-eco,bench_dfe_msps,245.76
+fde_top-eco,bench_link_word_rate_pct,100
+fde_top-eco,bench_rx_latency_ns,161.09
+fde_top-eco,cell_area_um2,209819
+fde_top-eco,core_area_um2,8.59013e+06
+fde_top-eco,die_area_um2,8.72304e+06
+fde_top-eco,excepted_endpoints,222
+fde_top-eco,exceptions,15
+fde_top-eco,hold_slack_ns,0.103106
+fde_top-eco,max_delays_ns,6
+fde_top-eco,period_ns,8
+fde_top-eco,power_mw,103.101
+fde_top-eco,setup_slack_ns,0.707959
+fde_top-eco,synth_cells,6188
+fde_top-eco,timed_endpoints,11207
+fde_top-eco,wire_length_um,2.17846e+06
