@@ -64,7 +64,7 @@ signoff:
 	$(MAKE) final fde_link-abstract images || status=1; \
 	$(MAKE) eco || status=1; \
 	for config in $(RELEASE_CONFIGS); do \
-		$(SIGNOFF) run $$config --out build/signoff/$$(basename $$config .toml | tr _ -) || status=1; done; \
+		$(SIGNOFF) run $$config --out build/signoff/$$(basename $$config .toml | sed 's/_eco$$/-eco/') || status=1; done; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) $(ECO_CHECK_VARS) || status=1; \
 	$(MAKE) bench-sweeps || status=1; \
 	exit $$status
@@ -78,7 +78,7 @@ release:
 	$(MAKE) final fde_link-abstract images || status=1; \
 	$(MAKE) eco || status=1; \
 	for config in $(RELEASE_CONFIGS); do \
-		name=$$(basename $$config .toml | tr _ -); \
+		name=$$(basename $$config .toml | sed 's/_eco$$/-eco/'); \
 		$(SIGNOFF) run $$config --record --only $(RECORD_CHECKS) --out build/signoff/$$name.record || status=1; \
 		$(SIGNOFF) run $$config --release --out build/signoff/$$name || status=1; done; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) $(ECO_CHECK_VARS) || status=1; \
