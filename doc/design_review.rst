@@ -342,9 +342,13 @@ After the freeze
        199 where the pins give 200.473 (``test=tx_phase +rtd_offset=0``,
        seed 1). The release and the ECO RTL give the same value.
      - medium
-     - Not fixed. The stamp must take the comma's bit offset into account,
-       or the aligner must give every offset the same delay. Both change
-       ``rx_align`` or ``rtd_capture`` beyond the ECO of 1.1.
+     - Not fixed in release 1.1. The aligner must give every bit offset
+       the same delay: searching window offsets 0 to 39 does, and passes
+       ``rtd-offset0``, the nine runs and the full reset sweep on the
+       patched RTL. As an ECO it takes the aligner's whole data path again
+       (945 cells added, 931 removed), and its sign-off at both levels was
+       not finished, so it stands on the branch ``eco-row25``, outside the
+       release.
      - ``make -f tb/bench.mk rtd-offset0``, in ``make signoff``; listed in
        ``signoff/pending``. The other runs draw bit offsets 1 to 39 for
        ``RTD``.
