@@ -340,12 +340,18 @@ After the freeze
        pins to the aligned word is one ``rx_clk`` shorter than at bit 1. The
        stamp's fixed offset does not allow for that step, so ``RTD`` reads
        199 where the pins give 200.473 (``test=tx_phase +rtd_offset=0``,
-       seed 1). The release and the ECO RTL give the same value.
+       seed 1). The release RTL gives the same value.
      - medium
-     - Not fixed. The stamp must take the comma's bit offset into account,
-       or the aligner must give every offset the same delay. Both change
-       ``rx_align`` or ``rtd_capture`` beyond the ECO of 1.1.
-     - ``make -f tb/bench.mk rtd-offset0``, in ``make signoff``; listed in
-       ``signoff/pending``. The other runs draw bit offsets 1 to 39 for
-       ``RTD``.
-     - open
+     - Search window offsets 0 to 39, so that every aligned word starts in
+       the older word and every bit offset has the same delay to the
+       aligned word. Done in the ECO of release 1.1
+       (``eco/rx_align.patch``). The aligner's whole data path is taken
+       again, since the search feeds the word's shifter. The bench's rx
+       latency (``test=workload``) rises from 161.09 to 177.05 ns, within
+       the 201.38 ns limit: the link at bit offset 0 now takes the delay
+       that offsets 1 to 39 had.
+     - ``make -f tb/bench.mk rtd-offset0``, in ``make signoff``: ``RTD``
+       reads 180, 200, 193 and 183 words where the pins give 180.543,
+       200.473, 193.543 and 183.473. ``rtd-offset0-bad`` must see it fail
+       on the release RTL. The other runs draw bit offsets 1 to 39.
+     - closed in 1.1

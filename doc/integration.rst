@@ -217,7 +217,7 @@ Release 1.1 is the release layout with a functional ECO of the partition.
 The top's own database is the release's, and its GDS carries the ECO
 partition. The README's table carries
 the figures of the release run, and ``signoff/pending`` lists the first
-four items below.
+three items below.
 
 * The top's bounding box is 8.72 mm2 against the specification's limit of
   8.2 mm2. No arrangement inside 8.2 mm2 routed (Plan, section "Outline at
@@ -227,10 +227,12 @@ four items below.
   outline of its own macros and channels would take.
 * The top's own cells fill 23.2% of its rows at placement, against 62%
   (Plan, section "Utilization and area").
-* ``RTD`` can be 1.5 words below the delay at the pins when a link's comma
-  lies at bit offset 0 (Design review, row 25), so software should allow
-  two words, not one, until that is fixed. The false stamp after a receive
-  reset (row 24) is closed by the ECO of release 1.1.
+* The ECO of release 1.1 closes the false stamp after a receive reset
+  (Design review, row 24) and the low ``RTD`` with the comma at bit offset 0
+  (row 25). With the second, a link whose comma lies at bit offset 0 takes
+  one ``rx_clk`` more from the pins to the aligned word, as every other bit
+  offset already did: the bench's rx latency reads 177.05 ns against the
+  201.38 ns limit.
 * The SPEF corners are the nominal extraction scaled, because the kit gives
   no corner rules. They are the corners that sign-off times.
 * The Liberty models cover the functional mode only, with wire parasitics

@@ -73,7 +73,8 @@ run                   covers
 ``test=tx_phase``     ``tx_rst_n`` with a realignment at four ``tx_clk`` phases, and
                       ``RTD`` against the pins to within one word on every link, with
                       the comma at bit offsets 1 to 39. ``+rtd_offset=0`` puts every
-                      comma at bit offset 0 (design review, row 25).
+                      comma at bit offset 0 (design review, row 25; ``make
+                      -f tb/bench.mk rtd-offset0``, outside the sign-off runs).
 ``test=registers``    Reset values, read-back of every writable register, unmapped and
                       read-only addresses, comma alignment at all 40 bit offsets with
                       a receive reset at each, events, interrupt masks, W1C
@@ -235,13 +236,8 @@ at which the reset fell, before they could follow it in the same time step
 Open
 ----
 
-The runs below were made on commit ``0058a0c`` (run r09).
+The mutant draws below are those of run r10's release runs.
 
-* ``make -f tb/bench.mk rtd-offset0`` (``test=tx_phase +rtd_offset=0``)
-  fails: ``RTD`` reads 179, 199 and 192 words where the pins give 180.543,
-  200.473 and 193.543, on the release and the ECO RTL alike (design review,
-  row 25). It is listed in ``signoff/pending`` and reports PENDING while
-  listed.
 * The partition's ECO sign-off run drew 30 mutants over all modules and 20
   in control logic; 26 and 19 were caught or proved equivalent, as in the
   release. Five survive, the same five with the sweep's sample in the runs

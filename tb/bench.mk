@@ -19,7 +19,7 @@ BENCH_RANDOM := reset_all contexts registers limits reset_sweep
 bench_start = $(if $(filter $(1),$(BENCH_RANDOM)),+verilator+rand+reset+2 +verilator+seed+$(2))
 bench_index = $(strip $(foreach i,1 2 3 4 5 6 7 8 9 10 11 12,$(if $(filter $(1),$(word $(i),$(BENCH_TESTS))),$(i))))
 
-.PHONY: bench bench-build bench-run reset-sweep reset-sweep-bad rtd-offset0 FORCE
+.PHONY: bench bench-build bench-run reset-sweep reset-sweep-bad rtd-offset0 rtd-offset0-bad FORCE
 
 bench-build: $(BENCH_DIR)/obj/fde_tb
 
@@ -80,9 +80,10 @@ reset-sweep-bad: bench-build
 	  echo "reset sweep failed, but not on a false round-trip stamp"; exit 1; }
 
 # ROUND-TRIP DELAY AT BIT OFFSET 0
-# RTD misses the one-word bound when the comma lies at bit offset 0 (design review, row 25). The
-# run is listed in signoff/pending under bench-rtd-offset0 until that is fixed. It fails on any
-# other error, and when it passes while still listed.
+# RTD missed the one-word bound with the comma at bit offset 0 (design review, row 25) until the
+# aligner patch of the ECO. The run fails on any error unless signoff/pending lists it under
+# bench-rtd-offset0, and fails when it passes while still listed. Its bad case runs the bench of
+# the release RTL, where RTD reads one word low at bit offset 0.
 rtd-offset0: bench-build
 	@$(BENCH_DIR)/obj/fde_tb +test=tx_phase +seed=$(SEED) +rtd_offset=0 +period_ns=8 > $(BENCH_DIR)/rtd_offset0.log 2>&1; \
 	result="$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/rtd_offset0.log | tail -1)"; \
@@ -93,3 +94,9 @@ rtd-offset0: bench-build
 	elif [ "$$result" = "BENCH PASS" ]; then echo "FAIL bench-rtd-offset0: passes, but signoff/pending lists it"; exit 1; \
 	elif [ $$listed -gt 0 ] && [ $$others -eq 0 ] && [ -n "$$result" ]; then echo "PENDING bench-rtd-offset0: RTD off by more than one word"; \
 	else echo "FAIL bench-rtd-offset0: $${result:-no verdict}, $$others other errors"; exit 1; fi
+
+rtd-offset0-bad: bench-build
+	@$(BENCH_DIR)/obj/fde_tb +test=tx_phase +seed=$(SEED) +rtd_offset=0 +period_ns=8 > $(BENCH_DIR)/rtd_offset0_bad.log 2>&1; \
+	if grep -q '^BENCH PASS' $(BENCH_DIR)/rtd_offset0_bad.log; then echo "RTD at bit offset 0 passed the release RTL"; exit 1; fi; \
+	grep -m 3 -E 'ERROR .*RTD is [0-9]+ words' $(BENCH_DIR)/rtd_offset0_bad.log || { tail -n 5 $(BENCH_DIR)/rtd_offset0_bad.log; \
+	  echo "RTD at bit offset 0 failed, but not on the RTD count"; exit 1; }

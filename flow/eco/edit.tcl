@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
 }
 
 proc register_name {name} {
-    regsub {\$_DFF_\w+$} $name {} name
+    regsub {\$_[A-Z]*DFF[A-Z]*_\w*$} $name {} name
     regsub {\[\d+\]$} $name {} name
     return $name
 }

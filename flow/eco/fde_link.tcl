@@ -6,6 +6,10 @@ set eco_registers {
     u_rtd.rx_toggle_prev
     u_rtd.stamp_q
     u_rtd.u_stamp_gate.u_cell
+    u_dl.u_align.word
+    u_dl.u_align.offset
+    u_dl.u_align.locked
+    u_dl.u_align.hit
 }
 
 # PLACEMENT

@@ -32,12 +32,12 @@ HANDOFF_VIEWS ?= $(ECO_VIEWS)
 
 # BENCH SWEEPS
 # The full reset sweep and the RTD case at bit offset 0 on the patched RTL, and the sample sweep
-# on the release RTL, where it must fail.
+# and the RTD case on the release RTL, where each must fail.
 ECO_BENCH_VARS = BENCH_DIR=$(ECO_OUT)/tb BENCH_RTL="$(filter-out %/fde_pkg.sv,$(filter %.sv,$(ECO_RTL)))"
 
 .PHONY: bench-sweeps
 bench-sweeps: eco-rtl
 	status=0; \
 	$(MAKE) -f tb/bench.mk reset-sweep rtd-offset0 $(ECO_BENCH_VARS) || status=1; \
-	$(MAKE) -f tb/bench.mk reset-sweep-bad BENCH_DIR=build/tb || status=1; \
+	$(MAKE) -f tb/bench.mk reset-sweep-bad rtd-offset0-bad BENCH_DIR=build/tb || status=1; \
 	exit $$status
