@@ -19,20 +19,20 @@ fde_link,wire_length_um,2.02294e+06
 fde_link-eco,bench_cycles,11436
 fde_link-eco,bench_dfe_msps,245.76
 fde_link-eco,bench_link_word_rate_pct,100
-fde_link-eco,bench_rx_latency_ns,161.09
-fde_link-eco,cell_area_um2,648194
+fde_link-eco,bench_rx_latency_ns,177.05
+fde_link-eco,cell_area_um2,648361
 fde_link-eco,core_area_um2,1.15863e+06
 fde_link-eco,die_area_um2,1.17369e+06
 fde_link-eco,excepted_endpoints,262
 fde_link-eco,exceptions,17
-fde_link-eco,hold_slack_ns,0.069646
+fde_link-eco,hold_slack_ns,0.069704
 fde_link-eco,max_delays_ns,6
 fde_link-eco,period_ns,8
-fde_link-eco,power_mw,20.7419
-fde_link-eco,setup_slack_ns,0.983873
-fde_link-eco,synth_cells,23450
+fde_link-eco,power_mw,20.8355
+fde_link-eco,setup_slack_ns,0.983847
+fde_link-eco,synth_cells,23349
 fde_link-eco,timed_endpoints,31987
-fde_link-eco,wire_length_um,2.02408e+06
+fde_link-eco,wire_length_um,2.05474e+06
 fde_top,bench_cycles,11438
 fde_top,bench_dfe_msps,245.76
 fde_top,bench_link_word_rate_pct,100
@@ -53,7 +53,7 @@ fde_top,wire_length_um,2.17846e+06
 fde_top-eco,bench_cycles,11436
 fde_top-eco,bench_dfe_msps,245.76
 fde_top-eco,bench_link_word_rate_pct,100
-fde_top-eco,bench_rx_latency_ns,161.09
+fde_top-eco,bench_rx_latency_ns,177.05
 fde_top-eco,cell_area_um2,209819
 fde_top-eco,core_area_um2,8.59013e+06
 fde_top-eco,die_area_um2,8.72304e+06
@@ -62,7 +62,7 @@ fde_top-eco,exceptions,15
 fde_top-eco,hold_slack_ns,0.103106
 fde_top-eco,max_delays_ns,6
 fde_top-eco,period_ns,8
-fde_top-eco,power_mw,103.101
+fde_top-eco,power_mw,103.45
 fde_top-eco,setup_slack_ns,0.707959
 fde_top-eco,synth_cells,6188
 fde_top-eco,timed_endpoints,11207
