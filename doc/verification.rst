@@ -74,7 +74,9 @@ run                   covers
                       ``RTD`` against the pins to within one word on every link, with
                       the comma at bit offsets 1 to 39. ``+rtd_offset=0`` puts every
                       comma at bit offset 0 (design review, row 25; ``make
-                      -f tb/bench.mk rtd-offset0``, outside the sign-off runs).
+                      -f tb/bench.mk rtd-offset0`` in ``make bench-sweeps``,
+                      outside the sign-off runs), and ``rtd-offset0-bad`` must
+                      see the 1.0 RTL read one word low there.
 ``test=registers``    Reset values, read-back of every writable register, unmapped and
                       read-only addresses, comma alignment at all 40 bit offsets with
                       a receive reset at each, events, interrupt masks, W1C
@@ -213,8 +215,9 @@ by side and fails when one of them does not end in ``BENCH PASS``, unless
 ``signoff/pending`` lists it. It is part of ``make signoff`` and of the
 release, but not of CI: CI runs the sample, which is one of the sign-off
 runs. On the ECO RTL the full sweep passes in all three parts
-(commit ``0058a0c``, run r09, seed 1: 90 receive, 37 core and 103 transmit
-steps, 260 s side by side).
+(commit ``e6b1d5f``, run r10, with both patches, seed 1: 90 receive, 37
+core and 103 transmit steps, 227 s side by side; with the stamp patch alone
+in r09, the same steps in 260 s).
 
 After a core reset the links are released at the strobe of the new frame
 pulse, and the bench checks the downlink there. The uplink runs again only

@@ -25,10 +25,12 @@ r08_release, fde_link           5afe674   release        +0.984    0        +0.0
 r08_release, fde_top            5afe674   release        +0.708    0        +0.103  0         0           0.21 mm2
 r09_release, fde_link-eco       415861d   release, ECO   +0.984    0        +0.070  0         0           0.65 mm2
 r09_release, fde_top-eco        415861d   release, ECO   +0.708    0        +0.103  0         0           0.21 mm2
+r10_release, fde_link-eco       e6b1d5f   release, ECO   +0.984    0        +0.070  0         0           0.65 mm2
+r10_release, fde_top-eco        e6b1d5f   release, ECO   +0.708    0        +0.103  0         0           0.21 mm2
 ==============================  ========  =============  ========  =======  ======  ========  ==========  ===========
 
-In r05 to r09 the figures are after detailed routing on extracted wires,
-and those of r06 to r09 come from the sign-off runs. The overflow of r08's
+In r05 to r10 the figures are after detailed routing on extracted wires,
+and those of r06 to r10 come from the sign-off runs. The overflow of r08's
 arrangement Z is the share of the die that the global router found over
 capacity, and its slack is the flow's after the clock tree. In r02 and for the partition in r04 the WNS, TNS and hold are the flow's
 figures at global route, the

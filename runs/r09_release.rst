@@ -1,5 +1,9 @@
-Release 1.1
-===========
+Release 1.1, first ECO
+======================
+
+This run judged the ECO with its first patch alone, for the false
+round-trip stamp (design review, row 24). Release 1.1 as tagged carries a
+second patch, for ``RTD`` at bit offset 0 (row 25), and is run r10.
 
 Release 1.1 is the release 1.0 layout (r08, commit ``5afe674``, tag
 ``v1.0``) with a functional ECO of the link partition, the reset cases that
