@@ -95,6 +95,14 @@ signoff`` below: 862 rules, 0 violations, in 19 minutes, with the partitions
 (passed in their own run) and the SRAMs as black boxes. Density was not
 checked at either level.
 
+Sign-off does not see antenna ratios on nets that cross a hardened block's
+edge, and the kit's antenna deck passes most of them. The stricter copy of
+that deck which the sign-off command's notes give for this kit (a net's
+ratio counts unless a diode of more than 0.16 um2 sits on it) was run by
+hand on the top's 1.1 GDS with the partitions drawn in (KLayout, 6 threads,
+28 minutes): no marker. It is a look, not one of the project's checks, and
+was not seen to fail on a bad input.
+
 Clean checkout
 --------------
 
