@@ -95,6 +95,16 @@ signoff`` below: 862 rules, 0 violations, in 19 minutes, with the partitions
 (passed in their own run) and the SRAMs as black boxes. Density was not
 checked at either level.
 
+A first full-deck run at the top (``signoff run signoff/fde_top_eco.toml
+--only drc -j 3``, commit ``e6b1d5f``) started before the partition's
+release run had passed, so it drew the partitions in instead of taking them
+as black boxes. It read ERROR, not a pass: the deck ``extra0`` had not
+finished after sign-off's limit of 180 minutes, on a machine shared with the
+release runs and CI. Its other decks (the well, front and back tables and
+``extra1`` to ``extra5``) ended with no marker. The top's full-deck result
+above is therefore the clean checkout's, with the partitions as black boxes
+after their own run had passed.
+
 Sign-off does not see antenna ratios on nets that cross a hardened block's
 edge, and the kit's antenna deck passes most of them. The stricter copy of
 that deck which the sign-off command's notes give for this kit (a net's
