@@ -16,6 +16,7 @@ PNR_HOOKS ?= tools/hooks
 include flow/eco/eco.mk
 include flow/eco/top.mk
 include flow/handoff.mk
+include flow/trial.mk
 
 .PHONY: all ci place route final images check-floorplan check-floorplan-bad clean-layout
 all: place

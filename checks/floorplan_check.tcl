@@ -56,6 +56,10 @@ if {[catch {source $settings_file} message]} {
     result settings 0 "cannot read $settings_file: $message"
     finish
 }
+if {[info exists ::env(TRIAL_SETTINGS)] && [catch {source $::env(TRIAL_SETTINGS)} message]} {
+    result settings 0 "cannot read $::env(TRIAL_SETTINGS): $message"
+    finish
+}
 set limits_file $root/signoff/$level.limits.toml
 if {[catch {open $limits_file} channel]} {
     result limits 0 "cannot read $limits_file"

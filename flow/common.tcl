@@ -19,6 +19,11 @@ set out $::env(OUT)
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/$level/settings.tcl
 
+# A floorplan trial changes some settings from a file of its own and builds in its own folder.
+if {[info exists ::env(TRIAL_SETTINGS)]} {
+    source $::env(TRIAL_SETTINGS)
+}
+
 proc read_abstracts {} {
     global kit tech_lef cell_lef memories partitions
     read_lef $tech_lef

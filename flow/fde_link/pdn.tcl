@@ -34,4 +34,16 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# RESERVED ROUTING
+# A trial may keep areas of a layer free for the level above. The blockages come after the grid,
+# so that its via stacks still reach every rail.
+if {[info exists reserved_routing]} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach {layer_name x0 y0 x1 y1} $reserved_routing {
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        odb::dbObstruction_create $block $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    }
+}
 checkpoint 2_pdn

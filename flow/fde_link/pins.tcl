@@ -25,14 +25,24 @@ foreach name $signal_ports {
         lappend others $name
     }
 }
-set core_ports [ports_in_order [concat $core_pin_order *] $others]
+# A trial may split the core-side ports into groups, each packed upwards from its own height.
+if {![info exists core_pin_groups]} {
+    set core_pin_groups [list [concat $core_pin_order *] $core_pin_start $core_pin_pitch]
+}
 set x [expr {double([$die xMax]) / $dbu}]
-set y [expr {double([$die yMin]) / $dbu + $core_pin_start}]
 set index 0
-foreach name $core_ports {
-    set layer [lindex $core_pin_layers [expr {$index % [llength $core_pin_layers]}]]
-    place_pin -pin_name $name -layer $layer -location [list $x $y] \
-        -pin_size [lreverse $pin_size] -force_to_die_boundary -placed_status
-    set y [expr {$y + $core_pin_pitch}]
-    incr index
+foreach {patterns start pitch} $core_pin_groups {
+    set group [ports_in_order $patterns $others]
+    set y [expr {double([$die yMin]) / $dbu + $start}]
+    foreach name $group {
+        set layer [lindex $core_pin_layers [expr {$index % [llength $core_pin_layers]}]]
+        place_pin -pin_name $name -layer $layer -location [list $x $y] \
+            -pin_size [lreverse $pin_size] -force_to_die_boundary -placed_status
+        set y [expr {$y + $pitch}]
+        incr index
+    }
+    set others [lmap name $others {if {$name in $group} continue; set name}]
+}
+if {[llength $others]} {
+    error "core-side ports in no group: [lrange $others 0 9]"
 }

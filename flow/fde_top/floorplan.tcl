@@ -119,6 +119,15 @@ foreach keepout $lane_buffer_keepouts {
     odb::dbBlockage_create $block {*}[lmap value $keepout {expr {round($value * $dbu)}}]
 }
 
+# SOFT KEEPOUTS
+# Rows kept for the lane and hold buffers are left out of global placement, which would
+# otherwise spread the top's logic into them, far from the partitions' core pins.
+if {[info exists soft_keepouts]} {
+    foreach keepout $soft_keepouts {
+        [odb::dbBlockage_create $block {*}[lmap value $keepout {expr {round($value * $dbu)}}]] setSoft
+    }
+}
+
 # PAIR CHANNELS
 # Soft blockages keep global placement out of the pair channels, which are left to the bank
 # read logic that is put there on purpose, to legalization and to the repairs.

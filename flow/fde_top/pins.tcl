@@ -73,14 +73,20 @@ lappend placed $notch_corner_port
 
 # EAST EDGE
 set die [$block getDieArea]
-set east_ports [ports_in_order $east_pin_order $signal_ports]
+# A trial may split the DFE pins into groups, each centred on its own height.
+if {![info exists east_pin_groups]} {
+    set east_pin_groups [list $east_pin_order $east_pin_center]
+}
 set x [expr {double([$die xMax]) / $dbu}]
-set y [expr {$east_pin_center - [llength $east_ports] * $east_pin_pitch / 2.0}]
-foreach name $east_ports {
-    place_pin -pin_name $name -layer $horizontal_pin_layer -location [list $x $y] \
-        -pin_size [lreverse $pin_size] -force_to_die_boundary -placed_status
-    set y [expr {$y + $east_pin_pitch}]
-    lappend placed $name
+foreach {patterns center} $east_pin_groups {
+    set east_ports [ports_in_order $patterns [lmap name $signal_ports {if {$name in $placed} continue; set name}]]
+    set y [expr {$center - [llength $east_ports] * $east_pin_pitch / 2.0}]
+    foreach name $east_ports {
+        place_pin -pin_name $name -layer $horizontal_pin_layer -location [list $x $y] \
+            -pin_size [lreverse $pin_size] -force_to_die_boundary -placed_status
+        set y [expr {$y + $east_pin_pitch}]
+        lappend placed $name
+    }
 }
 
 # SOUTH EDGE
