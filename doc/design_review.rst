@@ -355,3 +355,111 @@ After the freeze
        200.473, 193.543 and 183.473. ``rtd-offset0-bad`` must see it fail
        on the release RTL. The other runs draw bit offsets 1 to 39.
      - closed in 1.1
+
+Fourth attempt at the 62% outline
+---------------------------------
+
+A reviewer who had no part in the plan read the requirements and the plan
+with its subsection Fourth attempt, and worked the cases below through it.
+The checks that came out right (the box, notch and L of both outlines, the
+62% outline's sum, the row areas, the spares in the table, the core-pin
+count, the channel widths and the Gray buses) are not repeated here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 31 18 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 26
+     - The plan rejects r11c for its rows at 36% and keeps the built L,
+       whose rows are at 23.2%. r11c's box is 8.193 mm2 and its L 6.699
+       mm2, and it routes with no violation, while the built L misses the
+       box (8.723 mm2), the L against its 62% outline and the rows.
+     - high
+     - r11c's arrangement is the best routed one and the candidate for the
+       next release, with its rows and L listed at their figures. It was
+       taken on through the post-route ECO stage and the flat and clock
+       checks. The built L stays released until that release has passed
+       its sign-off runs.
+     - r11c's routing and checks (run record r11)
+     - open
+   * - 27
+     - The tracks across the bank field's north edge do not follow from
+       the strips the plan named: a 25 um column, two 35 um channels and
+       two 5.46 um gaps give 441 tracks, not 786.
+     - medium
+     - The column is the 107.8 um between the partitions and the banks, of
+       which 25 um are rows in r11f and r11g. The plan now names every strip
+       and layer and derives 786, 644 and 609 tracks.
+     - plan, Fourth attempt
+     - closed
+   * - 28
+     - The bar of 160 tracks mixes r11g's nets, tracks with no reserve and
+       spare taken on nets, while the table takes spare on tracks.
+     - medium
+     - One definition: spare is the share of tracks left free. A fifth
+       needs 954 tracks for r11f's 763 nets, 310 more than the edge has;
+       the -3% at which r11c routes needs about 100 more. The register
+       port's 36 nets fall short of either.
+     - plan, Fourth attempt
+     - closed
+   * - 29
+     - Two levers were not weighed: TopMetal1 for the top's signals, and
+       Metal4 alone kept free over 100 um of the partition, which leaves the
+       partition its Metal2 there.
+     - medium
+     - The specification's routing limits end the top's signals at Metal5.
+       Wires in a Metal4 band over the partition can leave it only at its
+       ends, where the 10.08 um gap under ``u_link2`` and the channel
+       between ``u_link0`` and ``u_link1`` have about 87 free tracks. Both
+       are now in the lever table.
+     - plan, Fourth attempt
+     - closed
+   * - 30
+     - On the plan's figures core_clk skew reaches 0.9 ns: the partitions'
+       pins lead the top's registers by 1.1 ns, a partition's own tree
+       takes up to 1.5 ns, and the banks' read clocks lead by 0.5 ns.
+     - high
+     - Skew across the hierarchy measured on r11c's final database with the
+       clock check, as for every release.
+     - clock check on r11c's final database: skew 0.709 ns, insertion
+       2.680 ns
+     - passed on r11c
+   * - 31
+     - Lane 3's 25.38 um channel has 91 tracks for 81 wires, a spare of
+       11%, not 93 tracks and 15%, and no fifth is kept on the lanes.
+     - medium
+     - Figures corrected in the plan. The lane channels are those of the
+       built L, which routes them without a violation; their margin stays
+       below a fifth.
+     - detailed routing of release 1.1 and of r11c
+     - margin listed
+   * - 32
+     - Static IR drop on the narrower elbow was not computed.
+     - low
+     - Computed by sign-off on r11c's final database.
+     - ``signoff run signoff/fde_top_trial.toml --only ir``: 0.458% against
+       the top's 1.0%
+     - passed on r11c
+   * - 33
+     - Arrangement A narrows the setback east of the notch to 20.16 um, four
+       rows with the halo, and lengthens the gap under ``u_link2`` that the
+       transmit and scan clocks use from 354 to 523 um, with no word on
+       either in the plan.
+     - low
+     - Stated in the plan. Both routed without a violation in r11c.
+     - r11c's routing; its clock check gives the transmit clock 0.321 ns of
+       skew across the partitions
+     - passed on r11c
+   * - 34
+     - The reason against core pins on two sides holds for ``u_link2``
+       only; ``u_link3`` faces the elbow with its whole core side.
+     - low
+     - Worded for ``u_link2``, whose placement alone decides it.
+     - plan, Fourth attempt
+     - closed

@@ -783,6 +783,136 @@ arrangement A, and it routes, so it stays the layout. Inside 8.2 mm2 the
 strips could only grow if the partitions shrank, and a partition already
 holds its cells at 63% of its rows.
 
+Fourth attempt
+~~~~~~~~~~~~~~
+
+The fourth attempt was free to change what the first three held fixed:
+the partition's shape, its pin sides and its core pins, the banks, the
+pins of the top and the partition's interface. Its trials are run record
+"Outline at 62%, fourth attempt" (r11). The paper and the trials were
+worked together, and the net counts below come from the trials' placed
+databases (``flow/cut_demand.tcl``).
+
+Each partition has 330 core pins. The table gives where they go.
+
+=====================================  ====  =============================================
+core pins                              bits  talk to
+=====================================  ====  =============================================
+``ul_*`` (uplink ring port)            80    bank 2p+1 and its return register
+``dl_*`` (downlink ring port)          61    bank 2p and the pair registers
+``dfe_in_*``                           36    DFE port, 34 bits shared by the pair's links
+``hop_in_*``                           36    hop switch
+``cfg_*``, ``link_irq``                80    register port, 45 bits shared by all links
+``tmg_*``                              23    frame and transmit timing, 22 bits shared
+clocks, resets, test                   14    south pins and clock muxes
+=====================================  ====  =============================================
+
+The L holds 6.72 mm2 at most inside 8.2 mm2 with an 18% notch, and the
+partitions and banks with their halos take 6.07 mm2 of it in any shape, so
+every lever was weighed by the wires it takes off the edges of the bank
+field or the tracks it adds there without area.
+
+============================================  ====================================================  ===============
+lever                                         figure                                                outcome
+============================================  ====================================================  ===============
+partition of another aspect ratio, or         same 1.174 mm2, and the elbow is what the legs leave   not tried
+turned upright with its SRAMs stacked         of the same L; no track is gained
+core pins split over two sides                ``u_link2`` faces the elbow only with the south 259   not possible
+                                              um of the partition's east side; the rest of its
+                                              core side lies over ``u_link1``
+Metal5 over the banks                         open to the top already (the banks block Metal1 to    used by the DFE
+                                              Metal4), east-west only                               lanes below
+Metal4 and Metal5 kept free over the          the partition's own global route: 330 nets out of its  rejected
+partition's east 200 um (r11b)                core-pin zone across 227 tracks, because the pins
+                                              escape north through that band
+Metal4 alone kept free over the partition's   the top's wires in the band can leave it only at its   not tried
+east 100 um                                   ends, since Metal3 and Metal5 over the partition stay
+                                              its own: the 10.08 um gap under ``u_link2`` and the
+                                              channel between ``u_link0`` and ``u_link1``, about 87
+                                              free tracks in all
+TopMetal1 for the top's signals               the specification's routing limits end the top's      not allowed
+                                              signals at Metal5
+feed-throughs in the partition                would enter at the same core-pin zone                  not tried
+narrower register port                        only the shared write path (44 bits) can narrow       not done
+                                              without moving the access edge that Interface gives
+                                              the links; 36 nets off the edge that lacks 100 or
+                                              more
+DFE lanes at the level of their pair rows     at ``y`` = 820.8 um: 874 nets across 602 tracks       taken
+(r11a to r11c)                                (r11a), then no overflow (r11c)
+============================================  ====================================================  ===============
+
+The arrangement is arrangement A: the box 2,605.44 x 3,144.66 um (8.19
+mm2), the notch 987.36 x 1,512.96 um (18.2%), the partitions as built and
+at their built sides (``u_link2`` and ``u_link3`` at 1,007.52 and 1,815.36
+um), the turned bank pairs two by two against the east edge, and the lane
+channels of the built L (27.8, 25.2 and 25.38 um). The DFE pins move to
+the logic that they serve: the downlink lane 0 at the lower bank row,
+whose pair channel holds its registers, the uplink lane 0 beside it, the
+downlink lane 1 at the upper row and the uplink lane 1 at the strip above
+the banks, level with ``u_link2`` and ``u_link3``. Their wires then cross
+the banks east-west on Metal5.
+
+The rows decide the rest. At 62% the top's 0.18 mm2 of cells get 0.29 mm2
+of rows, and 0.14 mm2 of them are rows that hold few cells by purpose: the
+pair channels, where the bank read logic sits level with the read data
+pins, and the lane setbacks, kept for the lanes' port and hold buffers. The
+rest, about 0.15 mm2, lies in the strip above the banks and a 25 um column
+of rows beside them (r11f), so the logic packs into the strip, and
+everything south of it
+(``u_link0``, ``u_link1``, the lower bank row and the south pins) talks to
+it across one edge. That edge, at ``y`` = 1,456 um from the partitions'
+core side to the east edge, is the bank field's north edge and the column:
+
+==================================  ==========  =============  =====================  =========
+edge at ``y`` = 1,456 um            rows        nets crossing  tracks at the reserve  spare
+==================================  ==========  =============  =====================  =========
+rows at 36% (r11c)                  0.49 mm2    628            609                    -3%
+rows at 63.5% (r11f)                0.29 mm2    763            644                    -18%
+rows at 63.5%, DFE pins split       0.29 mm2    787            644                    -22%
+further (r11g)
+==================================  ==========  =============  =====================  =========
+
+The tracks count Metal2 and Metal4, the layers that run north-south,
+across the 107.8 um between the partitions' core side and the banks (in
+r11f and r11g an 83 um channel without rows and 25 um of rows), the two
+pair channels of 35 um and the two gaps of 5.46 um at the field's ends:
+189.7 um at 0.48 um on two layers, 786 tracks with nothing kept back. At
+the router's reserve (0.3 of Metal2 and 0.15 of Metal4 kept back over
+rows, 0.1 of Metal2 in a channel) it is 644 tracks in r11f and r11g and
+609 in r11c, whose column is all rows. Spare is the share of the tracks
+left free, so a fifth needs at most 0.8 nets a track. The router agrees: at rows of 36% it finds no
+overflow, and the layout routes with no violation (setup +0.697 ns, hold
++0.096 ns at routing); at 63.5% it reports 929 nets against 648 tracks
+across the field's north edge (r11g), with 3% of the die over capacity.
+No fifth spare is left on this edge at any row figure. Rows at 62% would
+need 954 tracks at the reserve for r11f's 763 nets, 310 more than the edge
+has, and even the -3% at which r11c routes would need about 100 more
+tracks or 100 fewer nets. None of the levers above gives that.
+
+The other items of the arrangement meet their bounds at placement and the
+clock tree of the trials: the notch at 18.2%, the lane channels at 25.2 to
+27.8 um with 91 to 104 tracks for 81 wires (a spare of 11 to 22%, short of
+a fifth in the 25.38 um channel of lane 3, as in the built L, which routes
+it without a violation), the latest core_clk source latency at 2.98 to 2.99 ns with the
+partitions' clock pins balanced 1.1 to 1.2 ns earlier for their own trees,
+under the 5.1 ns limit, and the partition unchanged, so its Gray
+buses (1.44 ns and 0.26 ns of spread at most) and its three clocks stay
+as released. Static IR drop on the narrower elbow is given below for r11c.
+
+Arrangement A also narrows two strips at the notch: the setback east of
+the notch is 20.16 um (30.24 um in the built L), four rows with the halo,
+and the gap under ``u_link2`` that the transmit and scan clocks run
+through is 523 um long (354 um). Both routed without a violation in r11c.
+
+So the fourth attempt reaches 62% nowhere, and its trials leave one
+arrangement that routes inside 8.2 mm2: r11c, with the top's rows at 36%
+and its L 6.699 mm2 against 6.492 mm2 for the 62% outline. It misses one
+outline target by less than the built L, which misses the box, the L and
+the rows. On the trial's final database its core_clk skew is 0.709 ns and
+its insertion 2.680 ns, flat timing passes in both modes at both corners,
+and static IR drop is 0.458% of the top's 1.0% (run record r11). The built L stays the released layout until a release
+on r11c's arrangement has passed its sign-off runs.
+
 Power
 -----
 

@@ -27,6 +27,13 @@ r09_release, fde_link-eco       415861d   release, ECO   +0.984    0        +0.0
 r09_release, fde_top-eco        415861d   release, ECO   +0.708    0        +0.103  0         0           0.21 mm2
 r10_release, fde_link-eco       e6b1d5f   release, ECO   +0.984    0        +0.070  0         0           0.65 mm2
 r10_release, fde_top-eco        e6b1d5f   release, ECO   +0.708    0        +0.103  0         0           0.21 mm2
+r11_outline, trial r11a         83df3ab   global route   +0.314    0        +0.100  3%        .           0.20 mm2
+r11_outline, trial r11b link    83df3ab   global route   +1.073    0        +0.100  2%        .           0.64 mm2
+r11_outline, trial r11c         83df3ab   detail route   +0.697    0        +0.096  0         0           0.21 mm2
+r11_outline, trial r11d         83df3ab   placement      -6.589    -566     .       .         .           0.19 mm2
+r11_outline, trial r11e         83df3ab   global route   +0.663    0        +0.101  3%        .           0.20 mm2
+r11_outline, trial r11f         83df3ab   global route   +0.697    0        +0.100  6%        .           0.20 mm2
+r11_outline, trial r11g         83df3ab   global route   +0.674    0        +0.101  3%        .           0.20 mm2
 ==============================  ========  =============  ========  =======  ======  ========  ==========  ===========
 
 In r05 to r10 the figures are after detailed routing on extracted wires,
@@ -36,4 +43,7 @@ capacity, and its slack is the flow's after the clock tree. In r02 and for the p
 figures at global route, the
 overflow and DRC count those of detailed routing. Placement slack is taken
 with ideal clocks and before hold repair, so hold at that stage is not a
-result.
+result. The r11 trials give the flow's slack after the clock tree's repair
+(r11c after detailed routing on extracted wires, r11d at placement), and
+their overflow is the share of the die that the global router found over
+capacity.
