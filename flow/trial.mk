@@ -51,6 +51,19 @@ $(TRIAL_DIR)/$(1)/5_route.odb: $(TRIAL_DIR)/$(1)/5_1_grt.odb flow/route.tcl
 	$(call trial_env,$(1)) PARTITION_VIEWS=$(2) $$(PNR) -threads $$(THREADS) -exit -no_splash \
 		-log $(TRIAL_DIR)/$(1)/logs/5_route.log flow/route.tcl
 
+# A trial that routes can go on through the post-route ECO stage to its final database.
+$(TRIAL_DIR)/$(1)/5_2_eco.odb: $(TRIAL_DIR)/$(1)/5_route.odb flow/eco.tcl
+	$(call trial_env,$(1)) PARTITION_VIEWS=$(2) ECO_PASS=func $$(PNR) -threads $$(THREADS) -exit -no_splash \
+		-log $(TRIAL_DIR)/$(1)/logs/5_2_eco_func.log flow/eco.tcl
+	$(call trial_env,$(1)) PARTITION_VIEWS=$(2) ECO_PASS=shift SDC=constraints/$(1).shift.sdc $$(PNR) \
+		-threads $$(THREADS) -exit -no_splash -log $(TRIAL_DIR)/$(1)/logs/5_2_eco_shift.log flow/eco.tcl
+	$(call trial_env,$(1)) PARTITION_VIEWS=$(2) ECO_PASS=check $$(PNR) -threads $$(THREADS) -exit -no_splash \
+		-log $(TRIAL_DIR)/$(1)/logs/5_2_eco_check.log flow/eco.tcl
+
+$(TRIAL_DIR)/$(1)/6_final.odb: $(TRIAL_DIR)/$(1)/5_2_eco.odb flow/finish.tcl
+	$(call trial_env,$(1)) PARTITION_VIEWS=$(2) $$(PNR) -threads $$(THREADS) -exit -no_splash \
+		-log $(TRIAL_DIR)/$(1)/logs/6_final.log flow/finish.tcl
+
 # The placement picture and the global router's congestion report drawn over the macros.
 $(TRIAL_DIR)/$(1)/place.png: $(TRIAL_DIR)/$(1)/3_place.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen $(call trial_env,$(1)) DEF=$(TRIAL_DIR)/$(1)/3_place.def PNG=$$@ \
