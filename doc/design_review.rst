@@ -359,9 +359,9 @@ After the freeze
 Fourth attempt at the 62% outline
 ---------------------------------
 
-A reviewer who had no part in the plan read the requirements and the plan
-with its subsection Fourth attempt, and worked the cases below through it.
-The checks that came out right (the box, notch and L of both outlines, the
+The plan with its subsection Fourth attempt was reviewed against the
+requirements alone, by reading, before the trials were taken further. The
+checks that came out right (the box, notch and L of both outlines, the
 62% outline's sum, the row areas, the spares in the table, the core-pin
 count, the channel widths and the Gray buses) are not repeated here.
 

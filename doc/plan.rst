@@ -868,8 +868,10 @@ edge at ``y`` = 1,456 um            rows        nets crossing  tracks at the res
 ==================================  ==========  =============  =====================  =========
 rows at 36% (r11c)                  0.49 mm2    628            609                    -3%
 rows at 63.5% (r11f)                0.29 mm2    763            644                    -18%
-rows at 63.5%, DFE pins split       0.29 mm2    787            644                    -22%
+rows at 62.9%, DFE pins split       0.29 mm2    787            644                    -22%
 further (r11g)
+rows at 63.5%, a 60 um column of    0.29 mm2    723            629                    -15%
+rows (r11h)
 ==================================  ==========  =============  =====================  =========
 
 The tracks count Metal2 and Metal4, the layers that run north-south,
@@ -878,12 +880,14 @@ r11f and r11g an 83 um channel without rows and 25 um of rows), the two
 pair channels of 35 um and the two gaps of 5.46 um at the field's ends:
 189.7 um at 0.48 um on two layers, 786 tracks with nothing kept back. At
 the router's reserve (0.3 of Metal2 and 0.15 of Metal4 kept back over
-rows, 0.1 of Metal2 in a channel) it is 644 tracks in r11f and r11g and
-609 in r11c, whose column is all rows. Spare is the share of the tracks
+rows, 0.1 of Metal2 in a channel) it is 644 tracks in r11f and r11g, 629 in
+r11h and 609 in r11c, whose column is all rows. Spare is the share of the tracks
 left free, so a fifth needs at most 0.8 nets a track. The router agrees: at rows of 36% it finds no
 overflow, and the layout routes with no violation (setup +0.697 ns, hold
-+0.096 ns at routing); at 63.5% it reports 929 nets against 648 tracks
-across the field's north edge (r11g), with 3% of the die over capacity.
++0.096 ns at routing); at 62.9% it reports 929 nets against 648 tracks
+across the field's north edge (r11g), with 3% of the die over capacity,
+and with the wider column of r11h the shortage moves to the notch corner
+(1,084 nets against 697 tracks, 11% over).
 No fifth spare is left on this edge at any row figure. Rows at 62% would
 need 954 tracks at the reserve for r11f's 763 nets, 310 more than the edge
 has, and even the -3% at which r11c routes would need about 100 more

@@ -39,7 +39,7 @@ no violation and no unrouted net: setup +0.697 ns at the slow corner, hold
 of its twelve items and fails two: the rows hold the cells at 36.4%, and the
 L is 6.699 mm2 against 6.492 mm2 for its 62% outline.
 
-``r11d`` to ``r11g`` cut the rows to reach 62%. In ``r11d`` the logic
+``r11d`` to ``r11h`` cut the rows to reach 62%. In ``r11d`` the logic
 spread into the lane setbacks along the notch, over a millimetre from the
 partitions' core pins, and placement read -6.589 ns; the trial was stopped
 during global routing. ``r11e`` keeps global placement out of the setbacks with soft
@@ -47,9 +47,14 @@ blockages and makes the rest of the elbow a routing channel, at 54% rows;
 ``r11f`` goes to 63.5% with a 25 um column of rows beside the banks and
 declares the lane-3 strip over ``u_link3`` a channel. It passes all twelve
 items of the floorplan check. ``r11g`` is ``r11f`` with the DFE pins split
-once more, each downlink lane level with its pair channel. All three
-overflow in global routing at the bank field's north edge and the upper
-pair channels.
+once more, each downlink lane level with its pair channel; its L misses
+the check's 62% outline by 0.001 mm2. ``r11h`` is ``r11g`` with a 60 um
+column of rows beside the banks and the rows above the banks moved 66 um
+north, so that more of the logic that serves ``u_link0`` and ``u_link1``
+sits beside them. All four overflow in global routing: ``r11e`` to
+``r11g`` at the bank field's north edge and the upper pair channels,
+``r11h`` at the notch corner, where the strip meets the gap under
+``u_link2``.
 
 =====  ===========  ======  =====  ============  =========  ===============  ===============================
 trial  rows         L mm2   notch  WNS at tree   WNS place  nets at y=1,456  global route
@@ -59,7 +64,8 @@ r11c   36.4%        6.699   18.2%  +0.268        +0.329     628              no 
 r11d   63.2%        6.699   18.2%  +0.084        -6.589     727              stopped, placement far off
 r11e   54.1%        6.699   18.2%  +0.663        -0.193     763              3% of the die over, up to 168%
 r11f   63.5%        6.699   18.2%  +0.697        -2.692     763              6% over, up to 566%
-r11g   63.5%        6.699   18.2%  +0.674        +0.046     787              929 nets / 648 tracks, 3% over
+r11g   62.9%        6.699   18.2%  +0.674        +0.046     787              929 nets / 648 tracks, 3% over
+r11h   63.5%        6.699   18.2%  +0.587        -0.599     723              1,084 nets / 697 tracks, 11% over
 =====  ===========  ======  =====  ============  =========  ===============  ===============================
 
 Slacks are the flow's at the slow corner in ns, at placement with ideal
@@ -105,7 +111,7 @@ this work asks.
 r11c as the next layout
 -----------------------
 
-A reviewer of the changed plan found that r11c misses one outline target
+The review of the changed plan found that r11c misses one outline target
 by less than the built L, which misses the box, the L and the rows (design
 review, row 26). r11c was therefore taken on through the post-route ECO
 stage to its final database (``make TRIAL=r11c
