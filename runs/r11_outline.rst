@@ -24,9 +24,12 @@ um) against 602 tracks, with 3% of the die over capacity.
 
 ``r11b`` keeps Metal4 and Metal5 free over the partition's east 200 um,
 north of its SRAM band, so that the top could run wires over ``u_link0``
-and ``u_link1``. The partition's own global route then fails: its 330 core
-pins, which all lie beside the SRAMs in the south 160 um of the east side,
-must leave that zone across 227 tracks. The top was not built on it.
+and ``u_link1``. The partition places as before (rows at 63.0%, slack
++0.450 ns at placement and +1.073 ns after the clock tree at the slow
+corner, with its scan flops, clock gates, 5% OCV and uncertainty), but
+its own global route fails: its 330 core pins, which all lie beside the
+SRAMs in the south 160 um of the east side, must leave that zone across
+227 tracks. The top was not built on it.
 
 ``r11c`` moves the DFE pins to the logic that they serve. Lane 0, which
 serves ``u_link0`` and ``u_link1`` and whose pair registers sit in the lower
@@ -75,16 +78,44 @@ between the partitions' core side and the east edge, counted on the placed
 database (``make TRIAL=NAME build/trial/NAME/fde_top/cuts.txt``). The L and
 notch are the floorplan check's. Each box is 8.193 mm2.
 
-.. image:: img/r11c_congestion.png
-   :width: 300
-
-.. image:: img/r11g_congestion.png
-   :width: 300
-
 The pictures show the gcell edges over the router's adjusted capacity, in
 yellow to red by how many tracks they lack, over the partitions (green)
-and the banks (blue), for ``r11c`` (left) and ``r11g`` (right). They were
-drawn by ``flow/congestion_map.py`` from each trial's congestion report.
+and the banks or SRAMs (blue). They were drawn by ``flow/congestion_map.py``
+from each trial's congestion report.
+
+.. list-table::
+   :widths: 33 33 33
+
+   * - .. image:: img/r11a_congestion.png
+          :width: 200
+
+       r11a
+     - .. image:: img/r11c_congestion.png
+          :width: 200
+
+       r11c, routes
+     - .. image:: img/r11e_congestion.png
+          :width: 200
+
+       r11e
+   * - .. image:: img/r11f_congestion.png
+          :width: 200
+
+       r11f
+     - .. image:: img/r11g_congestion.png
+          :width: 200
+
+       r11g
+     - .. image:: img/r11h_congestion.png
+          :width: 200
+
+       r11h
+   * - .. image:: img/r11b_congestion.png
+          :width: 200
+
+       r11b, the partition
+     -
+     -
 
 Diagnosis
 ---------
