@@ -613,7 +613,8 @@ height of the south leg to the L.
        782.46 ``u_link3``, 7.62 margin
      - 2,773.92
    * - east of the notch, south to north
-     - 1,610.28 to the north leg, 1,500 ``u_link2`` and ``u_link3``, 34.38 margin
+     - 1,610.28 to the north leg, 1,500 ``u_link2`` and ``u_link3``, 34.38
+       margin
      - 3,144.66
 
 Partitions
@@ -812,34 +813,52 @@ partitions and banks with their halos take 6.07 mm2 of it in any shape, so
 every lever was weighed by the wires it takes off the edges of the bank
 field or the tracks it adds there without area.
 
-============================================  ====================================================  ===============
-lever                                         figure                                                outcome
-============================================  ====================================================  ===============
-partition of another aspect ratio, or         same 1.174 mm2, and the elbow is what the legs leave   not tried
-turned upright with its SRAMs stacked         of the same L; no track is gained
-core pins split over two sides                ``u_link2`` faces the elbow only with the south 259   not possible
-                                              um of the partition's east side; the rest of its
-                                              core side lies over ``u_link1``
-Metal5 over the banks                         open to the top already (the banks block Metal1 to    used by the DFE
-                                              Metal4), east-west only                               lanes below
-Metal4 and Metal5 kept free over the          the partition's own global route: 330 nets out of its  rejected
-partition's east 200 um (r11b)                core-pin zone across 227 tracks, because the pins
-                                              escape north through that band
-Metal4 alone kept free over the partition's   the top's wires in the band can leave it only at its   not tried
-east 100 um                                   ends, since Metal3 and Metal5 over the partition stay
-                                              its own: the 10.08 um gap under ``u_link2`` and the
-                                              channel between ``u_link0`` and ``u_link1``, about 87
-                                              free tracks in all
-TopMetal1 for the top's signals               the specification's routing limits end the top's      not allowed
-                                              signals at Metal5
-feed-throughs in the partition                would enter at the same core-pin zone                  not tried
-narrower register port                        only the shared write path (44 bits) can narrow       not done
-                                              without moving the access edge that Interface gives
-                                              the links; 36 nets off the edge that lacks 100 or
-                                              more
-DFE lanes at the level of their pair rows     at ``y`` = 820.8 um: 874 nets across 602 tracks       taken
-(r11a to r11c)                                (r11a), then no overflow (r11c)
-============================================  ====================================================  ===============
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - lever
+     - figure
+     - outcome
+   * - partition of another aspect ratio, or turned upright with its SRAMs
+       stacked
+     - the same 1.174 mm2, and the elbow is what the legs leave of the same L,
+       so no track is gained
+     - not tried
+   * - core pins split over two sides
+     - ``u_link2`` faces the elbow only with the south 259 um of the
+       partition's east side, and the rest of its core side lies over
+       ``u_link1``
+     - not possible
+   * - Metal5 over the banks
+     - open to the top already, since the banks block Metal1 to Metal4, and
+       east-west only
+     - used by the DFE lanes below
+   * - Metal4 and Metal5 kept free over the partition's east 200 um (r11b)
+     - the partition's own global route: 330 nets out of its core-pin zone
+       across 227 tracks, because the pins escape north through that band
+     - rejected
+   * - Metal4 alone kept free over the partition's east 100 um
+     - the top's wires in the band can leave it only at its ends, since Metal3
+       and Metal5 over the partition stay its own: the 10.08 um gap under
+       ``u_link2`` and the channel between ``u_link0`` and ``u_link1``, about
+       87 free tracks in all
+     - not tried
+   * - TopMetal1 for the top's signals
+     - the specification's routing limits end the top's signals at Metal5
+     - not allowed
+   * - feed-throughs in the partition
+     - would enter at the same core-pin zone
+     - not tried
+   * - narrower register port
+     - only the shared write path (44 bits) can narrow without moving the
+       access edge that Interface gives the links, which takes 36 nets off an
+       edge that lacks 100 or more
+     - not done
+   * - DFE lanes at the level of their pair rows (r11a to r11c)
+     - at ``y`` = 820.8 um 874 nets across 602 tracks (r11a), then no overflow
+       (r11c)
+     - taken
 
 The arrangement is arrangement A: the box 2,605.44 x 3,144.66 um (8.19
 mm2), the notch 987.36 x 1,512.96 um (18.2%), the partitions as built and
