@@ -134,10 +134,9 @@ The plan weighs the other levers with their figures: a partition of another
 shape adds no track in the same L, the turned partitions leave only the
 south 259 um of the partition's east side facing the elbow, tracks kept free
 over the partition block its own pin escape (``r11b``), and a narrower
-register port can only narrow its shared write path, 36 nets of the 140 or
-more that are missing, without moving the access edge that Interface gives
-the links. None removes the cause, so the attempt stops, as the issue of
-this work asks.
+register port can only narrow its shared write path, 36 nets of the 100
+or more that are missing, without moving the access edge that Interface
+gives the links. None removes the cause, so the attempt stops there.
 
 r11c as the next layout
 -----------------------
