@@ -41,7 +41,12 @@ foreach {pattern cell} $strong_outputs {
     }
 }
 estimate_parasitics -placement
-repair_design
+# A level may bound the length of an unbuffered wire, which routed wires cannot be cut for later.
+if {[info exists max_wire_length]} {
+    repair_design -max_wire_length $max_wire_length
+} else {
+    repair_design
+}
 
 # DETAILED PLACEMENT
 detailed_placement
