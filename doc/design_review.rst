@@ -386,7 +386,8 @@ count, the channel widths and the Gray buses) are not repeated here.
        taken on through the post-route ECO stage and the flat and clock
        checks. The built L stays released until that release has passed
        its sign-off runs.
-     - r11c's routing and checks (run record r11)
+     - r11c's and r11i's routing, flat and clock checks and sign-off
+       groups (run record r11); the release itself is not built
      - open
    * - 27
      - The tracks across the bank field's north edge do not follow from

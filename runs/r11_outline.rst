@@ -179,6 +179,31 @@ all its buffers near the south pins. The other groups of sign-off (bench,
 equivalence, DRC, LVS, levels, goals and the rest) were not run on the
 trial, and neither were the integration reports.
 
+``r11i`` is ``r11c`` with one change for those two slews: placement
+buffers every wire longer than 700 um (``max_wire_length``, a setting that
+the released levels leave unset), since a routed wire is not cut for length
+later. Its detailed routing ends with no violation (setup +0.183 ns at the
+flow's slow corner, hold +0.100 ns at the fast one), and on its final
+database every figure stays within its limit:
+
+==================================  ==================  ==================
+figure                              limit               r11i final
+==================================  ==================  ==================
+core_clk insertion, skew            5.1 ns, 0.8 ns      2.674, 0.679 ns
+rx_clk insertion, skew              2.7 ns, 0.5 ns      1.514, 0.184 ns
+tx_clk skew across partitions       0.8 ns              0.354 ns
+flat setup / hold, func, slow       0 ns                +0.398 / +0.244 ns
+flat hold, func / shift, fast       0 ns                +0.101 / +0.056 ns
+sign-off setup / hold, worst        0 ns                +0.322 / +0.112 ns
+sign-off electrical, 19 items       pass                all pass
+static IR drop, top's share         1.0%                0.464%
+power, func mode                    .                   104.7 mW
+==================================  ==================  ==================
+
+Sign-off's antenna, slack, electrical, routing, placement, grid, clock,
+power and IR groups pass on it (``signoff run signoff/fde_top_trial.toml -D trial=r11i
+--only ...``).
+
 What followed
 -------------
 
@@ -188,8 +213,8 @@ mm2 is reachable with this partition only with the top's rows near 36%
 (``r11c``), which the 62% target does not allow, and r11c is the layout
 that a release 2.0 takes, with its rows and L listed: the RTL with both
 patches of ``eco/``, the flow without an ECO stage, the top's settings of
-``flow/trials/r11c``, a repair of the two slow input slews, and both
-levels' sign-off runs. None of that was started here.
+``flow/trials/r11i`` (r11c's with the wire-length bound), and both levels'
+sign-off runs. None of that was started here.
 
 The flow gained what the trials needed, each setting of the released flow
 left as it was: a settings file and build folder per trial
