@@ -931,10 +931,12 @@ So the fourth attempt reaches 62% nowhere, and its trials leave one
 arrangement that routes inside 8.2 mm2: r11c, with the top's rows at 36%
 and its L 6.699 mm2 against 6.492 mm2 for the 62% outline. It misses one
 outline target by less than the built L, which misses the box, the L and
-the rows. On the trial's final database its core_clk skew is 0.709 ns and
-its insertion 2.680 ns, flat timing passes in both modes at both corners,
-and static IR drop is 0.458% of the top's 1.0% (run record r11). The built L stays the released layout until a release
-on r11c's arrangement has passed its sign-off runs.
+the rows. Two of its long wires ended over the slew limit at sign-off, so
+r11i bounds an unbuffered wire to 700 um at placement. On r11i's final
+database core_clk skew is 0.679 ns and insertion 2.674 ns, flat timing
+passes in both modes at both corners, and static IR drop is 0.464% of the
+top's 1.0% (run record r11). The built L stays the released layout until a
+release on r11i's settings has passed its sign-off runs.
 
 Power
 -----
