@@ -103,7 +103,9 @@ finished after sign-off's limit of 180 minutes, on a machine shared with the
 release runs and CI. Its other decks (the well, front and back tables and
 ``extra1`` to ``extra5``) ended with no marker. The top's full-deck result
 above is therefore the clean checkout's, with the partitions as black boxes
-after their own run had passed.
+after their own run had passed. The deck was run again to the end with the partitions
+drawn in, in r11 (record "Outline at 62%, fourth attempt"): 862 rules, no
+marker.
 
 Sign-off does not see antenna ratios on nets that cross a hardened block's
 edge, and the kit's antenna deck passes most of them. The stricter copy of

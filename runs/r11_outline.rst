@@ -204,6 +204,29 @@ Sign-off's antenna, slack, electrical, routing, placement, grid, clock,
 power and IR groups pass on it (``signoff run signoff/fde_top_trial.toml -D trial=r11i
 --only ...``).
 
+The top's full DRC deck with the partitions drawn in
+----------------------------------------------------
+
+Release 1.1 stays the layout, so its top GDS got the kit's full deck, extra
+rules included, with the partitions drawn in: ``signoff run
+signoff/fde_top_eco.toml -j 4 --only drc`` in a checkout of ``9a9d328``,
+whose build folder held the 1.1 databases and no run of the partition, so
+that sign-off had no earlier pass on the partition's GDS to take it as a
+black box. The top's configuration now gives the decks eight times the
+default time-out (``patience = 8``). The machine ran the floorplan trials
+and one CI run beside it, at most 15 threads on 15 cores. It ran to the end
+in 4 h 1 min and found nothing::
+
+  PASS  drc          3 of 3 items passed, 14435 s
+          note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+          note: density was not checked
+
+The deck ``extra0``, which had not finished in 180 minutes in r10, took 3 h
+55 min; ``extra2`` and ``extra3`` took about 1 h 50 min each, and every
+other deck under an hour. All 862 rules gave no marker, and the GDS held
+every shape and cell of the database. The SRAMs stay the kit's black boxes
+and density was not checked, as in every DRC run of the project.
+
 What followed
 -------------
 
