@@ -213,9 +213,10 @@ signoff/fde_top_eco.toml -j 4 --only drc`` in a checkout of ``9a9d328``,
 whose build folder held the 1.1 databases and no run of the partition, so
 that sign-off had no earlier pass on the partition's GDS to take it as a
 black box. The top's configuration now gives the decks eight times the
-default time-out (``patience = 8``). The machine ran the floorplan trials
-and one CI run beside it, at most 15 threads on 15 cores. It ran to the end
-in 4 h 1 min and found nothing::
+default time-out (``patience = 8``). The machine was not quiet throughout:
+the floorplan trials, their checks and two CI runs ran beside it, up to 20
+threads on 15 cores for short spells. It ran to the end in 4 h 1 min, half
+of its time-out, and found nothing::
 
   PASS  drc          3 of 3 items passed, 14435 s
           note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
