@@ -238,7 +238,12 @@ mm2 is reachable with this partition only with the top's rows near 36%
 that a release 2.0 takes, with its rows and L listed: the RTL with both
 patches of ``eco/``, the flow without an ECO stage, the top's settings of
 ``flow/trials/r11i`` (r11c's with the wire-length bound), and both levels'
-sign-off runs. None of that was started here.
+sign-off runs. None of that was started here, but for one look: the
+partition's netlist synthesized from the patched RTL (the ECO's
+``build/eco/fde_link/synth.v``), taken through the released partition
+stages from floorplan to detailed routing with ``NETLIST`` pointing at it,
+routes with no violation, setup +1.169 ns at the slow corner and hold
++0.090 ns at the fast one in functional mode.
 
 The flow gained what the trials needed, each setting of the released flow
 left as it was: a settings file and build folder per trial
