@@ -73,10 +73,6 @@ lappend placed $notch_corner_port
 
 # EAST EDGE
 set die [$block getDieArea]
-# A trial may split the DFE pins into groups, each centred on its own height.
-if {![info exists east_pin_groups]} {
-    set east_pin_groups [list $east_pin_order $east_pin_center]
-}
 set x [expr {double([$die xMax]) / $dbu}]
 foreach {patterns center} $east_pin_groups {
     set east_ports [ports_in_order $patterns [lmap name $signal_ports {if {$name in $placed} continue; set name}]]

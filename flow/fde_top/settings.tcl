@@ -5,12 +5,12 @@ set test_clock_ports {scan_clk}
 
 # FLOORPLAN
 # The bounding box less the north-west notch, where the SerDes sits. The notch is kept free on
-# every layer. The box is 2,773.92 x 3,144.66 um and the notch 1,145.76 x 1,512.96 um, 19.9% of
-# it, which leaves 6.99 mm2 for the L. The notch's east edge is the one free size, and the L
-# grows by the height of the south leg (1,632 um) for each micron it moves east.
-set die_area {0 0 2773.92 0 2773.92 3144.66 1145.76 3144.66 1145.76 1631.7 0 1631.7}
-set core_area {2.4 3.78 2771.52 3.78 2771.52 3137.4 1148.16 3137.4 1148.16 1629.18 2.4 1629.18}
-set notch {0 1631.7 1145.76 3144.66}
+# every layer. The box is 2,605.44 x 3,144.66 um (8.19 mm2) and the notch 987.36 x 1,512.96 um,
+# 18.2% of it, which leaves 6.70 mm2 for the L. The notch's east edge is the one free size, and
+# the L grows by the height of the south leg (1,632 um) for each micron it moves east.
+set die_area {0 0 2605.44 0 2605.44 3144.66 987.36 3144.66 987.36 1631.7 0 1631.7}
+set core_area {2.4 3.78 2603.04 3.78 2603.04 3137.4 989.76 3137.4 989.76 1629.18 2.4 1629.18}
+set notch {0 1631.7 987.36 3144.66}
 set notch_clearance 2.0
 set utilization_target 62.0
 set utilization_band {57.0 65.0}
@@ -19,14 +19,14 @@ set notch_band {18.0 22.0}     ;# percent of the bounding box
 
 # PARTITIONS
 # South-west leg from the south: 10 um margin, u_link0, 25 um channel, u_link1, 31 um setback.
-# North-east leg from the west: 28 um setback, u_link2, 25 um channel, u_link3, 5 um halo,
-# 10 um above u_link1. Origins lie on the 0.48 x 0.42 um track grid.
+# North-east leg from the west: 20 um setback, u_link2, 25 um channel, u_link3, 0 to 2 um to
+# the east core edge, 10 um above u_link1. Origins lie on the 0.48 x 0.42 um track grid.
 # MYR90 (FE in DEF) turns the partition's north side to the west and its east side to the south.
 set partition_places {
     u_link0 {30.24 10.08 R0}
     u_link1 {30.24 817.74 R0}
-    u_link2 {1176.0 1610.28 MYR90}
-    u_link3 {1983.84 1610.28 MYR90}
+    u_link2 {1007.52 1610.28 MYR90}
+    u_link3 {1815.36 1610.28 MYR90}
 }
 
 # LANE CHANNELS
@@ -39,12 +39,12 @@ set partition_places {
 # of the lane channel. East of it, over u_link3, a buffer would send its lane wires back and forth
 # through the margin.
 set lane_buffer_keepouts {
-    {1983.84 3110.28 2771.52 3137.4}
+    {1815.36 3110.28 2603.04 3137.4}
 }
 set lane_channels {
     {2.4 3.78 30.24 1629.18}
-    {2.4 792.54 1751.52 817.74}
-    {1958.46 1610.28 1983.84 3137.4}
+    {2.4 792.54 1643.04 817.74}
+    {1789.98 1610.28 1815.36 3137.4}
 }
 set lane_channel_adjustment 0.1
 set routing_channels {}
@@ -53,17 +53,17 @@ set routing_channels {}
 # Bank 2p holds link p's downlink rings and bank 2p+1 its uplink rings. Each pair faces its
 # channel: the west bank turned R90 and the east one MXR90, so that equal bits face each other.
 # The pairs stand two by two in the elbow, uplink pairs to the west and links 2 and 3 in the
-# upper row. The columns stand 540 um apart, nine strap pitches, so that every pair channel
+# upper row. The columns stand 480 um apart, eight strap pitches, so that every pair channel
 # lies alike on the TopMetal1 grid. The 30 um under the lower row carry the south pins that lie
 # under the west column.
 set bank_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set bank_index_pattern {u_bank([0-9]+)}
 set bank_channel 35.0
 set bank_pairs {
-    {1 3} {1751.52 30.24}
-    {0 2} {2291.52 30.24}
-    {5 7} {1751.52 725.76}
-    {4 6} {2291.52 725.76}
+    {1 3} {1643.04 30.24}
+    {0 2} {2123.04 30.24}
+    {5 7} {1643.04 765.76}
+    {4 6} {2123.04 765.76}
 }
 set macro_halo {5.0 5.0}   ;# x y, kept free of standard cells
 
@@ -83,9 +83,15 @@ set lane_shift {
 }
 set notch_corner_port tx_clk
 set notch_pin_setback 0.25
-set east_pin_order {dfe_dl_valid dfe_dl_ready dfe_dl_tag0 dfe_dl_iq0 dfe_dl_tag1 dfe_dl_iq1
-    dfe_ul_valid dfe_ul_ready dfe_ul_tag0 dfe_ul_iq0 dfe_ul_tag1 dfe_ul_iq1}
-set east_pin_center 1500.0
+# The DFE port's pins on the east edge, in groups, each centred on its own height. Lane 0 of the
+# port serves u_link0 and u_link1 and its pins face the lower bank row, whose pair channels hold
+# those links' read registers, so that its wires cross the banks on Metal5. Lane 1 serves
+# u_link2 and u_link3 and stays level with the strip above the banks, beside them. The handshake
+# pins go with lane 0.
+set east_pin_groups {
+    {dfe_dl_valid dfe_dl_ready dfe_dl_tag0 dfe_dl_iq0 dfe_ul_valid dfe_ul_ready dfe_ul_tag0 dfe_ul_iq0} 400.0
+    {dfe_dl_tag1 dfe_dl_iq1 dfe_ul_tag1 dfe_ul_iq1} 1530.0
+}
 set east_pin_pitch 0.84
 set south_pin_order {scan_in scan_out scan_en test_mode scan_clk *rst*_n core_clk frame_pulse reg_*}
 set south_pin_start 1540.32
@@ -105,7 +111,7 @@ set strap_channel_inset 1.5
 # in the setback east of the notch. The setback under the notch gets a TopMetal2 strap of the
 # net that the regular TopMetal2 straps leave out there, since its TopMetal1 pieces end at
 # u_link1 and at the notch.
-set link_straps {VDD 1968.0 VSS 1164.5}   ;# net and centre of a TopMetal1 strap
+set link_straps {VDD 1802.67 VSS 997.44}   ;# net and centre of a TopMetal1 strap
 set strap_topmetal2 {5.0 60.0}    ;# width pitch, the partitions' TopMetal1 pitch
 set feed_length 10.0              ;# supply pins at the ends of the TopMetal2 straps
 
@@ -116,6 +122,10 @@ set clock_layers {Metal2 Metal5}
 # PLACEMENT
 set placement_scripts {place_banks.tcl}
 set place_density 0.62
+# Wires from the strip above the banks to the south pins and to u_link0's core pins run 1.4 to
+# 1.5 mm, and two of them ended over the slew limit at sign-off behind a single buffer in the
+# outline trials. Placement buffers every wire longer than 700 um.
+set max_wire_length 700   ;# um
 set strong_outputs {}   ;# port pattern and buffer
 
 # CLOCK TREE
