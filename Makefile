@@ -35,13 +35,9 @@ CI_TARGETS += tools-present ci-bench ci-layout check-floorplan-bad check-floorpl
 ci: $(CI_TARGETS)
 
 .PHONY: ci-bench ci-layout ci-early
-# The bench with coverage and mutants runs on the patched RTL of the ECO, and the bench alone on
-# the release RTL, whose known faults signoff/pending lists.
-ci-bench: eco-rtl
-	$(SIGNOFF) run signoff/fde_link_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fde_link-eco
-	$(SIGNOFF) run signoff/fde_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fde_top-eco
-	$(SIGNOFF) run signoff/fde_link.toml --only lock,design,bench --out $(CI_OUT)/fde_link
-	$(SIGNOFF) run signoff/fde_top.toml --only lock,design,bench --out $(CI_OUT)/fde_top
+ci-bench:
+	$(SIGNOFF) run signoff/fde_link.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fde_link
+	$(SIGNOFF) run signoff/fde_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fde_top
 
 ci-layout: $(foreach level,$(ROUTED_LEVELS),build/$(level)/5_route.odb) \
 	$(foreach level,$(filter-out $(ROUTED_LEVELS),$(LEVELS)),build/$(level)/4_cts.odb)
@@ -51,22 +47,21 @@ ci-early: ci-layout
 	$(SIGNOFF) run signoff/fde_top.toml --early build/fde_top/3_place.def --out $(CI_OUT)/fde_top.early
 
 # SIGN-OFF
-# Every level to GDS as released, the ECO on the partition and the top's GDS with it, the sign-off
-# command on each ECO level, partition first, and the project's own checks on the ECO databases
-# and the patched RTL. Every part runs even when an earlier one fails, and the target fails if any
-# did. The integration reports read the sign-off runs, so they come last.
+# Every level to GDS, the sign-off command on each level, partition first, since the top reads
+# the partition's run, and the project's own checks and reports. Every part runs even when an
+# earlier one fails, and the target fails if any did. The integration reports read the sign-off
+# runs, so they come after them.
 SIGNOFF_CHECKS := check-floorplan check-floorplan-bad check-flat check-flat-bad scan-sim scan-sim-bad \
 	four-state four-state-bad equiv-final equiv-final-bad reports reports-bad
-RELEASE_CONFIGS := signoff/fde_link_eco.toml signoff/fde_top_eco.toml
+RELEASE_CONFIGS := signoff/fde_link.toml signoff/fde_top.toml
 RECORD_CHECKS := bench,size,placement,routing,power,slack,constrained,exceptions
 .PHONY: signoff release
 signoff:
 	status=0; \
 	$(MAKE) final fde_link-abstract images || status=1; \
-	$(MAKE) eco || status=1; \
 	for config in $(RELEASE_CONFIGS); do \
-		$(SIGNOFF) run $$config --out build/signoff/$$(basename $$config .toml | sed 's/_eco$$/-eco/') || status=1; done; \
-	$(MAKE) -k $(SIGNOFF_CHECKS) $(ECO_CHECK_VARS) || status=1; \
+		$(SIGNOFF) run $$config --out build/signoff/$$(basename $$config .toml) || status=1; done; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
 	$(MAKE) bench-sweeps || status=1; \
 	exit $$status
 
@@ -77,14 +72,36 @@ signoff:
 release:
 	status=0; \
 	$(MAKE) final fde_link-abstract images || status=1; \
-	$(MAKE) eco || status=1; \
 	for config in $(RELEASE_CONFIGS); do \
-		name=$$(basename $$config .toml | sed 's/_eco$$/-eco/'); \
+		name=$$(basename $$config .toml); \
 		$(SIGNOFF) run $$config --record --only $(RECORD_CHECKS) --out build/signoff/$$name.record || status=1; \
 		$(SIGNOFF) run $$config --release --out build/signoff/$$name || status=1; done; \
-	$(MAKE) -k $(SIGNOFF_CHECKS) $(ECO_CHECK_VARS) || status=1; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
 	$(MAKE) bench-sweeps || status=1; \
 	$(MAKE) handoff handoff-check-bad || status=1; \
+	exit $$status
+
+# BENCH SWEEPS
+# The full reset sweep and RTD at bit offset 0 on the RTL, and the bad case of each on the frozen
+# RTL of releases 1.0 and 1.1: a copy of rtl/ with the two fixes of tests/cases/frozen_rtl taken
+# out again, where each must fail.
+FROZEN_RTL := build/frozen_rtl
+FROZEN_RTL_FIXES := $(sort $(wildcard tests/cases/frozen_rtl/*.patch))
+FROZEN_RTL_FILES := $(patsubst rtl/%,$(FROZEN_RTL)/rtl/%,$(filter-out rtl/fde_pkg.sv,$(wildcard rtl/*.sv)))
+
+$(FROZEN_RTL_FILES) &: $(wildcard rtl/*) $(FROZEN_RTL_FIXES)
+	rm -rf $(FROZEN_RTL)
+	mkdir -p $(FROZEN_RTL)
+	cp -r rtl $(FROZEN_RTL)/
+	for patch in $$(echo $(FROZEN_RTL_FIXES) | tr ' ' '\n' | sort -r); do \
+		echo "taking out $$patch"; patch -R -p1 --no-backup-if-mismatch -d $(FROZEN_RTL) < $$patch || exit 1; done
+
+.PHONY: bench-sweeps
+bench-sweeps: $(FROZEN_RTL_FILES)
+	status=0; \
+	$(MAKE) -f tb/bench.mk reset-sweep rtd-offset0 BENCH_DIR=build/tb || status=1; \
+	$(MAKE) -f tb/bench.mk reset-sweep-bad rtd-offset0-bad BENCH_DIR=build/tb_frozen \
+		BENCH_RTL="$(FROZEN_RTL_FILES)" || status=1; \
 	exit $$status
 
 # LAYOUT

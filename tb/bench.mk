@@ -69,21 +69,22 @@ reset-sweep: bench-build
 	elif [ $$status -eq 0 ] && [ $$listed -gt 0 ]; then echo "FAIL bench-reset-sweep: passes, but signoff/pending lists it"; status=1; fi; \
 	exit $$status
 
-# The sample sweep must fail on the release RTL, whose false round-trip stamp after a receive
-# reset (design review, row 24) it meets: RTD read with its valid bit set after a receive reset,
-# where the pins give another count or no stamp. Build this bench from rtl/ for it.
+# The sample sweep must fail on the frozen RTL of releases 1.0 and 1.1, whose false round-trip
+# stamp after a receive reset (design review, row 24) it meets: RTD read with its valid bit set
+# after a receive reset, where the pins give another count or no stamp. Build this bench from the frozen RTL for it
+# (BENCH_RTL and BENCH_DIR, as make bench-sweeps does).
 reset-sweep-bad: bench-build
 	@$(BENCH_DIR)/obj/fde_tb +test=reset_sweep +seed=$(SEED) +verilator+rand+reset+2 +verilator+seed+$(SEED) \
 	  +period_ns=8 > $(BENCH_DIR)/sweep_bad.log 2>&1; \
-	if grep -q '^BENCH PASS' $(BENCH_DIR)/sweep_bad.log; then echo "reset sweep passed the release RTL"; exit 1; fi; \
+	if grep -q '^BENCH PASS' $(BENCH_DIR)/sweep_bad.log; then echo "reset sweep passed the frozen RTL"; exit 1; fi; \
 	grep -m 3 -E 'ERROR .*receive reset .* RTD reads [89a-f]' $(BENCH_DIR)/sweep_bad.log || { tail -n 5 $(BENCH_DIR)/sweep_bad.log; \
 	  echo "reset sweep failed, but not on a false round-trip stamp"; exit 1; }
 
 # ROUND-TRIP DELAY AT BIT OFFSET 0
 # RTD missed the one-word bound with the comma at bit offset 0 (design review, row 25) until the
-# aligner patch of the ECO. The run fails on any error unless signoff/pending lists it under
+# aligner fix of release 1.1. The run fails on any error unless signoff/pending lists it under
 # bench-rtd-offset0, and fails when it passes while still listed. Its bad case runs the bench of
-# the release RTL, where RTD reads one word low at bit offset 0.
+# the frozen RTL of releases 1.0 and 1.1, where RTD reads one word low at bit offset 0.
 rtd-offset0: bench-build
 	@$(BENCH_DIR)/obj/fde_tb +test=tx_phase +seed=$(SEED) +rtd_offset=0 +period_ns=8 > $(BENCH_DIR)/rtd_offset0.log 2>&1; \
 	result="$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/rtd_offset0.log | tail -1)"; \
@@ -97,6 +98,6 @@ rtd-offset0: bench-build
 
 rtd-offset0-bad: bench-build
 	@$(BENCH_DIR)/obj/fde_tb +test=tx_phase +seed=$(SEED) +rtd_offset=0 +period_ns=8 > $(BENCH_DIR)/rtd_offset0_bad.log 2>&1; \
-	if grep -q '^BENCH PASS' $(BENCH_DIR)/rtd_offset0_bad.log; then echo "RTD at bit offset 0 passed the release RTL"; exit 1; fi; \
+	if grep -q '^BENCH PASS' $(BENCH_DIR)/rtd_offset0_bad.log; then echo "RTD at bit offset 0 passed the frozen RTL"; exit 1; fi; \
 	grep -m 3 -E 'ERROR .*RTD is [0-9]+ words' $(BENCH_DIR)/rtd_offset0_bad.log || { tail -n 5 $(BENCH_DIR)/rtd_offset0_bad.log; \
 	  echo "RTD at bit offset 0 failed, but not on the RTD count"; exit 1; }

@@ -1,7 +1,22 @@
-# PATCHED RTL
-# The released RTL stays as it is. A copy of it takes every patch in eco/, in name order.
+# FUNCTIONAL ECO
+# A change to a frozen routed database: the RTL of the release stays as it is, a patch in eco/
+# states the change, and the partition's routed database is edited by script (flow/eco/edit.tcl)
+# rather than laid out again. Release 1.1 was built so (commit 4483553), with sign-off
+# configurations of its own for the ECO levels, which bound the change and list the frozen cells;
+# the next ECO writes its own. With no patch in eco/ there is no ECO, and its targets stop with a
+# message rather than build anything. Release 2.0 took 1.1's two patches into rtl/.
 ECO_OUT := build/eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_TARGETS := eco eco-rtl eco-link eco-link-abstract eco-top
+
+ifeq ($(ECO_PATCHES),)
+.PHONY: $(ECO_TARGETS)
+$(ECO_TARGETS):
+	@echo "no patch in eco/: there is no ECO to build"; exit 1
+else
+
+# PATCHED RTL
+# The released RTL stays as it is. A copy of it takes every patch in eco/, in name order.
 ECO_RTL := $(patsubst rtl/%,$(ECO_OUT)/src/rtl/%,$(wildcard rtl/*))
 
 $(ECO_RTL) &: $(wildcard rtl/*) $(ECO_PATCHES)
@@ -72,3 +87,5 @@ eco-link: $(ECO_LINK)/6_final.gds $(ECO_LINK)/eco_changes.rpt
 	sed -n '1,10p' $(ECO_LINK)/eco_changes.rpt
 
 eco-link-abstract: $(ECO_LINK_VIEWS)/fde_link.lef $(foreach corner,$(CORNERS),$(ECO_LINK_VIEWS)/fde_link_$(corner).lib)
+
+endif
