@@ -128,7 +128,20 @@ if {$pass ne "check"} {
 }
 set record [dict create added 0 resized 0 removed 0 moved 0 rerouted 0 changed 0 before $before after $before]
 
-if {[llength $repairs]} {
+# ROUNDS
+# The legalizer places a cell that the repair adds where the rows have room, which can be far from
+# where the repair put it when the rows there are full (a pair channel), and the path through it
+# is then late on its routed wires. The functional pass then takes up to two more rounds, which
+# repair setup on the routed wires to the level's margin for such rounds and route what they
+# changed.
+if {![info exists eco_reroute_setup_margin]} {
+    set eco_reroute_setup_margin $eco_setup_margin
+}
+set first_cells $cells_before
+set first_nets $nets_before
+set round 0
+while {[llength $repairs]} {
+    incr round
     remove_fillers
 
     # INCREMENTAL GLOBAL ROUTE
@@ -229,8 +242,50 @@ if {[llength $repairs]} {
     extract_parasitics -for_timing -ext_model_file $extraction_rules
     dict set record after [worst_slacks]
     dict set record changed 1
-    puts [format "%s mode: %d cells added, %d resized, %d removed, %d moved, %d nets rerouted" $mode \
-        {*}[lmap item {added resized removed moved rerouted} { dict get $record $item }]]
+    puts [format "%s mode, round %d: %d cells added, %d resized, %d removed, %d moved, %d nets rerouted" \
+        $mode $round {*}[lmap item {added resized removed moved rerouted} { dict get $record $item }]]
+
+    set repairs {}
+    set late [tcl::mathfunc::min {*}[dict values [dict get $record after setup]]]
+    if {$pass eq "func" && $round < 3 && $late < $eco_setup_margin} {
+        dict set margins setup $eco_reroute_setup_margin
+        puts [format "%s setup: worst slack %.3f ns on the routed wires: round %d repairs it to %.3f ns" \
+            $mode $late [expr {$round + 1}] $eco_reroute_setup_margin]
+        set repairs setup
+        lassign [layout_snapshot] cells_before nets_before
+        foreach item {added resized removed moved rerouted} {
+            dict set record $item 0
+        }
+    }
+}
+
+# The record counts what all rounds changed against the routed database.
+if {$round > 1} {
+    lassign [layout_snapshot] cells_after nets_after
+    foreach item {added resized removed moved rerouted} {
+        dict set record $item 0
+    }
+    dict for {name cell} $cells_after {
+        if {![dict exists $first_cells $name]} {
+            dict incr record added
+        } elseif {[lindex [dict get $first_cells $name] 0] ne [lindex $cell 0]} {
+            dict incr record resized
+        } elseif {[dict get $first_cells $name] ne $cell} {
+            dict incr record moved
+        }
+    }
+    dict for {name cell} $first_cells {
+        if {![dict exists $cells_after $name]} {
+            dict incr record removed
+        }
+    }
+    dict for {name net} $nets_after {
+        if {![dict exists $first_nets $name] || [dict get $first_nets $name] ne $net} {
+            dict incr record rerouted
+        }
+    }
+    puts [format "%s mode, %d rounds: %d cells added, %d resized, %d removed, %d moved, %d nets rerouted" \
+        $mode $round {*}[lmap item {added resized removed moved rerouted} { dict get $record $item }]]
 }
 
 foreach net $held_nets {

@@ -157,6 +157,9 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # hold buffer at the fast corner costs about twice its delay at the slow one, so nets within
 # the guard of functional setup get none.
 set eco_setup_margin 0.02        ;# ns
+# A round after the first repairs setup on the routed wires, where the incremental estimate read
+# 0.07 ns better than the wires that the router then drew (r12).
+set eco_reroute_setup_margin 0.10   ;# ns
 set eco_hold_margin 0.02         ;# ns, functional mode
 set eco_shift_hold_margin 0.10   ;# ns
 set eco_func_guard 0.5           ;# ns of functional setup slack
