@@ -6,8 +6,8 @@ chip in IHP SG13G2. It terminates four CPRI links from the quad SerDes,
 delays every antenna-carrier stream by a programmed amount and exchanges the
 samples with the DFE, on a 125 MHz core clock. It holds four copies of the
 link partition ``fde_link`` and eight delay-memory banks in an L-shaped
-outline of 2,773.92 x 3,144.66 um, whose north-west notch of 1,145.76 x
-1,512.96 um is left to the SerDes. Port behaviour is specified in Interface,
+outline of 2,605.44 x 3,144.66 um (8.19 mm2), whose north-west notch of
+987.36 x 1,512.96 um is left to the SerDes. Port behaviour is specified in Interface,
 and the floorplan and clocking in Plan.
 
 Clocks
@@ -76,7 +76,13 @@ capture setup included, and -0.8 ns is the SerDes' 0.8 ns hold. The SerDes
 budgets count from ``rx_clkN`` or ``tx_clk`` at the block's pin. The others
 count from the mean arrival of their clock in the block's layout, so the
 chip's flops on the DFE and register ports should be clocked at the block's
-mean ``core_clk`` insertion, or the budgets move by the difference. Every
+mean ``core_clk`` insertion, or the budgets move by the difference.
+
+The DFE pins stand on the east edge in two groups, each level with the
+logic that serves its lane: lane 0 (links 0 and 1) with the valid and
+ready pins, 76 pins centred 400 um above the die's south edge, and lane 1
+(links 2 and 3), 70 pins centred at 1,530 um, both on Metal3 at a 0.84 um
+pitch. The pin-order report gives every pin's centre. Every
 input is timed as driven by ``sg13g2_buf_4`` and every output into 10 fF,
 in both modes. The chip must drive and load the pins no worse than that,
 with repeaters where its wires are long.
@@ -213,24 +219,22 @@ maximum one.
 Known limits
 ------------
 
-Release 1.1 is the release layout with a functional ECO of the partition.
-The top's own database is the release's, and its GDS carries the ECO
-partition. The README's table carries
-the figures of the release run, and ``signoff/pending`` lists the first
-three items below.
+Release 2.0 is laid out from RTL that carries both fixes of release 1.1
+(Design review, rows 24 and 25), in the 8.19 mm2 outline of the fourth
+outline attempt (Plan, section "Floorplan"). The README's table carries
+the figures of the release runs, and ``signoff/pending`` lists the first
+two items below.
 
-* The top's bounding box is 8.72 mm2 against the specification's limit of
-  8.2 mm2. No arrangement inside 8.2 mm2 routed (Plan, section "Outline at
-  62%").
-* The L is 6.99 mm2, within the 7 mm2 allotment by 0.0105 mm2, which is
-  about 6 um of the notch's east edge. It is above the 6.50 mm2 that the 62%
-  outline of its own macros and channels would take.
-* The top's own cells fill 23.2% of its rows at placement, against 62%
-  (Plan, section "Utilization and area").
-* The ECO of release 1.1 closes the false stamp after a receive reset
-  (Design review, row 24) and the low ``RTD`` with the comma at bit offset 0
-  (row 25). With the second, a link whose comma lies at bit offset 0 takes
-  one ``rx_clk`` more from the pins to the aligned word, as every other bit
+* The top's own cells fill 37.6% of its rows at placement, against the
+  62% target (Plan, section "Utilization and area"). Rows near 62% overflow
+  global routing at the bank field's north edge in every arrangement that
+  was tried.
+* The L is 6.699 mm2, within the 7 mm2 allotment, and above the 6.501 mm2
+  that the 62% outline of its own macros and channels would take.
+* The bounding box is 8.193 mm2, within the specification's 8.2 mm2, and
+  the notch 18.2% of it.
+* Against release 1.0, a link whose comma lies at bit offset 0 takes one
+  ``rx_clk`` more from the pins to the aligned word, as every other bit
   offset already did: the bench's rx latency reads 177.05 ns against the
   201.38 ns limit.
 * The SPEF corners are the nominal extraction scaled, because the kit gives

@@ -581,21 +581,25 @@ leaves about 1.8 ns inside the partition.
 Floorplan
 ---------
 
-The outline below is the one that the layout scripts build
-(``flow/fde_top/settings.tcl`` and ``flow/fde_link/settings.tcl``). It replaced
-a first cut of 2.86 by 3.06 mm once the partition had been placed at its
-real size.
+The outline below is the one that the layout scripts build from release
+2.0 on (``flow/fde_top/settings.tcl`` and ``flow/fde_link/settings.tcl``).
+It is arrangement A of the outline trials with the DFE pins split by lane
+(trial r11c) and long wires buffered at placement (trial r11i), from run
+record "Outline at 62%, fourth attempt". The outlines that came before it
+are kept under `Earlier outlines`_. Where the top's cells stand was
+measured on the placed database of the release build (r12), and trial
+r11i's placed database shows the same arrangement of units.
 
 Outline
 ~~~~~~~
 
 The outline is an L, the bounding rectangle less its north-west corner
 where the SerDes sits. The notch is a blockage on every layer, with no
-rows, cells, grid or wires. The bounding box is 2,773.92 um (x) by
-3,144.66 um (y) and the notch 1,145.76 by 1,512.96 um, 19.9% of it. The L is
-8.723 - 1.733 = 6.99 mm2, within the 7 mm2 allotment. The notch's east edge
-is the one free size: each micron that it moves east adds the 1,632 um
-height of the south leg to the L.
+rows, cells, grid or wires. The bounding box is 2,605.44 um (x) by
+3,144.66 um (y), 8.193 mm2, and the notch 987.36 by 1,512.96 um, 18.2% of
+it. The L is 8.193 - 1.494 = 6.699 mm2, within the 7 mm2 allotment. The
+notch's east edge is the one free size, and each micron that it moves east
+adds the 1,632 um height of the south leg to the L.
 
 .. list-table::
    :header-rows: 1
@@ -609,54 +613,162 @@ height of the south leg to the L.
        31.5 setback to the notch
      - 1,631.7
    * - north leg, west to east
-     - 1,145.76 notch, 30.24 setback, 782.46 ``u_link2``, 25.38 channel,
+     - 987.36 notch, 20.16 setback, 782.46 ``u_link2``, 25.38 channel,
        782.46 ``u_link3``, 7.62 margin
-     - 2,773.92
+     - 2,605.44
    * - east of the notch, south to north
      - 1,610.28 to the north leg, 1,500 ``u_link2`` and ``u_link3``, 34.38
        margin
      - 3,144.66
+   * - elbow, west to east
+     - 30.24 margin, 1,500 ``u_link0`` and ``u_link1``, 112.8 column,
+       474.54 uplink bank pairs, 5.46 gap, 474.54 downlink bank pairs, 7.86
+       margin
+     - 2,605.44
+   * - elbow, south to north
+     - 30.24 south strip, 685.49 lower bank row, 50.03 band, 685.49 upper
+       bank row, 159.03 strip above the banks
+     - 1,610.28
 
 Partitions
 ~~~~~~~~~~
 
 A partition is 1,500 x 782.46 um. Its 23,400 synthesized cells, with scan,
 ties, diodes and repair, fill 63.0% of its rows at placement, inside the
-57 to 65% band around the 62% target. Its two SRAMs stand side by side along the
-south long side with their pins facing north. The SerDes pins are on the
-west part of the north long side and the core-side pins on the south part
-of the east short side. The three clock domains meet in the band along the
-SRAM pins, and the Gray pointer registers and their synchronizers are
-placed in that band next to the ports they serve.
+57 to 65% band around the 62% target. Its two SRAMs stand side by side
+along the south long side with their pins facing north. The SerDes pins
+are on the west part of the north long side. The 330 core-side pins lie on
+the east short side, 20 to 158 um from its south end beside the SRAMs, in
+this order from the south: uplink ring port, downlink ring port, DFE
+inputs, hop inputs, core clock and timing, register slice, resets and
+test. The three clock domains meet in the band along the SRAM pins, and
+the Gray pointer registers and their synchronizers are placed in that band
+next to the ports they serve.
 
 ``u_link0`` and ``u_link1`` sit in the south-west leg in orientation N
 (origins 30.24, 10.08 and 30.24, 817.74), ``u_link1`` under the notch.
-``u_link2`` and ``u_link3`` stand in the north-east leg in orientation MYR90,
-written FE in DEF (north side to the west, east side to the south), at
-1,176.0, 1,610.28 and 1,983.84, 1,610.28. This turns their SerDes pins
-towards the notch or the lane channel and their core-side pins towards the
-elbow. The channels between partitions are 25.2 and 25.38 um wide.
+Their core pins face east onto the column beside the bank field, at ``y``
+= 30 to 168 um and 838 to 976 um. ``u_link2`` and ``u_link3`` stand in the
+north-east leg in orientation MYR90, written FE in DEF (north side to the
+west, east side to the south), at 1,007.52, 1,610.28 and 1,815.36,
+1,610.28. This turns their SerDes pins towards the notch or the lane
+channel and their core pins down onto the strip above the banks, at ``x``
+= 1,632 to 1,770 um and 2,440 to 2,578 um, with the uplink ring port at the
+east end. The channels between partitions are 25.2 and 25.38 um wide.
 
 Elbow and banks
 ~~~~~~~~~~~~~~~
 
 The elbow is the region east of ``u_link0`` and ``u_link1`` and south of
-``u_link2`` and ``u_link3``. It holds the four bank pairs two by two, the
-uplink pairs (banks 1 and 3, 5 and 7) to the west. Each pair faces its 35 um
-channel, the west bank turned R90 and the east one MXR90, so that equal bits
-face each other across the channel where the select and its capture
-registers sit. The two columns stand 540 um apart, nine strap pitches, so
-that every pair channel lies alike on the TopMetal1 grid. ``dfe_port``
-lies next to the downlink pairs on the east edge, and ``reg_port``,
-``frame_timing`` and ``tx_timing`` lie along the south edge.
+``u_link2`` and ``u_link3``, 1,075.2 um wide and 1,610.28 um high. The bank
+field fills its east part. The four bank pairs stand two by two, links 0
+and 1 in the lower row (``y`` = 30.24 um) and links 2 and 3 in the upper
+row (``y`` = 765.76 um), with the uplink pairs (banks 1 and 3, 5 and 7) in
+the west column (``x`` = 1,643.04 um) and the downlink pairs in the east
+one (``x`` = 2,123.04 um). Each pair faces its 35 um channel, the west bank
+turned R90 and the east one MXR90, so that equal bits face each other
+across the channel. The columns stand 480 um apart, eight strap pitches,
+so that every pair channel lies alike on the TopMetal1 grid. The banks
+block Metal1 to Metal4, so a wire passes the field only east-west on
+Metal5, through a pair channel or round its edges.
 
-Each rx clock mux sits beside its lane's ``rx_clkN`` pin, the transmit
-clock mux beside the notch corner and the core clock mux in the elbow. The
-only way from the notch's setbacks to the elbow is the 10.08 um gap between
-``u_link1`` and ``u_link2``, 354 um long, which offers 48 tracks on Metal3 and
-Metal5. The transmit clock, the scan clock to the rx and transmit muxes and
-the lane buffers' nets share it, and the router completes it without a
-violation.
+The top's rows lie where the data runs between the partitions' core pins,
+the banks and the pins of the top:
+
+* the column, 112.8 um between the core side of ``u_link0`` and ``u_link1``
+  and the bank field
+* the strip above the banks, 159 um between the upper bank row and the core
+  side of ``u_link2`` and ``u_link3``
+* the four pair channels, where the read data leaves the banks
+* the 50 um band between the bank rows, and the 30 um strip under the lower
+  row, which carries the south pins that lie under the west column
+* the setbacks along the notch and the north margin, kept for the lanes'
+  port and hold buffers
+
+The table gives the cell area of each of the top's units in these regions
+at placement of the release build (r12). Registers carry the name of their
+unit, and the logic that synthesis left without a hierarchical name is
+counted with the unit that most of its neighbours on the netlist belong
+to. The pair channels are counted together, and "other" is the south
+strip, the notch setbacks and the north margin. All but one of the tie
+cells serve the banks' BIST, mask and unused data inputs.
+
+==================================  ======  ======  ======  ======  =====  ======  =======
+unit, um2                           column  strip   pairs   band    other  cells   area
+==================================  ======  ======  ======  ======  =====  ======  =======
+``hop_switch``                      15,417  45,672  5       .       .      2,485   61,094
+``dfe_port``                        18,964  11,605  415     8,466   .      1,538   39,450
+``dm_xbar`` selects and registers   2,769   4,102   13,091  27      .      845     19,989
+tie cells                           .       7       14,958  22      .      2,065   14,987
+``reg_port``                        6,920   196     .       .       .      239     7,116
+``frame_timing``                    6,837   .       .       .       .      345     6,837
+``tx_timing``                       2,310   1,446   .       .       .      152     3,756
+clock muxes, reset synchronizers    263     71      .       .       100    15      434
+port buffers                        704     494     537     .       2,589  594     4,324
+placement buffers                   11,013  8,158   3,890   2,446   2,040  3,396   27,546
+all                                 65,197  71,750  32,897  10,961  4,729  11,674  185,533
+==================================  ======  ======  ======  ======  =====  ======  =======
+
+Each downlink pair channel holds the read side of its pair, the 2:1 select
+and the 30 sample bits of the lane register in one file level with the
+``B_DOUT`` pins (``y`` = 30 to 680 um in the lower channel), as the read
+budget in `Downlink lanes and the delay-memory read`_ requires. Each uplink
+channel holds the return registers of its two links in the same way. Every
+channel also holds the tie cells of its two banks, about 515, and the
+lower downlink channel holds the 74 port buffers of DFE lane 0 as well.
+
+The column serves ``u_link0`` and ``u_link1`` and holds most of the units
+that all four links share. From the south:
+
+* the core clock mux near the ``core_clk`` pin, and the register port's
+  request registers (address and write data, ``y`` = 117 to 178 um) between
+  the south register pins and the register slice of ``u_link0``
+* the DFE port's drop counters per tag, masks and events (``y`` = 240 to
+  750 um)
+* the DFE port's lane-0 uplink register (``y`` = 386 to 491 um), level with
+  the lane-0 pins and between the DFE inputs of ``u_link0`` and ``u_link1``
+* the register port's answer registers, spread over ``y`` = 330 to
+  1,130 um
+* frame timing, its count of thirds and hyperframe strobe at ``y`` = 756 to
+  956 um beside the timing pins of ``u_link1`` and its BFN count and frame
+  event registers at 1,370 to 1,420 um
+* the hop queue of link 0 (``y`` = 950 to 1,370 um), the read-side
+  registers of pair 0 (tag, hop destination and valid, ``y`` = 975 to
+  1,385 um) and the core reset synchronizer
+* transmit timing with its synchronizers and the transmit reset
+  synchronizer (``y`` = 1,406 to 1,474 um), in the corner where the column
+  meets the strip
+
+The strip serves ``u_link2`` and ``u_link3`` and holds most of the hop
+switch. It holds the hop queues of
+links 1, 2 and 3 (``x`` = 1,536 to 1,874, 1,718 to 2,011 and 2,107 to
+2,456 um), the read-side registers of pair 1 (``x`` = 2,108 to 2,373 um)
+and the read-slot parity registers. At its east end, under the DFE inputs
+of ``u_link3`` (``x`` = 2,504 to 2,519 um), stand the DFE port's lane-1
+downlink skid buffer (``x`` = 2,404 to 2,584 um, ``y`` = 1,459 to
+1,531 um) and its lane-1 uplink register (``y`` = 1,535 to 1,576 um),
+beside the lane-1 pins. The band between the bank rows holds the lane-0
+downlink skid buffer (107 of its 110 registers, ``x`` = 2,125 to 2,475 um)
+at the north end of the lower downlink channel, whose lane register feeds
+it.
+
+The hop queues of links 0 and 1 stand 0.5 to 1.3 mm from the hop inputs of
+their partitions, near the pair hop registers that feed all four queues.
+Those wires, the wires from the strip to the south pins and the shared
+register write path from the column to ``u_link2`` and ``u_link3`` run
+1.4 mm and more, so placement buffers every wire longer than 700 um
+(601 buffers, 4,453 um2 in r12). In r11c, without that bound, two long
+wires ended over the slew limit at sign-off.
+
+The rx clock muxes of lanes 0 and 1 stand under the notch and those of
+lanes 2 and 3 in the setback east of it, and the transmit clock mux beside
+the notch corner. The only way from the notch's setbacks to the elbow is the
+10.08 um gap between ``u_link1`` and ``u_link2``, now 523 um long (354 um
+in the 1.1 L), which offers 48 tracks on Metal3 and Metal5. The transmit
+clock, the scan clock to the rx and transmit muxes and the lane buffers'
+nets share it. The setback east of the notch is 20.16 um (30.24 um in the
+1.1 L), four rows with the halo. Both routed without a violation in r11c
+and r11i.
 
 Pins and lane channels
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -667,22 +779,44 @@ notch corner, lane 2 over ``u_link2`` and lane 3 at the north end of the
 notch's east edge, packed at the Metal3 pitch. Pins on the notch's south
 edge are on Metal4 and those on its east edge on Metal3. MYR90 mirrors a
 partition's pin order, and the pin-order script writes lanes 2 and 3
-mirrored to match.
+mirrored to match. The lanes' port buffers stand in the setbacks along the
+notch, 160 for lanes 0 and 1 under it and 160 for lanes 2 and 3 east of it
+and in the north margin (r12).
 
 Lanes 0 and 3 reach the far partition of their leg through the top: lane 0
 down the west margin and east through the channel between ``u_link0`` and
 ``u_link1``, lane 3 along the north margin and down the channel between
-``u_link2`` and ``u_link3``. These strips have no rows, so no strap vias or
-cells stand in the way of a lane's 81 wires, and the global router keeps
-back only a tenth of their Metal2 and Metal3, against 0.3 elsewhere. The lane wires run up to 1.6
-mm, so the partition drives its 40 transmit outputs from ``sg13g2_buf_8``
-port buffers, which the repairs keep.
+``u_link2`` and ``u_link3`` (``x`` = 1,789.98 to 1,815.36 um). These strips
+have no rows, and the one between ``u_link0`` and ``u_link1`` stays free of
+rows up to the bank field at ``x`` = 1,643.04 um, so no strap vias or cells
+stand in the way of a lane's 81 wires. The global router keeps back only a
+tenth of their Metal2 and Metal3, against 0.3 elsewhere. East of the lane-3
+channel the north margin takes no buffers, because a buffer over
+``u_link3`` would send its lane's wires back and forth through the margin.
+The lane wires run up to 1.6 mm, so the partition drives its 40 transmit
+outputs from ``sg13g2_buf_8`` port buffers, which the repairs keep.
+
+The DFE port's 146 pins stand on the east edge in two groups, each level
+with the logic of its lane. Lane 0 carries links 0 and 1, whose downlink
+samples leave the lane register in the lower downlink pair channel. Its
+pins, together with the valid bits of both lanes and the two ready pins,
+76 in all, are centred at ``y`` = 400 um (368 to 431 um), level with the
+lower bank row. Their wires cross bank 2 on Metal5 to the 74 port buffers
+in that channel at the same height, and the uplink ones go on west over the
+lower row to the lane-0 uplink register in the column. Lane 1 carries links 2 and 3. Its
+70 pins are centred at ``y`` = 1,530 um (1,501 to 1,559 um), level with the
+strip above the banks, where its skid buffer, its uplink register and its
+port buffers stand beside them. With all DFE pins in one group at ``y`` =
+1,500 um (r11a), 874 nets had to cross the line between ``u_link0`` and
+``u_link1`` against 602 tracks. With lane 0 at the lower row no overflow is
+left (r11c).
 
 ================  ====================================================  =====
 edge              pins                                                  count
 ================  ====================================================  =====
 notch             4 x (40 rx, 40 tx, ``rx_clkN``) and ``tx_clk``        325
-east              2 x 73 DFE pins                                       146
+east              DFE lane 0 with the valid and ready pins 76 at        146
+                  ``y`` = 400 um, lane 1 70 at ``y`` = 1,530 um
 south             register port 84, ``frame_pulse``, clocks and         143
                   resets 8, test 50
 ================  ====================================================  =====
@@ -734,14 +868,89 @@ on Metal3 and Metal5 and down the 25.38 um between ``u_link2`` and
 router keeps back a tenth of Metal2 and Metal3 there and 0.15 of Metal4 and
 Metal5, which leaves 93 to 104 tracks for 81 wires.
 
-The built outline misses the target. At placement its rows hold the top's
-0.18 mm2 of cells at 23.2%, the L is 6.99 mm2 against 6.50 mm2 for the 62%
-outline of its own macros and channels, and the box is 8.72 mm2 against
-8.2. All three stay listed. The check's 6.50 mm2 counts the built lane
-channels (0.10 mm2) where the table above allows 0.15 mm2.
+The released outline meets the specification's box of 8.2 mm2 with
+8.193 mm2, its notch is 18.2% of the box and its L of 6.699 mm2 is within
+the 7 mm2 allotment. It misses the other two outline targets. On the
+release build's placement (r12) the floorplan check finds the top's rows
+at 37.6% (185,533 um2 of cells on 492,998 um2 of rows) against the 62%
+target (band 57 to 65%), and the L at 6.699 mm2 against 6.501 mm2 for its
+62% outline, which counts the built lane channels (0.104 mm2) where the
+table above allows 0.15 mm2. Trial r11c, without the wire-length buffers
+of r11i (about 4,400 um2 of cells), read 36.4% and 6.492 mm2. Both stay
+listed as misses in ``signoff/pending`` with the cause found in run record
+r11: four attempts were made, and rows near 62% overflow global routing at
+the bank field's north edge (see `Outline at 62%`_ and `Fourth
+attempt`_).
+
+The rows are used as follows at placement (r12):
+
+================================  =========  ======  =========  =========
+region                            rows um2   cells   cells um2  rows used
+================================  =========  ======  =========  =========
+column                            145,708    3,795   65,197     44.7%
+strip above the banks             153,879    3,856   71,750     46.6%
+four pair channels                67,123     2,867   32,897     49.0%
+band between the bank rows        36,887     565     10,961     29.7%
+south strip                       18,514     146     1,363      7.4%
+notch setbacks and north margin   70,887     445     3,366      4.7%
+all                               492,998    11,674  185,533    37.6%
+================================  =========  ======  =========  =========
+
+The column and the strip hold 74% of the cells' area at 45 to 47% of
+their rows. The setbacks and the south strip hold little beyond the
+buffers of the lanes and of the south pins.
+
+Earlier outlines
+~~~~~~~~~~~~~~~~
+
+The L of release 1.1
+^^^^^^^^^^^^^^^^^^^^
+
+Releases 1.0 and 1.1 were built on a wider L, which had replaced a first
+cut of 2.86 by 3.06 mm once the partition had been placed at its real
+size. Its bounding box is 2,773.92 um (x) by 3,144.66 um (y) and its notch
+1,145.76 by 1,512.96 um, 19.9% of it. The L is 8.723 - 1.733 = 6.99 mm2
+(6.9895 mm2), 0.0105 mm2 under the allotment, which is about 6 um of the
+notch's east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 56 14
+
+   * - stack
+     - parts (um)
+     - total (um)
+   * - south leg, south to north
+     - 10.08 margin, 782.46 ``u_link0``, 25.2 channel, 782.46 ``u_link1``,
+       31.5 setback to the notch
+     - 1,631.7
+   * - north leg, west to east
+     - 1,145.76 notch, 30.24 setback, 782.46 ``u_link2``, 25.38 channel,
+       782.46 ``u_link3``, 7.62 margin
+     - 2,773.92
+   * - east of the notch, south to north
+     - 1,610.28 to the north leg, 1,500 ``u_link2`` and ``u_link3``, 34.38
+       margin
+     - 3,144.66
+
+The partitions stood as in the released outline but for ``u_link2`` and
+``u_link3``, at 1,176.0, 1,610.28 and 1,983.84, 1,610.28. The bank pairs
+stood at ``x`` = 1,751.52 and 2,291.52 um and ``y`` = 30.24 and 725.76 um,
+their columns 540 um apart, nine strap pitches. The plan put ``dfe_port``
+next to the downlink pairs on the east edge and ``reg_port``,
+``frame_timing`` and ``tx_timing`` along the south edge. The DFE pins stood
+in one group of 2 x 73 centred at ``y`` = 1,500 um. The lane-3 channel lay
+between ``x`` = 1,958.46 and 1,983.84 um, and the rows between ``u_link0``
+and ``u_link1`` were taken out up to ``x`` = 1,751.52 um.
+
+The 1.1 L missed the target. At placement its rows held the top's 0.18 mm2
+of cells at 23.2%, the L was 6.99 mm2 against 6.50 mm2 for the 62% outline
+of its own macros and channels, and the box was 8.72 mm2 against 8.2 (r08).
+All three were listed. The check's 6.50 mm2 counted the built lane channels
+(0.10 mm2) where the derivation allows 0.15 mm2.
 
 Outline at 62%
-~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^
 
 Three arrangements were laid out to reach 62% in a box of 8.2 mm2, each
 judged at placement and global routing with the partition as built (run
@@ -753,7 +962,7 @@ such a box (both notch edges would need 1.59 mm).
 ==========================================  =======  ======  ===========  ==========================================
 arrangement                                 box mm2  notch   utilization  global route
 ==========================================  =======  ======  ===========  ==========================================
-A: the built L with the elbow narrowed,     8.19     18.2%   62.8%        1,306 nets across the bank field's top
+A: the 1.1 L with the elbow narrowed,       8.19     18.2%   62.8%        1,306 nets across the bank field's top
 the banks two by two in turned pairs                                      edge, 754 tracks; 20% of the die over
                                                                           capacity
 Z: ``u_link2`` and ``u_link3`` east of      8.19     18.1%   45.5%        996 nets across the bank field's top
@@ -778,14 +987,14 @@ shortage, because rows at 62% and the channels share the same strips.
 
 The cause lies in the 62% outline itself: its 0.15 mm2 of channels is what
 the lanes and setbacks alone take, and it leaves nothing for the wiring
-between the partitions, the banks and the top's logic. The built outline
-has 0.58 mm2 of strips beside its bank field, 0.27 mm2 more than
-arrangement A, and it routes, so it stays the layout. Inside 8.2 mm2 the
+between the partitions, the banks and the top's logic. The 1.1 L has
+0.58 mm2 of strips beside its bank field, 0.27 mm2 more than arrangement A,
+and it routes, so it stayed the layout of release 1.1. Inside 8.2 mm2 the
 strips could only grow if the partitions shrank, and a partition already
 holds its cells at 63% of its rows.
 
 Fourth attempt
-~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^
 
 The fourth attempt was free to change what the first three held fixed:
 the partition's shape, its pin sides and its core pins, the banks, the
@@ -860,27 +1069,17 @@ field or the tracks it adds there without area.
        (r11c)
      - taken
 
-The arrangement is arrangement A: the box 2,605.44 x 3,144.66 um (8.19
-mm2), the notch 987.36 x 1,512.96 um (18.2%), the partitions as built and
-at their built sides (``u_link2`` and ``u_link3`` at 1,007.52 and 1,815.36
-um), the turned bank pairs two by two against the east edge, and the lane
-channels of the built L (27.8, 25.2 and 25.38 um). The DFE pins move to
-the logic that they serve: the downlink lane 0 at the lower bank row,
-whose pair channel holds its registers, the uplink lane 0 beside it, the
-downlink lane 1 at the upper row and the uplink lane 1 at the strip above
-the banks, level with ``u_link2`` and ``u_link3``. Their wires then cross
-the banks east-west on Metal5.
-
-The rows decide the rest. At 62% the top's 0.18 mm2 of cells get 0.29 mm2
-of rows, and 0.14 mm2 of them are rows that hold few cells by purpose: the
-pair channels, where the bank read logic sits level with the read data
-pins, and the lane setbacks, kept for the lanes' port and hold buffers. The
-rest, about 0.15 mm2, lies in the strip above the banks and a 25 um column
-of rows beside them (r11f), so the logic packs into the strip, and
-everything south of it
-(``u_link0``, ``u_link1``, the lower bank row and the south pins) talks to
-it across one edge. That edge, at ``y`` = 1,456 um from the partitions'
-core side to the east edge, is the bank field's north edge and the column:
+The attempt ends on arrangement A with the DFE pins split by lane, which
+is the released outline described above. The rows decide the rest. At 62%
+the top's 0.18 mm2 of cells get 0.29 mm2 of rows, and 0.14 mm2 of them are
+rows that hold few cells by purpose: the pair channels, where the bank read
+logic sits level with the read data pins, and the lane setbacks, kept for
+the lanes' port and hold buffers. The rest, about 0.15 mm2, lies in the
+strip above the banks and a 25 um column of rows beside them (r11f), so
+the logic packs into the strip, and everything south of it (``u_link0``,
+``u_link1``, the lower bank row and the south pins) talks to it across one
+edge. That edge, at ``y`` = 1,456 um from the partitions' core side to the
+east edge, is the bank field's north edge and the column:
 
 ==================================  ==========  =============  =====================  =========
 edge at ``y`` = 1,456 um            rows        nets crossing  tracks at the reserve  spare
@@ -915,28 +1114,23 @@ tracks or 100 fewer nets. None of the levers above gives that.
 The other items of the arrangement meet their bounds at placement and the
 clock tree of the trials: the notch at 18.2%, the lane channels at 25.2 to
 27.8 um with 91 to 104 tracks for 81 wires (a spare of 11 to 22%, short of
-a fifth in the 25.38 um channel of lane 3, as in the built L, which routes
+a fifth in the 25.38 um channel of lane 3, as in the 1.1 L, which routes
 it without a violation), the latest core_clk source latency at 2.98 to 2.99 ns with the
 partitions' clock pins balanced 1.1 to 1.2 ns earlier for their own trees,
 under the 5.1 ns limit, and the partition unchanged, so its Gray
 buses (1.44 ns and 0.26 ns of spread at most) and its three clocks stay
-as released. Static IR drop on the narrower elbow is given below for r11c.
-
-Arrangement A also narrows two strips at the notch: the setback east of
-the notch is 20.16 um (30.24 um in the built L), four rows with the halo,
-and the gap under ``u_link2`` that the transmit and scan clocks run
-through is 523 um long (354 um). Both routed without a violation in r11c.
+as released. Static IR drop on the narrower elbow is given below for r11i.
 
 So the fourth attempt reaches 62% nowhere, and its trials leave one
-arrangement that routes inside 8.2 mm2: r11c, with the top's rows at 36%
+arrangement that routes inside 8.2 mm2: r11c, with the top's rows at 36.4%
 and its L 6.699 mm2 against 6.492 mm2 for the 62% outline. It misses one
-outline target by less than the built L, which misses the box, the L and
+outline target by less than the 1.1 L, which misses the box, the L and
 the rows. Two of its long wires ended over the slew limit at sign-off, so
 r11i bounds an unbuffered wire to 700 um at placement. On r11i's final
 database core_clk skew is 0.679 ns and insertion 2.674 ns, flat timing
 passes in both modes at both corners, and static IR drop is 0.464% of the
-top's 1.0% (run record r11). The built L stays the released layout until a
-release on r11i's settings has passed its sign-off runs.
+top's 1.0% (run record r11). Release 2.0 takes r11i's settings as its
+floorplan.
 
 Power
 -----
@@ -1046,7 +1240,8 @@ Risks
   gets the 5.0 ns budget of its other core inputs.
 * The rx inputs need hold delay that grows with the rx clock insertion.
   The input registers are kept at the head of the tree.
-* The L is 6.9895 mm2, 0.0105 mm2 under the area allotment, which is
-  about 6 um of the notch's east edge.
+* The top's rows stand at 37.6% against the 62% target (r12), because
+  rows near 62% overflow global routing at the bank field's north edge. The L of
+  6.699 mm2 keeps 0.30 mm2 of the allotment in hand.
 * The SRAMs' fast view is characterized at -55 C and the cells' at -40 C.
   We take the fast view of each as the kit ships it.
