@@ -19,10 +19,11 @@ and simulator seed. Sign-off gives the seed (``+verilator+seed+1`` on the
 RTL), while ``make -f tb/bench.mk bench`` gives each run its own. Note that
 the simulator gives every word of one memory array the same random value,
 so the memories start random per array and seed, not per word. CI runs the
-nine sign-off runs on every landing, on the ECO RTL with coverage and
-mutants and on the release RTL alone, where ``test=tx_phase`` and
-``test=reset_sweep`` fail on design review row 24 and ``signoff/pending``
-lists them.
+nine sign-off runs on every landing, with coverage and mutants, at both
+levels. From release 2.0 on the RTL carries both fixes of release 1.1
+(design review, rows 24 and 25); on the frozen RTL of releases 1.0 and 1.1,
+``test=tx_phase`` and ``test=reset_sweep`` fail on row 24, which the bad
+case of the reset sweep shows.
 
 Checks in every run
 -------------------
@@ -214,10 +215,12 @@ sweep is ``make -f tb/bench.mk reset-sweep``, which runs the three parts side
 by side and fails when one of them does not end in ``BENCH PASS``, unless
 ``signoff/pending`` lists it. It is part of ``make signoff`` and of the
 release, but not of CI: CI runs the sample, which is one of the sign-off
-runs. On the ECO RTL the full sweep passes in all three parts
-(commit ``e6b1d5f``, run r10, with both patches, seed 1: 90 receive, 37
-core and 103 transmit steps, 227 s side by side; with the stamp patch alone
-in r09, the same steps in 260 s).
+runs. On the RTL of release 2.0 the full sweep passes in all three parts
+(run r12, seed 1: 90 receive, 37 core and 103 transmit steps, 236 s side by
+side), as it did on the ECO RTL of release 1.1 (run r10, 227 s) and with
+the stamp patch alone (r09, 260 s). Its bad case builds the frozen RTL of
+releases 1.0 and 1.1 (``rtl/`` with both fixes taken out again), on which
+the sample must fail on a false round-trip stamp.
 
 After a core reset the links are released at the strobe of the new frame
 pulse, and the bench checks the downlink there. The uplink runs again only
