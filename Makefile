@@ -143,9 +143,9 @@ build/$(1)/5_route.odb: build/$(1)/5_1_grt.odb flow/route.tcl $$(wildcard tools/
 
 # The ECO repairs each mode in a session of its own, shift-mode hold around the nets that the
 # functional pass found late, and a last session times the functional mode again.
-build/$(1)/5_2_eco.odb: build/$(1)/5_route.odb flow/eco.tcl constraints/$(1).shift.sdc \
+build/$(1)/5_2_eco.odb: build/$(1)/5_route.odb flow/eco.tcl flow/parasitics.tcl constraints/$(1).shift.sdc \
 		$$(wildcard tools/hooks/eco.tcl)
-	$$(STAGE_ENV_$(1)) ECO_PASS=func $$(PNR) -threads $$(THREADS) -exit -no_splash \
+	$$(STAGE_ENV_$(1)) ECO_PASS=func PARASITICS_CMD="$$(OPENROAD) -exit -no_splash flow/parasitics.tcl" $$(PNR) -threads $$(THREADS) -exit -no_splash \
 		-log build/$(1)/logs/5_2_eco_func.log flow/eco.tcl
 	$$(STAGE_ENV_$(1)) ECO_PASS=shift SDC=constraints/$(1).shift.sdc $$(PNR) -threads $$(THREADS) -exit -no_splash \
 		-log build/$(1)/logs/5_2_eco_shift.log flow/eco.tcl

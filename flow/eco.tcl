@@ -70,7 +70,33 @@ proc layout_snapshot {} {
     return [list $cells $nets]
 }
 
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+# PARASITICS
+# On long wires the layout tool's extraction reads a third of the resistance that OpenROAD's
+# extraction with the same rules reads, which is the one that sign-off times (r12: 1,799 against
+# 5,626 ohm on a 3 mm net, and sign-off 0.5 to 1.2 ns later on such paths than the flow). A level
+# that sets eco_openroad_parasitics has its functional pass time and repair on OpenROAD's
+# extraction of the layout as it stands, scaled to the slow and fast RC corners as sign-off scales
+# them, before the first round and after each round's routing.
+proc openroad_parasitics {name} {
+    global out
+    set def $out/$name.def
+    set prefix $out/${name}_openroad
+    write_def $def
+    exec env PARASITICS_DEF=$def SPEF_PREFIX=$prefix {*}$::env(PARASITICS_CMD) >& $out/${name}_openroad.log
+    foreach corner {slow fast} {
+        read_spef -corner $corner ${prefix}_$corner.spef
+    }
+    puts "timed on OpenROAD's extraction of $def"
+}
+proc timing_parasitics {name} {
+    global pass extraction_rules
+    if {$pass eq "func" && [info exists ::eco_openroad_parasitics] && $::eco_openroad_parasitics} {
+        openroad_parasitics $name
+    } else {
+        extract_parasitics -for_timing -ext_model_file $extraction_rules
+    }
+}
+timing_parasitics 5_2_eco_func_start
 
 set drc_reports [list $out/5_2_eco_func_drc.rpt $out/5_2_eco_shift_drc.rpt]
 if {$pass eq "func"} {
@@ -239,7 +265,7 @@ while {[llength $repairs]} {
             dict incr record rerouted
         }
     }
-    extract_parasitics -for_timing -ext_model_file $extraction_rules
+    timing_parasitics 5_2_eco_func_round$round
     dict set record after [worst_slacks]
     dict set record changed 1
     puts [format "%s mode, round %d: %d cells added, %d resized, %d removed, %d moved, %d nets rerouted" \

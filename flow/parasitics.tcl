@@ -1,9 +1,10 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # The layout tool's extractor cannot scale its result, so the hand-off parasitics are extracted in
-# OpenROAD from the final DEF, with the same rules.
+# OpenROAD from the final DEF, with the same rules. The post-route ECO has an earlier DEF extracted
+# the same way (PARASITICS_DEF).
 read_abstracts
-read_def $out/6_final.def
+read_def [expr {[info exists ::env(PARASITICS_DEF)] ? $::env(PARASITICS_DEF) : "$out/6_final.def"}]
 
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 

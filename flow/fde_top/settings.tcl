@@ -157,6 +157,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # hold buffer at the fast corner costs about twice its delay at the slow one, so nets within
 # the guard of functional setup get none.
 set eco_setup_margin 0.02        ;# ns
+# The functional pass times on OpenROAD's extraction, as sign-off does: the top's long wires read
+# 0.2 to 1.2 ns later there than on the layout tool's (r12). The partition's short wires agree
+# within its margin (sign-off +1.11 ns against the flow's +1.17 ns, r12).
+set eco_openroad_parasitics 1
 # A round after the first repairs setup on the routed wires, where the incremental estimate read
 # 0.07 ns better than the wires that the router then drew (r12).
 set eco_reroute_setup_margin 0.10   ;# ns
