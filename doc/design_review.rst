@@ -381,14 +381,12 @@ count, the channel widths and the Gray buses) are not repeated here.
        mm2, and it routes with no violation, while the built L misses the
        box (8.723 mm2), the L against its 62% outline and the rows.
      - high
-     - r11c's arrangement is the best routed one and the candidate for the
-       next release, with its rows and L listed at their figures. It was
-       taken on through the post-route ECO stage and the flat and clock
-       checks. The built L stays released until that release has passed
-       its sign-off runs.
-     - r11c's and r11i's routing, flat and clock checks and sign-off
-       groups (run record r11); the release itself is not built
-     - open
+     - r11c's arrangement is the best routed one, and release 2.0 takes it
+       with r11i's wire-length bound, its rows and L listed at their
+       figures (37.6% and 6.699 against 6.501 mm2 in r12).
+     - release 2.0 (run record r12): both levels' release runs on the
+       r11i arrangement and the RTL with both fixes
+     - closed in 2.0
    * - 27
      - The tracks across the bank field's north edge do not follow from
        the strips the plan named: a 25 um column, two 35 um channels and
@@ -429,8 +427,8 @@ count, the channel widths and the Gray buses) are not repeated here.
      - Skew across the hierarchy measured on r11c's final database with the
        clock check, as for every release.
      - clock check on r11c's final database: skew 0.709 ns, insertion
-       2.680 ns
-     - passed on r11c
+       2.680 ns; on the 2.0 top (r12): skew 0.696 ns, insertion 2.941 ns
+     - passed on r11c and in 2.0
    * - 31
      - Lane 3's 25.38 um channel has 91 tracks for 81 wires, a spare of
        11%, not 93 tracks and 15%, and no fifth is kept on the lanes.
@@ -438,15 +436,15 @@ count, the channel widths and the Gray buses) are not repeated here.
      - Figures corrected in the plan. The lane channels are those of the
        built L, which routes them without a violation; their margin stays
        below a fifth.
-     - detailed routing of release 1.1 and of r11c
+     - detailed routing of release 1.1, of r11c and of release 2.0
      - margin listed
    * - 32
      - Static IR drop on the narrower elbow was not computed.
      - low
      - Computed by sign-off on r11c's final database.
      - ``signoff run signoff/fde_top_trial.toml --only ir``: 0.458% against
-       the top's 1.0%
-     - passed on r11c
+       the top's 1.0%; the 2.0 top's release run: 0.413% (r12)
+     - passed on r11c and in 2.0
    * - 33
      - Arrangement A narrows the setback east of the notch to 20.16 um, four
        rows with the halo, and lengthens the gap under ``u_link2`` that the
@@ -455,8 +453,8 @@ count, the channel widths and the Gray buses) are not repeated here.
      - low
      - Stated in the plan. Both routed without a violation in r11c.
      - r11c's routing; its clock check gives the transmit clock 0.321 ns of
-       skew across the partitions
-     - passed on r11c
+       skew across the partitions, and the 2.0 top's 0.422 ns (r12)
+     - passed on r11c and in 2.0
    * - 34
      - The reason against core pins on two sides holds for ``u_link2``
        only; ``u_link3`` faces the elbow with its whole core side.

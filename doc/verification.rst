@@ -242,9 +242,10 @@ at which the reset fell, before they could follow it in the same time step
 Open
 ----
 
-The mutant draws below are those of run r10's release runs.
+The mutant draws below are those of run r12's release runs, the same as in
+run r10's.
 
-* The partition's ECO sign-off run drew 30 mutants over all modules and 20
+* The partition's release run drew 30 mutants over all modules and 20
   in control logic; 26 and 19 were caught or proved equivalent, as in the
   release. Five survive, the same five with the sweep's sample in the runs
   as without it: ``u_dl.u_buf.u_mark_sync.q``, ``u_ul.dfe_in_take`` and
@@ -259,7 +260,7 @@ The mutant draws below are those of run r10's release runs.
   value. The five runs from a random start did not tell them apart, and no
   run within that section's rules is expected to. The other two need a run
   that meets their conditions; none has been written.
-* The top's ECO sign-off run caught all 30 mutants over all modules and 16
+* The top's release run caught all 30 mutants over all modules and 16
   of 20 in control logic, the same four surviving as in the release:
   ``k28`` inverted in one symbol decoder of ``u_link1``, a constant bit of
   the framer's control-word case in ``u_link2``, ``u_link1.hop_valid_q``
