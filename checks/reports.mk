@@ -34,9 +34,11 @@ define run_bad_report
 endef
 
 # $(1) make target, $(2) script, $(3) reports under build/reports, $(4) excerpt
-# Each report names the checkout's commit ("-dirty" with uncommitted changes), the final DEF files
-# by their first 12 hex digits of SHA-256, and the sign-off runs that it read.
-report_source = commit $$(git describe --always --dirty --abbrev=7 2>/dev/null || echo unknown); \
+# Each report names the checkout's commit ("-dirty" with uncommitted changes outside the reports
+# themselves), the final DEF files by their first 12 hex digits of SHA-256, and the sign-off runs
+# that it read.
+report_source = commit $$(git rev-parse --short=7 HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD -- . \
+	':(exclude)$(REPORT_DOCS)' 2>/dev/null || echo -dirty); \
 	final DEF fde_link $$(sha256sum build/fde_link/6_final.def | cut -c1-12), \
 	fde_top $$(sha256sum build/fde_top/6_final.def | cut -c1-12); \
 	sign-off runs $(LINK_SIGNOFF_RUN) and $(TOP_SIGNOFF_RUN)
