@@ -204,7 +204,9 @@ outline of its own macros and channels. The flat timing reads the layout
 tool's extraction at the top, like the flow.
 
 The integration reports were written again from the 2.0 databases and the
-release runs above (``make reports reports-bad``, commit ``36de3b5``): pin
+release runs above (``make reports reports-bad``, on ``36de3b5`` and again
+at ``b895a2e``, which adds to each report a line naming its commit, the
+final DEF files by SHA-256 and the sign-off runs it read): pin
 order 4 items, Gray buses 34 at each corner, rx latency 18, clocks 12 and
 power 8, all passing, and each bad input failing where it was made to. The
 power report gives 20.66 mW in each partition and 105.3 mW at the top on
