@@ -271,12 +271,12 @@ Clean checkout and CI
 
 ``make signoff`` was started at 11:38 UTC in a fresh clone of ``36de3b5``
 (eight threads, cores 0 to 5). It was paused from 12:55 to 14:03 UTC so
-that the release runs could have its cores. Up to that point it rebuilt
-both levels as this run did: the partition's routed, ECO and final DEF
-files and the top's floorplan, grid, placement, clock tree, global route
-and routed DEF files are byte for byte this run's (comment lines aside).
-It had not ended when this record was written; its time and figures are
-not in this record.
+that the release runs could have its cores. It rebuilt both levels as this
+run did: every DEF file it wrote, up to the final DEF of each level, is byte
+for byte this run's (final DEF SHA-256 ``b7dec4935e20...`` for the
+partition and ``7fbbf281b3f2...`` for the top), and its top ECO report is
+this run's. Its sign-off runs, own checks and bench sweeps had not ended
+when this record was written; its time and figures are not in this record.
 
 CI (``bash .ci/run``) was started at 11:58 UTC in another fresh clone of
 ``36de3b5`` with an empty ``HOME``, on five cores beside the release runs,
