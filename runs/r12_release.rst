@@ -249,9 +249,9 @@ drc`` in a worktree of ``36de3b5`` whose build folder held the 2.0
 databases and no run of the partition, so that sign-off drew the
 partitions in; ``patience = 8``). The release runs, CI, the hand-off and
 the clean checkout below ran beside it, on other cores. At the time of this
-record (14:05 UTC) the decks ``extra1``, ``extra2`` and ``extra4`` had ended
-with no marker, and ``extra0``, ``extra3`` and ``extra5`` were still
-running; the deck's verdict, rule count and time are not in this record.
+record (14:47 UTC) the decks ``extra1``, ``extra2``, ``extra4``, ``extra5``
+and the well deck had ended with no marker, and ``extra0``, ``extra3`` and
+the tiled deck were still running; the deck's verdict, rule count and time are not in this record.
 An earlier start on the first 2.0 GDS was stopped when that layout was
 replaced. The release DRC runs of both levels used the kit's deck without
 its extra rules, which a release of over 10,000 cells leaves out, the top
@@ -280,10 +280,12 @@ when this record was written; its time and figures are not in this record.
 
 CI (``bash .ci/run``) was started at 11:58 UTC in another fresh clone of
 ``36de3b5`` with an empty ``HOME``, on five cores beside the release runs,
-the DRC run and the clean checkout. It had not ended when this record was written: the
-top's scan and equivalence checks read its final netlist, so CI runs the
-post-route ECO, whose three rounds at the top now take about 45 minutes on
-their own. CI is therefore well over its 30-minute aim in this release.
+the DRC run and the clean checkout. It ran to the end with exit 0 in 161
+minutes, far over its 30-minute aim: the top's scan and equivalence checks
+read its final netlist, so CI runs the post-route ECO, whose three rounds
+at the top now take about 45 minutes on their own, and this run shared the
+machine (load 11 to 16 on 15 cores) with the release runs, the DRC run and
+the clean checkout. A run on a quiet machine was not made.
 
 Open
 ----
