@@ -243,16 +243,23 @@ The top's full DRC deck with the partitions drawn in
 ----------------------------------------------------
 
 The layout changed, so the 1.1 result no longer covers it. The top's full
-deck, extra rules included, with the partitions drawn in, was started on
-the 2.0 GDS at 11:40 UTC (``signoff run signoff/fde_top.toml -j 4 --only
+deck, extra rules included, with the partitions drawn in, ran on the 2.0
+GDS from 11:40 to 15:51 UTC (``signoff run signoff/fde_top.toml -j 4 --only
 drc`` in a worktree of ``36de3b5`` whose build folder held the 2.0
 databases and no run of the partition, so that sign-off drew the
 partitions in; ``patience = 8``). The release runs, CI, the hand-off and
-the clean checkout below ran beside it, on other cores. At the time of this
-record (14:47 UTC) the decks ``extra1``, ``extra2``, ``extra4``, ``extra5``
-and the well deck had ended with no marker, and ``extra0``, ``extra3`` and
-the tiled deck were still running; the deck's verdict, rule count and time are not in this record.
-An earlier start on the first 2.0 GDS was stopped when that layout was
+the clean checkout ran beside it, on other cores (the deck's four
+processes on four cores of their own for most of the run). It ran to the
+end in 4 h 11 min and found nothing::
+
+  PASS  drc          3 of 3 items passed, 15057 s
+          note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+          note: density was not checked
+
+All 862 rules of its nine decks gave no marker. ``extra0`` was again the
+last deck to end; the others had ended by 15:24. The SRAMs stay the kit's
+black boxes and density was not checked, as in every DRC run of the
+project. An earlier start on the first 2.0 GDS was stopped when that layout was
 replaced. The release DRC runs of both levels used the kit's deck without
 its extra rules, which a release of over 10,000 cells leaves out, the top
 with the partitions (passed in their own run) and the SRAMs as black
@@ -275,8 +282,22 @@ that the release runs could have its cores. It rebuilt both levels as this
 run did: every DEF file it wrote, up to the final DEF of each level, is byte
 for byte this run's (final DEF SHA-256 ``b7dec4935e20...`` for the
 partition and ``7fbbf281b3f2...`` for the top), and its top ECO report is
-this run's. Its sign-off runs, own checks and bench sweeps had not ended
-when this record was written; its time and figures are not in this record.
+this run's. Its sign-off runs (no ``--release``) read::
+
+  SIGNOFF FAIL fde_link (not signed off): 28 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF FAIL fde_top (not signed off): 28 passed; failed: levels, record; not applicable: lock, frozen, rebuilt, faults
+
+The record check compares each run's figures with ``runs/signoff.csv`` of
+the checkout, and at ``36de3b5`` that file still held the 1.1 figures (rx
+latency 161.09 ns, a box of 8.723 mm2), since the 2.0 record runs were
+committed after it, in ``1d2b840``; the top's ``levels`` fails because the
+partition's run reads FAIL. Every other group passed, and the figures equal
+the release runs': partition setup +1.1116 ns, hold +0.0956 ns, 20.658 mW;
+top setup +0.15976 ns, hold +0.10085 ns, 105.28 mW, box 8.1932 mm2, rx
+latency 177.05 ns. The lock check found no locked copies in that clone and
+read not applicable. The release is therefore ``abcfcaf``, the design
+files of ``36de3b5`` with the record of its runs; a clean checkout of
+``abcfcaf`` was not run in this session. @CLEANREST@
 
 CI (``bash .ci/run``) was started at 11:58 UTC in another fresh clone of
 ``36de3b5`` with an empty ``HOME``, on five cores beside the release runs,
@@ -293,8 +314,8 @@ Open
 * The top's rows at 37.6% against the 62% target and its L of 6.699 mm2
   against 6.501 mm2 for its 62% outline, after four attempts (run record
   r11), listed in ``signoff/pending``.
-* The top's full DRC deck with the partitions drawn in on the 2.0 GDS, and
-  the clean checkout's ``make signoff``, had not ended (above).
+* The clean checkout's ``make signoff`` failed sign-off's record check on
+  the figures of 1.1 that its ``runs/signoff.csv`` held (above).
 * The layout tool's extraction reads long wires at a third of the
   resistance of OpenROAD's. Only the top's post-route ECO times on
   OpenROAD's extraction; placement, the clock tree and routing, and the
