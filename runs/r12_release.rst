@@ -297,7 +297,15 @@ top setup +0.15976 ns, hold +0.10085 ns, 105.28 mW, box 8.1932 mm2, rx
 latency 177.05 ns. The lock check found no locked copies in that clone and
 read not applicable. The release is therefore ``abcfcaf``, the design
 files of ``36de3b5`` with the record of its runs; a clean checkout of
-``abcfcaf`` was not run in this session. @CLEANREST@
+``abcfcaf`` was not run in this session.
+
+The rest of that ``make signoff`` passed: the floorplan, flat timing,
+clock, scan, four-state and equivalence checks with their bad cases, the
+five integration reports with theirs (each equal to the committed report
+but for the source line that ``b895a2e`` added), and the bench sweeps (the
+full reset sweep in 195 s). ``make`` ended with exit 2, from the two
+sign-off runs alone, 261 minutes after its start, of which it stood paused
+for 68 minutes and shared the machine for the rest.
 
 CI (``bash .ci/run``) was started at 11:58 UTC in another fresh clone of
 ``36de3b5`` with an empty ``HOME``, on five cores beside the release runs,
