@@ -92,7 +92,8 @@
       "+test=tx_phase",
       "+test=registers +verilator+rand+reset+2",
       "+test=limits +verilator+rand+reset+2",
-      "+test=reset_sweep +verilator+rand+reset+2"
+      "+test=reset_sweep +verilator+rand+reset+2",
+      "+test=uplink_start"
     ],
     "instance": "dut.u_link0"
   },

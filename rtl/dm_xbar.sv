@@ -17,6 +17,7 @@ module dm_xbar
   input  logic [LINKS-1:0] dl_rd_hop,
   input  logic [LINKS-1:0][1:0] dl_rd_hop_link,
   input  logic [LINKS-1:0][CTX_BITS-1:0] dl_rd_hop_ctx,
+  input  logic [LINKS-1:0][1:0] dl_rd_hop_mark,
   output logic [LINKS-1:0] tmg_dl_slot,
 
   // UPLINK PORTS OF THE LINKS
@@ -33,6 +34,7 @@ module dm_xbar
   output logic [1:0] pair_hop_valid,
   output logic [1:0][1:0] pair_hop_link,
   output logic [1:0][CTX_BITS-1:0] pair_hop_ctx,
+  output logic [1:0][1:0] pair_hop_mark,
   output logic [1:0][SAMPLE_BITS-1:0] pair_sample
 );
 
@@ -190,6 +192,7 @@ module dm_xbar
     logic [TAG_BITS-1:0] read_tag;
     logic [1:0] read_hop_link;
     logic [CTX_BITS-1:0] read_hop_ctx;
+    logic [1:0] read_hop_mark;
     logic data_odd;
     logic read_clk;
     logic pair_clk;
@@ -198,6 +201,7 @@ module dm_xbar
     logic [TAG_BITS-1:0] tag;
     logic [1:0] hop_link;
     logic [CTX_BITS-1:0] hop_ctx;
+    logic [1:0] hop_mark;
     logic [SAMPLE_BITS-1:0] sample;
     logic [SAMPLE_BITS-1:0] selected;
 
@@ -228,10 +232,12 @@ module dm_xbar
         read_tag <= '0;
         read_hop_link <= '0;
         read_hop_ctx <= '0;
+        read_hop_mark <= '0;
       end else begin
         read_tag <= slot_odd ? dl_rd_tag[ODD] : dl_rd_tag[EVEN];
         read_hop_link <= slot_odd ? dl_rd_hop_link[ODD] : dl_rd_hop_link[EVEN];
         read_hop_ctx <= slot_odd ? dl_rd_hop_ctx[ODD] : dl_rd_hop_ctx[EVEN];
+        read_hop_mark <= slot_odd ? dl_rd_hop_mark[ODD] : dl_rd_hop_mark[EVEN];
       end
     end
 
@@ -263,11 +269,13 @@ module dm_xbar
         tag <= '0;
         hop_link <= '0;
         hop_ctx <= '0;
+        hop_mark <= '0;
       end else begin
         sample <= selected;
         tag <= read_tag;
         hop_link <= read_hop_link;
         hop_ctx <= read_hop_ctx;
+        hop_mark <= read_hop_mark;
       end
     end
 
@@ -276,6 +284,7 @@ module dm_xbar
     assign pair_tag[q] = tag;
     assign pair_hop_link[q] = hop_link;
     assign pair_hop_ctx[q] = hop_ctx;
+    assign pair_hop_mark[q] = hop_mark;
     assign pair_sample[q] = sample;
   end
 

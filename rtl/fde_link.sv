@@ -44,6 +44,7 @@ module fde_link
   output logic dl_rd_hop,
   output logic [1:0] dl_rd_hop_link,
   output logic [CTX_BITS-1:0] dl_rd_hop_ctx,
+  output logic [1:0] dl_rd_hop_mark,
 
   // BANK 2N+1
   output logic ul_wr_en,
@@ -61,6 +62,7 @@ module fde_link
   output logic dfe_in_room,
   input  logic hop_in_valid,
   input  logic [CTX_BITS-1:0] hop_in_ctx,
+  input  logic [1:0] hop_in_mark,
   input  logic [SAMPLE_BITS-1:0] hop_in_data,
   output logic hop_in_drop
 );
@@ -85,6 +87,7 @@ module fde_link
   logic dfe_clk;
   logic hop_valid_q;
   logic [CTX_BITS-1:0] hop_ctx_q;
+  logic [1:0] hop_mark_q;
   logic [SAMPLE_BITS-1:0] hop_data_q;
   logic hop_clk;
   logic tmg_tx_hf_q;
@@ -200,9 +203,11 @@ module fde_link
   always_ff @(posedge hop_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       hop_ctx_q <= '0;
+      hop_mark_q <= '0;
       hop_data_q <= '0;
     end else begin
       hop_ctx_q <= hop_in_ctx;
+      hop_mark_q <= hop_in_mark;
       hop_data_q <= hop_in_data;
     end
   end
@@ -291,6 +296,7 @@ module fde_link
     .dl_rd_hop      (dl_rd_hop),
     .dl_rd_hop_link (dl_rd_hop_link),
     .dl_rd_hop_ctx  (dl_rd_hop_ctx),
+    .dl_rd_hop_mark (dl_rd_hop_mark),
     .comma_locked   (comma_locked),
     .in_sync        (in_sync),
     .released       (released),
@@ -321,6 +327,7 @@ module fde_link
     .dfe_data        (dfe_data_q),
     .hop_valid       (hop_valid_q),
     .hop_ctx         (hop_ctx_q),
+    .hop_mark        (hop_mark_q),
     .hop_data        (hop_data_q),
     .dfe_in_take     (dfe_in_take),
     .dfe_in_room     (dfe_in_room),

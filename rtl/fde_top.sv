@@ -148,6 +148,7 @@ module fde_top
   logic [LINKS-1:0] dl_rd_hop;
   logic [LINKS-1:0][1:0] dl_rd_hop_link;
   logic [LINKS-1:0][CTX_BITS-1:0] dl_rd_hop_ctx;
+  logic [LINKS-1:0][1:0] dl_rd_hop_mark;
   logic [LINKS-1:0] ul_wr_en;
   logic [LINKS-1:0][RING_ADDR_BITS-1:0] ul_wr_addr;
   logic [LINKS-1:0][SAMPLE_BITS-1:0] ul_wr_data;
@@ -161,6 +162,7 @@ module fde_top
   logic [LINKS-1:0] dfe_in_room;
   logic [LINKS-1:0] hop_in_valid;
   logic [LINKS-1:0][CTX_BITS-1:0] hop_in_ctx;
+  logic [LINKS-1:0][1:0] hop_in_mark;
   logic [LINKS-1:0][SAMPLE_BITS-1:0] hop_in_data;
   logic [LINKS-1:0] hop_in_drop;
 
@@ -200,6 +202,7 @@ module fde_top
     .dl_rd_hop     (dl_rd_hop[0]),
     .dl_rd_hop_link(dl_rd_hop_link[0]),
     .dl_rd_hop_ctx (dl_rd_hop_ctx[0]),
+    .dl_rd_hop_mark(dl_rd_hop_mark[0]),
     .ul_wr_en      (ul_wr_en[0]),
     .ul_wr_addr    (ul_wr_addr[0]),
     .ul_wr_data    (ul_wr_data[0]),
@@ -213,6 +216,7 @@ module fde_top
     .dfe_in_room   (dfe_in_room[0]),
     .hop_in_valid  (hop_in_valid[0]),
     .hop_in_ctx    (hop_in_ctx[0]),
+    .hop_in_mark   (hop_in_mark[0]),
     .hop_in_data   (hop_in_data[0]),
     .hop_in_drop   (hop_in_drop[0])
   );
@@ -252,6 +256,7 @@ module fde_top
     .dl_rd_hop     (dl_rd_hop[1]),
     .dl_rd_hop_link(dl_rd_hop_link[1]),
     .dl_rd_hop_ctx (dl_rd_hop_ctx[1]),
+    .dl_rd_hop_mark(dl_rd_hop_mark[1]),
     .ul_wr_en      (ul_wr_en[1]),
     .ul_wr_addr    (ul_wr_addr[1]),
     .ul_wr_data    (ul_wr_data[1]),
@@ -265,6 +270,7 @@ module fde_top
     .dfe_in_room   (dfe_in_room[1]),
     .hop_in_valid  (hop_in_valid[1]),
     .hop_in_ctx    (hop_in_ctx[1]),
+    .hop_in_mark   (hop_in_mark[1]),
     .hop_in_data   (hop_in_data[1]),
     .hop_in_drop   (hop_in_drop[1])
   );
@@ -304,6 +310,7 @@ module fde_top
     .dl_rd_hop     (dl_rd_hop[2]),
     .dl_rd_hop_link(dl_rd_hop_link[2]),
     .dl_rd_hop_ctx (dl_rd_hop_ctx[2]),
+    .dl_rd_hop_mark(dl_rd_hop_mark[2]),
     .ul_wr_en      (ul_wr_en[2]),
     .ul_wr_addr    (ul_wr_addr[2]),
     .ul_wr_data    (ul_wr_data[2]),
@@ -317,6 +324,7 @@ module fde_top
     .dfe_in_room   (dfe_in_room[2]),
     .hop_in_valid  (hop_in_valid[2]),
     .hop_in_ctx    (hop_in_ctx[2]),
+    .hop_in_mark   (hop_in_mark[2]),
     .hop_in_data   (hop_in_data[2]),
     .hop_in_drop   (hop_in_drop[2])
   );
@@ -356,6 +364,7 @@ module fde_top
     .dl_rd_hop     (dl_rd_hop[3]),
     .dl_rd_hop_link(dl_rd_hop_link[3]),
     .dl_rd_hop_ctx (dl_rd_hop_ctx[3]),
+    .dl_rd_hop_mark(dl_rd_hop_mark[3]),
     .ul_wr_en      (ul_wr_en[3]),
     .ul_wr_addr    (ul_wr_addr[3]),
     .ul_wr_data    (ul_wr_data[3]),
@@ -369,6 +378,7 @@ module fde_top
     .dfe_in_room   (dfe_in_room[3]),
     .hop_in_valid  (hop_in_valid[3]),
     .hop_in_ctx    (hop_in_ctx[3]),
+    .hop_in_mark   (hop_in_mark[3]),
     .hop_in_data   (hop_in_data[3]),
     .hop_in_drop   (hop_in_drop[3])
   );
@@ -463,6 +473,7 @@ module fde_top
   logic [1:0] pair_hop_valid;
   logic [1:0][1:0] pair_hop_link;
   logic [1:0][CTX_BITS-1:0] pair_hop_ctx;
+  logic [1:0][1:0] pair_hop_mark;
   logic [1:0][SAMPLE_BITS-1:0] pair_sample;
 
   dm_xbar u_dm_xbar (
@@ -479,6 +490,7 @@ module fde_top
     .dl_rd_hop     (dl_rd_hop),
     .dl_rd_hop_link(dl_rd_hop_link),
     .dl_rd_hop_ctx (dl_rd_hop_ctx),
+    .dl_rd_hop_mark(dl_rd_hop_mark),
     .tmg_dl_slot   (tmg_dl_slot),
     .ul_wr_en      (ul_wr_en),
     .ul_wr_addr    (ul_wr_addr),
@@ -491,6 +503,7 @@ module fde_top
     .pair_hop_valid(pair_hop_valid),
     .pair_hop_link (pair_hop_link),
     .pair_hop_ctx  (pair_hop_ctx),
+    .pair_hop_mark (pair_hop_mark),
     .pair_sample   (pair_sample)
   );
 
@@ -534,9 +547,11 @@ module fde_top
     .pair_valid  (pair_hop_valid),
     .pair_link   (pair_hop_link),
     .pair_ctx    (pair_hop_ctx),
+    .pair_mark   (pair_hop_mark),
     .pair_sample (pair_sample),
     .hop_in_valid(hop_in_valid),
     .hop_in_ctx  (hop_in_ctx),
+    .hop_in_mark (hop_in_mark),
     .hop_in_data (hop_in_data),
     .hop_in_drop (hop_in_drop),
     .reg_write   (hop_write),

@@ -32,6 +32,7 @@ module link_dl
   output logic dl_rd_hop,
   output logic [1:0] dl_rd_hop_link,
   output logic [CTX_BITS-1:0] dl_rd_hop_ctx,
+  output logic [1:0] dl_rd_hop_mark,       // 0 first slot of the container, 1 first since the start
 
   // STATUS
   output logic comma_locked,
@@ -203,28 +204,35 @@ module link_dl
   logic [CONTEXTS-1:0] claim_word;
   logic [CONTEXTS-1:0] claim_last;
   logic [CONTEXTS-1:0] run;
+  logic [CONTEXTS-1:0] take;
   logic [CONTEXTS-1:0] ready;
   logic [CONTEXTS-1:0] primed;
   logic [CONTEXTS-1:0] advance;
   logic [RING_ADDR_BITS-1:0] wr_offset [CONTEXTS];
   logic [RING_ADDR_BITS-1:0] rd_offset [CONTEXTS];
+  logic [CONTEXTS-1:0] read_first;
+  logic [CONTEXTS-1:0] read_restart;
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_ctx
     rx_ctx u_ctx (
-      .core_clk  (core_clk),
-      .core_rst_n(core_rst_n),
-      .scan_en   (scan_en),
-      .cfg       (dl_cfg[c]),
-      .released  (released),
-      .slot      (word_index),
-      .advance   (advance[c]),
-      .claim     (claim_word[c]),
-      .claim_last(claim_last[c]),
-      .run       (run[c]),
-      .ready     (ready[c]),
-      .primed    (primed[c]),
-      .wr_offset (wr_offset[c]),
-      .rd_offset (rd_offset[c])
+      .core_clk    (core_clk),
+      .core_rst_n  (core_rst_n),
+      .scan_en     (scan_en),
+      .cfg         (dl_cfg[c]),
+      .released    (released),
+      .word_valid  (word_valid),
+      .slot        (word_index),
+      .advance     (advance[c]),
+      .claim       (claim_word[c]),
+      .claim_last  (claim_last[c]),
+      .run         (run[c]),
+      .take        (take[c]),
+      .ready       (ready[c]),
+      .primed      (primed[c]),
+      .wr_offset   (wr_offset[c]),
+      .rd_offset   (rd_offset[c]),
+      .read_first  (read_first[c]),
+      .read_restart(read_restart[c])
     );
   end
 
@@ -243,7 +251,7 @@ module link_dl
     .word_index  (word_index),
     .claim_word  (claim_word),
     .claim_last  (claim_last),
-    .run         (run),
+    .take        (take),
     .sample_valid(sample_valid),
     .sample      (sample),
     .sample_ctx  (sample_ctx)
@@ -276,6 +284,20 @@ module link_dl
     .dl_rd_hop_ctx  (dl_rd_hop_ctx),
     .ev_ctx_overflow(ev_ctx_overflow)
   );
+
+  // HOP MARKS
+  // Taken at the edge that issues the read, so they stay beside dl_rd_hop_ctx.
+  logic [CONTEXTS-1:0] reading;
+
+  assign reading = advance & primed;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      dl_rd_hop_mark <= '0;
+    end else if (reading != '0) begin
+      dl_rd_hop_mark <= {(reading & read_restart) != '0, (reading & read_first) != '0};
+    end
+  end
 
   // RECEIVE EVENTS
   // Events born in rx_clk cross as toggles. The toggles are cleared while the

@@ -19,6 +19,7 @@ module link_ul
   input  logic [SAMPLE_BITS-1:0] dfe_data,
   input  logic hop_valid,
   input  logic [CTX_BITS-1:0] hop_ctx,
+  input  logic [1:0] hop_mark,                  // 0 first slot of the source container, 1 source restarted
   input  logic [SAMPLE_BITS-1:0] hop_data,
   output logic dfe_in_take,
   output logic dfe_in_room,
@@ -55,6 +56,7 @@ module link_ul
   logic core_active;
   logic tx_active;
   logic [CONTEXTS-1:0] live;
+  logic paced;
   logic [CONTEXTS-1:0] dfe_owned;
   logic [CONTEXTS-1:0] hop_owned;
   logic [CONTEXTS-1:0] room;
@@ -71,6 +73,7 @@ module link_ul
   logic [CONTEXTS-1:0] ctx_overflow;
   logic [RING_ADDR_BITS-1:0] ring_base [CONTEXTS];
   logic [CONTEXTS-1:0] owner;
+  logic [CONTEXTS-1:0] owner_first;
   logic rd_valid;
   logic [SAMPLE_BITS-1:0] rd_sample;
   logic buf_write;
@@ -101,13 +104,14 @@ module link_ul
       .core_rst_n (core_rst_n),
       .scan_en    (scan_en),
       .cfg        (ul_cfg[c]),
-      .tx_run     (tx_aligned),
+      .tx_run     (paced),
       .live       (live[c]),
       .dfe_valid  (dfe_valid),
       .dfe_tag    (dfe_tag),
       .dfe_data   (dfe_data),
       .hop_valid  (hop_valid),
       .hop_ctx    (hop_ctx),
+      .hop_mark   (hop_mark),
       .hop_data   (hop_data),
       .dfe_owned  (dfe_owned[c]),
       .hop_owned  (hop_owned[c]),
@@ -120,6 +124,7 @@ module link_ul
       .started    (started[c]),
       .ring_empty (ring_empty[c]),
       .rd_offset  (rd_offset[c]),
+      .slot_first (owner_first[c]),
       .rd_grant   (rd_grant[c]),
       .rd_miss    (rd_miss[c]),
       .ev_overflow(ctx_overflow[c])
@@ -174,22 +179,24 @@ module link_ul
 
   // MAPPER
   tx_map u_map (
-    .core_clk  (core_clk),
-    .core_rst_n(core_rst_n),
-    .scan_en   (scan_en),
-    .run       (core_active),
-    .tx_fill   (tx_fill),
-    .tx_aligned(tx_aligned),
-    .cfg       (ul_cfg),
-    .live      (live),
-    .owner     (owner),
-    .rd_valid  (rd_valid),
-    .rd_sample (rd_sample),
-    .buf_rptr  (buf_rptr),
-    .buf_write (buf_write),
-    .buf_data  (buf_data),
-    .mark_load (mark_load),
-    .mark_addr (mark_addr)
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .scan_en    (scan_en),
+    .run        (core_active),
+    .tx_fill    (tx_fill),
+    .tx_aligned (tx_aligned),
+    .cfg        (ul_cfg),
+    .live       (live),
+    .paced      (paced),
+    .owner      (owner),
+    .owner_first(owner_first),
+    .rd_valid   (rd_valid),
+    .rd_sample  (rd_sample),
+    .buf_rptr   (buf_rptr),
+    .buf_write  (buf_write),
+    .buf_data   (buf_data),
+    .mark_load  (mark_load),
+    .mark_addr  (mark_addr)
   );
 
   // TRANSMIT BUFFER

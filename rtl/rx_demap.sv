@@ -11,7 +11,7 @@ module rx_demap
   input  logic [3:0] word_index,
   input  logic [CONTEXTS-1:0] claim_word,      // contexts covering the slot that ends in the word
   input  logic [CONTEXTS-1:0] claim_last,      // contexts covering slot 15
-  input  logic [CONTEXTS-1:0] run,
+  input  logic [CONTEXTS-1:0] take,            // the context writes this slot's sample
   output logic sample_valid,
   output logic [SAMPLE_BITS-1:0] sample,
   output logic [CTX_BITS-1:0] sample_ctx
@@ -19,7 +19,7 @@ module rx_demap
 
   // SLOT OWNERS
   // The lowest-numbered enabled context that covers a slot owns it. Samples
-  // of an owner that does not run are dropped here.
+  // of an owner that does not take them are dropped here.
   logic keep_word;
   logic keep_last;
   logic [CTX_BITS-1:0] owner_word;
@@ -32,11 +32,11 @@ module rx_demap
     owner_last = '0;
     for (int c = CONTEXTS - 1; c >= 0; c--) begin
       if (claim_word[c]) begin
-        keep_word = run[c];
+        keep_word = take[c];
         owner_word = CTX_BITS'(c);
       end
       if (claim_last[c]) begin
-        keep_last = run[c];
+        keep_last = take[c];
         owner_last = CTX_BITS'(c);
       end
     end

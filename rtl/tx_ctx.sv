@@ -10,7 +10,7 @@ module tx_ctx
 
   // SETTINGS
   input  ctx_cfg_t cfg,
-  input  logic tx_run,                          // transmit side aligned
+  input  logic tx_run,                          // mapper aligned and at the line rate
   output logic live,                            // enabled with usable settings
 
   // SAMPLE INPUTS
@@ -19,6 +19,7 @@ module tx_ctx
   input  logic [SAMPLE_BITS-1:0] dfe_data,
   input  logic hop_valid,
   input  logic [CTX_BITS-1:0] hop_ctx,
+  input  logic [1:0] hop_mark,                  // 0 first slot of the source container, 1 source restarted
   input  logic [SAMPLE_BITS-1:0] hop_data,
   output logic dfe_owned,
   output logic hop_owned,
@@ -35,6 +36,7 @@ module tx_ctx
   output logic started,
   output logic ring_empty,
   output logic [RING_ADDR_BITS-1:0] rd_offset,
+  input  logic slot_first,                      // the owned slot is the first of the container
   input  logic rd_grant,
   input  logic rd_miss,
 
@@ -48,6 +50,11 @@ module tx_ctx
   logic run;
   logic run_q;
   logic restart;
+  logic resume;
+  logic drain;
+  logic rebase;
+  logic accept;
+  logic gathered_q;
   logic dfe_hit;
   logic hop_hit;
   logic arrive;
@@ -56,6 +63,7 @@ module tx_ctx
   logic [SAMPLE_BITS-1:0] sample_in;
   logic [DEPTH-1:0][SAMPLE_BITS-1:0] entry;
   logic [2:0] wr_ptr;
+  logic [2:0] entry_in;
   logic [2:0] rd_ptr;
   logic [3:0] count;
   logic [3:0] count_next;
@@ -65,6 +73,8 @@ module tx_ctx
   logic [9:0] fill;
   logic [9:0] fill_next;
   logic ring_clk;
+  logic primed_q;                               // the ring held DELAY samples
+  logic reading_q;
 
   // SETTINGS CHECK
   assign settings_ok = cfg.count != 5'd0
@@ -91,9 +101,33 @@ module tx_ctx
   assign hop_hit = hop_valid && live && cfg.to_hop && hop_ctx == CTX_BITS'(INDEX);
   assign dfe_owned = dfe_hit;
   assign hop_owned = hop_hit;
-  assign arrive = run & (dfe_hit | hop_hit);
+
+  // HOP CONTAINERS
+  // A hop-fed ring holds whole source containers, so its count starts at the first slot of one.
+  // The first sample after a restart of the source starts the count afresh, as after an enable,
+  // because the source's gap would otherwise shorten the delay for good. An underflow drops what
+  // is left, so the count again starts at a container.
+  assign resume = run & hop_hit & hop_mark[1];
+  assign drain = rd_miss & cfg.to_hop;
+  assign rebase = resume | drain;
+  assign accept = !cfg.to_hop || hop_mark[0] || (gathered_q && !drain);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      gathered_q <= 1'b0;
+    end else if (restart) begin
+      gathered_q <= 1'b0;
+    end else if (rebase) begin
+      gathered_q <= push;
+    end else if (push) begin
+      gathered_q <= 1'b1;
+    end
+  end
+
+  assign arrive = run & (dfe_hit | hop_hit) & accept;
   assign fifo_full = count == 4'd8;
-  assign push = arrive & !fifo_full;
+  assign push = arrive & (!fifo_full | rebase);
+  assign entry_in = rebase ? 3'd0 : wr_ptr;
   assign sample_in = cfg.to_hop ? hop_data : dfe_data;
 
   // Room looks at the count after this edge, which keeps the samples that the
@@ -118,7 +152,7 @@ module tx_ctx
 
     clk_gate u_gate (
       .clk    (core_clk),
-      .enable (push && wr_ptr == 3'(i)),
+      .enable (push && entry_in == 3'(i)),
       .scan_en(scan_en),
       .gclk   (entry_clk)
     );
@@ -137,7 +171,7 @@ module tx_ctx
   // FIFO POINTERS
   clk_gate u_fifo_gate (
     .clk    (core_clk),
-    .enable (push | wr_grant | restart),
+    .enable (push | wr_grant | restart | rebase),
     .scan_en(scan_en),
     .gclk   (fifo_clk)
   );
@@ -151,6 +185,10 @@ module tx_ctx
       wr_ptr <= '0;
       rd_ptr <= '0;
       count <= '0;
+    end else if (rebase) begin
+      wr_ptr <= 3'(push);
+      rd_ptr <= '0;
+      count <= count_next;
     end else begin
       wr_ptr <= wr_ptr + 3'(push);
       rd_ptr <= rd_ptr + 3'(wr_grant);
@@ -158,7 +196,7 @@ module tx_ctx
     end
   end
 
-  assign count_next = count + 4'(push) - 4'(wr_grant);
+  assign count_next = rebase ? 4'(push) : count + 4'(push) - 4'(wr_grant);
 
   // The request comes from the count after this edge, so the arbiter starts from a flop.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -188,7 +226,7 @@ module tx_ctx
 
   clk_gate u_ring_gate (
     .clk    (core_clk),
-    .enable (write_ok | rd_grant | rd_miss | restart),
+    .enable (write_ok | rd_grant | rd_miss | restart | rebase),
     .scan_en(scan_en),
     .gclk   (ring_clk)
   );
@@ -198,12 +236,12 @@ module tx_ctx
       fill <= '0;
       wr_offset <= '0;
       rd_offset <= '0;
-      started <= 1'b0;
-    end else if (restart) begin
+      primed_q <= 1'b0;
+    end else if (restart || rebase) begin
       fill <= '0;
       wr_offset <= '0;
       rd_offset <= '0;
-      started <= 1'b0;
+      primed_q <= 1'b0;
     end else begin
       fill <= fill_next;
       if (write_ok) begin
@@ -212,11 +250,26 @@ module tx_ctx
       if (rd_grant) begin
         rd_offset <= (rd_offset == cfg.len_m1) ? '0 : rd_offset + 1'b1;
       end
-      started <= (started & !rd_miss) | (write_ok && fill + 1'b1 == {1'b0, cfg.delay});
+      primed_q <= (primed_q & !rd_miss) | (write_ok && fill + 1'b1 == {1'b0, cfg.delay});
     end
   end
 
+  // READ START
+  // A hop-fed context starts its reads at the first slot of its container, so that slot k of
+  // the source container leaves in slot k.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      reading_q <= 1'b0;
+    end else if (restart || rebase || rd_miss) begin
+      reading_q <= 1'b0;
+    end else if (primed_q && slot_first) begin
+      reading_q <= 1'b1;
+    end
+  end
+
+  assign started = primed_q && (!cfg.to_hop || reading_q || slot_first);
+
   // EVENTS
-  assign ev_overflow = (arrive & fifo_full) | (wr_grant & ring_full);
+  assign ev_overflow = (arrive & !push) | (wr_grant & ring_full);
 
 endmodule

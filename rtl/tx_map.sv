@@ -12,9 +12,11 @@ module tx_map
   input  logic tx_aligned,
   input  ctx_cfg_t cfg [CONTEXTS],
   input  logic [CONTEXTS-1:0] live,
+  output logic paced,                           // aligned, and the buffer has reached its fill
 
   // RING READS
   output logic [CONTEXTS-1:0] owner,
+  output logic [CONTEXTS-1:0] owner_first,      // and the slot is the first of the container
   input  logic rd_valid,
   input  logic [SAMPLE_BITS-1:0] rd_sample,
 
@@ -38,6 +40,7 @@ module tx_map
   logic [7:0] frame_q;
   logic [CONTEXTS-1:0] covers;
   logic [CONTEXTS-1:0] first_owner;
+  logic [CONTEXTS-1:0] at_first;
   logic [STAGES-1:0] valid_q;                   // slot issued one to six cycles before
   logic [3:0] slot_pipe_q [STAGES];
   logic [SAMPLE_BITS-1:0] sample;
@@ -95,6 +98,20 @@ module tx_map
     end
   end
 
+  // LINE RATE
+  // A strobe can align the framer before the buffer holds TX_FILL words, and the mapper then
+  // catches up at the core rate. The contexts start only once the fill is reached, so that each
+  // ring is read once per basic frame and the delay through the buffer is TX_FILL words.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      paced <= 1'b0;
+    end else if (!run || !tx_aligned) begin
+      paced <= 1'b0;
+    end else if (!issue) begin
+      paced <= 1'b1;
+    end
+  end
+
   // The mark toggles when slot 0 is issued, eight cycles before the pointer that
   // shows its word is published, so the framer learns of a mark before it can
   // read past it.
@@ -107,6 +124,7 @@ module tx_map
       covers[c] = live[c]
                && slot_q >= cfg[c].first
                && {1'b0, slot_q} < {1'b0, cfg[c].first} + cfg[c].count;
+      at_first[c] = slot_q == cfg[c].first;
     end
   end
 
@@ -115,8 +133,10 @@ module tx_map
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       owner <= '0;
+      owner_first <= '0;
     end else begin
       owner <= issue ? first_owner : '0;
+      owner_first <= issue ? first_owner & at_first : '0;
     end
   end
 

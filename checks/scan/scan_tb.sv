@@ -115,6 +115,7 @@ module scan_tb;
     .dl_rd_hop   (),
     .dl_rd_hop_link(),
     .dl_rd_hop_ctx(),
+    .dl_rd_hop_mark(),
     .ul_wr_en    (),
     .ul_wr_addr  (),
     .ul_wr_data  (),
@@ -128,6 +129,7 @@ module scan_tb;
     .dfe_in_room (),
     .hop_in_valid(1'b0),
     .hop_in_ctx  (4'h0),
+    .hop_in_mark (2'h0),
     .hop_in_data (30'h0),
     .hop_in_drop ()
   );
