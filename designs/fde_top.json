@@ -128,7 +128,9 @@
       "+test=registers +verilator+rand+reset+2",
       "+test=limits +verilator+rand+reset+2",
       "+test=reset_sweep +verilator+rand+reset+2",
-      "+test=uplink_start"
+      "+test=uplink_start",
+      "+test=rx_arming",
+      "+test=tx_realign"
     ]
   },
   "spec": "doc/plan.rst",

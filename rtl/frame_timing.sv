@@ -138,13 +138,16 @@ module frame_timing
   always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       event_toggle <= 1'b0;
-      event_align <= 1'b0;
-      event_bfn <= '0;
     end else begin
       event_toggle <= ~event_toggle;
-      event_align <= align & rearm;
-      event_bfn <= align ? 12'd0 : bfn_next;
     end
+  end
+
+  // The held data has no reset. A core reset that follows a pulse closely can
+  // still let transmit timing take that pulse, with the data written for it.
+  always_ff @(posedge event_clk) begin
+    event_align <= align & rearm;
+    event_bfn <= align ? 12'd0 : bfn_next;
   end
 
   // CROSSING BACK FROM TX_CLK
@@ -164,7 +167,9 @@ module frame_timing
     .q    (tx_run)
   );
 
-  sync_bit u_off_sync (
+  sync_bit #(
+    .TOGGLE(1'b1)
+  ) u_off_sync (
     .clk  (clk),
     .rst_n(rst_n),
     .d    (tx_off_toggle),

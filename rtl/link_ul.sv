@@ -91,6 +91,7 @@ module link_ul
   logic framer_aligned;
   logic framer_underflow;
   logic underflow_toggle_q;
+  logic tx_up;
   logic underflow_toggle_sync;
   logic underflow_toggle_late;
   logic underflow_toggle_prev;
@@ -254,9 +255,9 @@ module link_ul
   );
 
   // TRANSMIT STATUS INTO CORE
-  // The underflow toggle is compared one stage after its synchronizer. A
-  // transmit reset clears the toggle and the transmit half together, and the
-  // extra stage lets core_active fall before the cleared toggle arrives.
+  // A transmit reset clears the underflow toggle, and the cleared toggle can
+  // arrive an edge before the reset. The edge is compared one stage after the
+  // synchronizer, where tx_up, the transmit reset in two stages, masks it.
   sync_bit u_aligned_sync (
     .clk  (core_clk),
     .rst_n(core_rst_n),
@@ -272,7 +273,16 @@ module link_ul
     end
   end
 
-  sync_bit u_underflow_sync (
+  sync_bit u_tx_up (
+    .clk  (core_clk),
+    .rst_n(core_rst_n),
+    .d    (tx_rst_n),
+    .q    (tx_up)
+  );
+
+  sync_bit #(
+    .TOGGLE(1'b1)
+  ) u_underflow_sync (
     .clk  (core_clk),
     .rst_n(core_rst_n),
     .d    (underflow_toggle_q),
@@ -289,6 +299,6 @@ module link_ul
     end
   end
 
-  assign ev_tx_underflow = core_active & (underflow_toggle_late ^ underflow_toggle_prev);
+  assign ev_tx_underflow = core_active & tx_up & (underflow_toggle_late ^ underflow_toggle_prev);
 
 endmodule

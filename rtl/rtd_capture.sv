@@ -40,6 +40,7 @@ module rtd_capture
   logic [11:0] stamp_q;
   logic stamp_clk;
   logic stamp_toggle_q;
+  logic tx_up;
   logic stamp_toggle_sync;
   logic stamp_toggle_late;
   logic stamp_toggle_prev;
@@ -63,7 +64,9 @@ module rtd_capture
     .q    (rx_up)
   );
 
-  sync_bit u_rx_toggle_sync (
+  sync_bit #(
+    .TOGGLE(1'b1)
+  ) u_rx_toggle_sync (
     .clk  (tx_clk),
     .rst_n(tx_rst_n),
     .d    (rx_toggle_q),
@@ -97,23 +100,39 @@ module rtd_capture
 
   always_ff @(posedge stamp_clk or negedge tx_rst_n) begin
     if (!tx_rst_n) begin
-      stamp_q <= '0;
       stamp_toggle_q <= 1'b0;
     end else begin
-      stamp_q <= tx_word_index - OFFSET;
       stamp_toggle_q <= !stamp_toggle_q;
     end
   end
 
+  // The stamp has no reset. A transmit reset that follows a stamp closely can
+  // still let the core take it, and the core must then load the stamp itself.
+  always_ff @(posedge stamp_clk) begin
+    stamp_q <= tx_word_index - OFFSET;
+  end
+
   // CORE COPY
-  sync_bit u_stamp_toggle_sync (
+  // A transmit reset clears the toggle, and the cleared toggle can arrive an
+  // edge before the reset. The edge is compared one stage after the
+  // synchronizer, where tx_up, the transmit reset in two stages, masks it.
+  // tx_run covers the release of the core side.
+  sync_bit u_tx_up (
+    .clk  (core_clk),
+    .rst_n(core_rst_n),
+    .d    (tx_rst_n),
+    .q    (tx_up)
+  );
+
+  sync_bit #(
+    .TOGGLE(1'b1)
+  ) u_stamp_toggle_sync (
     .clk  (core_clk),
     .rst_n(core_rst_n),
     .d    (stamp_toggle_q),
     .q    (stamp_toggle_sync)
   );
 
-  // Compared one stage late, so tx_run falls before a toggle cleared by a transmit reset arrives.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       stamp_toggle_late <= 1'b0;
@@ -124,7 +143,7 @@ module rtd_capture
     end
   end
 
-  assign stamp_event = tx_run & (stamp_toggle_late ^ stamp_toggle_prev);
+  assign stamp_event = tx_run & tx_up & (stamp_toggle_late ^ stamp_toggle_prev);
 
   clk_gate u_rtd_gate (
     .clk    (core_clk),

@@ -114,16 +114,12 @@ module rx_buf
     .gclk   (held_clk)
   );
 
-  always_ff @(posedge held_clk or negedge rx_rst_n) begin
-    if (!rx_rst_n) begin
-      held_ptr <= '0;
-      held_hfn <= '0;
-      held_bfn <= '0;
-    end else begin
-      held_ptr <= wptr;
-      held_hfn <= wr_hfn;
-      held_bfn <= wr_bfn;
-    end
+  // The held words have no reset. A receive reset that closely follows a mark
+  // can still let the core take that mark, which must then find its own words.
+  always_ff @(posedge held_clk) begin
+    held_ptr <= wptr;
+    held_hfn <= wr_hfn;
+    held_bfn <= wr_bfn;
   end
 
   // SYNCHRONIZERS
@@ -143,7 +139,9 @@ module rx_buf
     .q    (rgray_rx)
   );
 
-  sync_bit u_mark_sync (
+  sync_bit #(
+    .TOGGLE(1'b1)
+  ) u_mark_sync (
     .clk  (core_clk),
     .rst_n(core_rst_n),
     .d    (mark_toggle),
@@ -151,21 +149,24 @@ module rx_buf
   );
 
   // MARK CAPTURE
-  // The toggle can fall a cycle before the receive reset is seen here. The
-  // false mark that this takes is harmless, because the flush follows in the
-  // next cycle and no event depends on a mark.
+  // A receive reset clears the toggle, and the cleared toggle can arrive an
+  // edge before rx_reset_seen does. The edge is therefore taken one stage
+  // after the synchronizer, where rx_reset_seen already masks it.
+  logic mark_late;
   logic mark_prev;
   logic mark_take;
   logic mark_clk;
   logic [8:0] mark_ptr;
 
-  assign mark_take = (mark_sync ^ mark_prev) && !rx_reset_seen;
+  assign mark_take = (mark_late ^ mark_prev) && !rx_reset_seen;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      mark_late <= 1'b0;
       mark_prev <= 1'b0;
     end else begin
-      mark_prev <= mark_sync;
+      mark_late <= mark_sync;
+      mark_prev <= mark_late;
     end
   end
 
@@ -226,6 +227,9 @@ module rx_buf
   end
 
   // DESKEW COUNT
+  // The count starts at a strobe that finds the link unreleased and not
+  // counting, and runs to its end through any later strobe. A deskew of a
+  // hyperframe or more therefore arms after one or more strobes have passed.
   logic waiting;
   logic arm;
   logic count_clk;
@@ -243,10 +247,10 @@ module rx_buf
   always_ff @(posedge count_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       count <= '0;
-    end else if (tmg_hf) begin
-      count <= rx_deskew;
-    end else begin
+    end else if (waiting) begin
       count <= count - 14'd1;
+    end else begin
+      count <= rx_deskew;
     end
   end
 
@@ -255,17 +259,17 @@ module rx_buf
       waiting <= 1'b0;
     end else if (flush) begin
       waiting <= 1'b0;
-    end else if (tmg_hf) begin
-      waiting <= !released;
     end else if (arm) begin
       waiting <= 1'b0;
+    end else if (tmg_hf && !released) begin
+      waiting <= 1'b1;
     end
   end
 
   // RELEASE
-  // The mark is taken a cycle after its word is visible, so a fresh mark is
+  // The mark is taken two cycles after its word is visible, so a fresh mark is
   // readable at arming and the link never waits once armed. Arming needs the
-  // link unreleased at the strobe.
+  // link unreleased at the strobe that starts the count.
   logic release_now;
 
   assign release_now = arm && readable;

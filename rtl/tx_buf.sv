@@ -49,7 +49,9 @@ module tx_buf
   logic rd_data_clk;
   logic [31:0] b_data;
   logic mark_toggle_sync;
+  logic mark_toggle_late;
   logic mark_toggle_prev;
+  logic tx_live;
   logic mark_event;
   logic [PTR_BITS-1:0] mark_q;
   logic mark_capture_clk;
@@ -136,12 +138,16 @@ module tx_buf
 
   always_ff @(posedge mark_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      mark_held_q <= '0;
       mark_toggle_q <= 1'b0;
     end else begin
-      mark_held_q <= mark_addr;
       mark_toggle_q <= !mark_toggle_q;
     end
+  end
+
+  // The held mark has no reset. A core reset that follows a mark closely can
+  // still let the transmit side take that mark, which must then find its address.
+  always_ff @(posedge mark_clk) begin
+    mark_held_q <= mark_addr;
   end
 
   // READ POINTER IN CORE
@@ -222,9 +228,13 @@ module tx_buf
   end
 
   // TRANSMIT MARK
-  // The edge detector only looks while the transmit half runs, which starts a
-  // cycle after the synchronizers have settled, so a release is never a mark.
-  sync_bit u_mark_sync (
+  // A core reset clears the toggle, and the cleared toggle can arrive an edge
+  // before the reset. The edge is therefore compared one stage after the
+  // synchronizer, where core_up already masks it. tx_live, one stage after
+  // tx_active, keeps the settling after a transmit reset from being a mark.
+  sync_bit #(
+    .TOGGLE(1'b1)
+  ) u_mark_sync (
     .clk  (tx_clk),
     .rst_n(tx_rst_n),
     .d    (mark_toggle_q),
@@ -233,13 +243,17 @@ module tx_buf
 
   always_ff @(posedge tx_clk or negedge tx_rst_n) begin
     if (!tx_rst_n) begin
+      mark_toggle_late <= 1'b0;
       mark_toggle_prev <= 1'b0;
+      tx_live <= 1'b0;
     end else begin
-      mark_toggle_prev <= mark_toggle_sync;
+      mark_toggle_late <= mark_toggle_sync;
+      mark_toggle_prev <= mark_toggle_late;
+      tx_live <= tx_active;
     end
   end
 
-  assign mark_event = tx_active & (mark_toggle_sync ^ mark_toggle_prev);
+  assign mark_event = core_up & tx_live & (mark_toggle_late ^ mark_toggle_prev);
 
   clk_gate u_mark_capture_gate (
     .clk    (tx_clk),

@@ -49,6 +49,9 @@ module tx_framer
   logic iq_stage2_q;
   control_t control_stage1_q;
   control_t control_stage2_q;
+  logic number_slot;
+  logic [7:0] number;
+  logic [7:0] number_q;
   logic [31:0] control_word;
 
   // WORD COUNT
@@ -79,6 +82,28 @@ module tx_framer
         8'd192: control = CW_BFN_HIGH;
         default: control = CW_ZERO;
       endcase
+    end
+  end
+
+  // FRAME NUMBERS
+  // The number byte is taken when its control word is chosen, so a strobe that
+  // realigns the count in the two cycles before the word leaves cannot put the
+  // next hyperframe's numbers into it. Number words are 1,024 words apart.
+  assign number_slot = control == CW_HFN || control == CW_BFN_LOW || control == CW_BFN_HIGH;
+
+  always_comb begin
+    unique case (control)
+      CW_HFN: number = hfn;
+      CW_BFN_LOW: number = bfn[7:0];
+      default: number = {4'd0, bfn[11:8]};
+    endcase
+  end
+
+  always_ff @(posedge tx_clk or negedge tx_rst_n) begin
+    if (!tx_rst_n) begin
+      number_q <= '0;
+    end else if (number_slot) begin
+      number_q <= number;
     end
   end
 
@@ -121,9 +146,7 @@ module tx_framer
   always_comb begin
     unique case (control_stage2_q)
       CW_SYNC: control_word = {D16_2, D16_2, D16_2, K28_5};
-      CW_HFN: control_word = {24'd0, hfn};
-      CW_BFN_LOW: control_word = {24'd0, bfn[7:0]};
-      CW_BFN_HIGH: control_word = {28'd0, bfn[11:8]};
+      CW_HFN, CW_BFN_LOW, CW_BFN_HIGH: control_word = {24'd0, number_q};
       default: control_word = '0;
     endcase
   end

@@ -38,7 +38,9 @@ module tx_timing
     .q    (core_run)
   );
 
-  sync_bit u_toggle_sync (
+  sync_bit #(
+    .TOGGLE(1'b1)
+  ) u_toggle_sync (
     .clk  (clk),
     .rst_n(rst_n),
     .d    (event_toggle),

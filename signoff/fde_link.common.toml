@@ -163,6 +163,11 @@ from = ["u_dl.u_align.locked", "u_dl.u_frame.in_sync", "u_ul.u_framer.aligned", 
 reason = "status levels that change at most once per hyperframe"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_rst.held"]
+reason = "the transmit reset of the transmit domain, a level that the core side takes in two stages to drop the edges of the transmit toggles that the reset clears"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_dl.u_buf.held_ptr", "u_dl.u_buf.held_hfn", "u_dl.u_buf.held_bfn", "u_ul.u_buf.mark_held_q", "u_rtd.stamp_q"]
 reason = "held words that the receiving side loads only after their toggle has passed a synchronizer"
