@@ -138,11 +138,12 @@ set clock_max_skew 0.40   ;# ns, within a level
 # The banks' read clocks lead the pair and uplink return registers, because the read from
 # B_CLK through the pair select leaves about 0.2 ns of the cycle.
 set clock_leads {u_dm_xbar.u_bank*.u_macro/B_CLK 0.5}   ;# pin pattern and lead in ns
-# In shift mode the scan clock reaches each partition's rx_clk port about 0.3 ns before its
-# core_clk port at the fast corner, which a path from the rx domain into the core domain loses
-# from its hold (flat timing of r08). A delay cell ahead of each rx mux's scan input takes some
-# of it back, in shift mode only.
-set scan_mux_delays {u_rx_clk_mux*.u_cell/A1 sg13g2_dlygate4sd1_1}   ;# pin pattern and cell
+# In shift mode the scan tree reaches each partition's rx_clk port 0.1 to 0.3 ns after its
+# core_clk port at the fast corner (0.3 to 0.7 ns at the slow one), so no delay cell goes ahead
+# of the rx muxes' scan inputs. With the cell that r08 needed, when the rx port came 0.3 ns
+# early, a path from the core domain into the rx domain missed hold by 0.015 ns in flat timing
+# (r13), while the reverse path kept 0.36 ns.
+set scan_mux_delays {}   ;# pin pattern and cell pairs
 set hold_margin 0.10   ;# ns, the bank inputs need it at the fast corner
 
 # ROUTING REPAIR
