@@ -82,26 +82,45 @@ release:
 	exit $$status
 
 # BENCH SWEEPS
-# The full reset sweep and RTD at bit offset 0 on the RTL, and the bad case of each on the frozen
-# RTL of releases 1.0 and 1.1: a copy of rtl/ with the two fixes of tests/cases/frozen_rtl taken
-# out again, where each must fail.
+# The full reset sweep and RTD at bit offset 0 on the RTL, and the bad cases on earlier RTL, each
+# a copy of rtl/ with patches taken out again (tests/cases/release_2_0_rtl/README.rst):
+# - the RTL of release 2.0 with the simulated synchronizer route, where each run that came with a
+#   mend of 2.1 must fail on the fault that it mends;
+# - the RTL of release 2.0 itself;
+# - the frozen RTL of releases 1.0 and 1.1, where the reset sweep and RTD at bit offset 0 must fail.
+ROUTED_20_RTL := build/release_2_0_route_rtl
+RELEASE_20_RTL := build/release_2_0_rtl
 FROZEN_RTL := build/frozen_rtl
+MENDS_21 := tests/cases/release_2_0_rtl/2_mends.patch
+ROUTE_21 := tests/cases/release_2_0_rtl/1_route.patch
 FROZEN_RTL_FIXES := $(sort $(wildcard tests/cases/frozen_rtl/*.patch))
-FROZEN_RTL_FILES := $(patsubst rtl/%,$(FROZEN_RTL)/rtl/%,$(filter-out rtl/fde_pkg.sv,$(wildcard rtl/*.sv)))
+earlier_rtl_files = $(patsubst rtl/%,$(1)/rtl/%,$(filter-out rtl/fde_pkg.sv,$(wildcard rtl/*.sv)))
+ROUTED_20_RTL_FILES := $(call earlier_rtl_files,$(ROUTED_20_RTL))
+RELEASE_20_RTL_FILES := $(call earlier_rtl_files,$(RELEASE_20_RTL))
+FROZEN_RTL_FILES := $(call earlier_rtl_files,$(FROZEN_RTL))
 
-$(FROZEN_RTL_FILES) &: $(wildcard rtl/*) $(FROZEN_RTL_FIXES)
-	rm -rf $(FROZEN_RTL)
-	mkdir -p $(FROZEN_RTL)
-	cp -r rtl $(FROZEN_RTL)/
-	for patch in $$(echo $(FROZEN_RTL_FIXES) | tr ' ' '\n' | sort -r); do \
-		echo "taking out $$patch"; patch -R -p1 --no-backup-if-mismatch -d $(FROZEN_RTL) < $$patch || exit 1; done
+# Copy folder $(2) to $(3) and take the patches $(1) out of it, in reverse name order.
+take_out = rm -rf $(3) && mkdir -p $(3) && cp -r $(2) $(3)/ && \
+	for patch in $$(echo $(1) | tr ' ' '\n' | sort -r); do \
+	echo "taking out $$patch"; patch -R -p1 --no-backup-if-mismatch -d $(3) < $$patch || exit 1; done
+
+$(ROUTED_20_RTL_FILES) &: $(wildcard rtl/*) $(MENDS_21)
+	$(call take_out,$(MENDS_21),rtl,$(ROUTED_20_RTL))
+
+$(RELEASE_20_RTL_FILES) &: $(ROUTED_20_RTL_FILES) $(ROUTE_21)
+	$(call take_out,$(ROUTE_21),$(ROUTED_20_RTL)/rtl,$(RELEASE_20_RTL))
+
+$(FROZEN_RTL_FILES) &: $(RELEASE_20_RTL_FILES) $(FROZEN_RTL_FIXES)
+	$(call take_out,$(FROZEN_RTL_FIXES),$(RELEASE_20_RTL)/rtl,$(FROZEN_RTL))
 
 .PHONY: bench-sweeps
-bench-sweeps: $(FROZEN_RTL_FILES)
+bench-sweeps: $(ROUTED_20_RTL_FILES) $(FROZEN_RTL_FILES)
 	status=0; \
-	$(MAKE) -f tb/bench.mk reset-sweep rtd-offset0 BENCH_DIR=build/tb || status=1; \
+	$(MAKE) -f tb/bench.mk reset-sweep rtd-offset0 hop-bringup BENCH_DIR=build/tb || status=1; \
+	$(MAKE) -f tb/bench.mk mends-bad BENCH_DIR=build/tb_release_2_0 \
+		BENCH_RTL="$(ROUTED_20_RTL_FILES)" BENCH_PKG=$(ROUTED_20_RTL)/rtl/fde_pkg.sv || status=1; \
 	$(MAKE) -f tb/bench.mk reset-sweep-bad rtd-offset0-bad BENCH_DIR=build/tb_frozen \
-		BENCH_RTL="$(FROZEN_RTL_FILES)" || status=1; \
+		BENCH_RTL="$(FROZEN_RTL_FILES)" BENCH_PKG=$(FROZEN_RTL)/rtl/fde_pkg.sv || status=1; \
 	exit $$status
 
 # LAYOUT

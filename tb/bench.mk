@@ -4,11 +4,13 @@ BENCH_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 BENCH_TOP ?= tb/fde_tb.sv
+BENCH_PKG ?= rtl/fde_pkg.sv
 BENCH_RTL ?= $(filter-out rtl/fde_pkg.sv,$(wildcard rtl/*.sv))
-BENCH_FILES := rtl/fde_pkg.sv model/fde_model.sv $(BENCH_RTL) $(BENCH_CELLS) \
+BENCH_FILES := $(BENCH_PKG) model/fde_model.sv $(BENCH_RTL) $(BENCH_CELLS) \
   $(BENCH_KIT)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(BENCH_KIT)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   $(BENCH_KIT)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(BENCH_TOP)
-BENCH_TESTS := workload reset_core reset_all sync contexts tx_phase registers limits reset_sweep
+BENCH_TESTS := workload reset_core reset_all sync contexts tx_phase registers limits reset_sweep uplink_start \
+  rx_arming tx_realign
 BENCH_THREADS ?= 8
 TEST ?= workload
 SEED ?= 1
@@ -101,3 +103,51 @@ rtd-offset0-bad: bench-build
 	if grep -q '^BENCH PASS' $(BENCH_DIR)/rtd_offset0_bad.log; then echo "RTD at bit offset 0 passed the frozen RTL"; exit 1; fi; \
 	grep -m 3 -E 'ERROR .*RTD is [0-9]+ words' $(BENCH_DIR)/rtd_offset0_bad.log || { tail -n 5 $(BENCH_DIR)/rtd_offset0_bad.log; \
 	  echo "RTD at bit offset 0 failed, but not on the RTD count"; exit 1; }
+
+# RUNS OF THE MENDS OF 2.1
+# Build this bench from the RTL of release 2.0 with the simulated synchronizer route (BENCH_RTL,
+# BENCH_PKG and BENCH_DIR, as make bench-sweeps does). Each run that came with a mend must fail
+# there on every fault that it covers, so each run raises the error limit and every listed
+# message must appear.
+MENDS_CASES := uplink_start rx_arming tx_realign
+mends_faults_uplink_start := 'samples left .* off DELAY' 'hop delay into link .* moved'
+mends_faults_rx_arming := 'was not released within' 'LINK_STATUS is .* after rx_rst1_n fell'
+mends_faults_tx_realign := 'control word Z.64 is' 'RTD reads .* at the fourth core_clk edge'
+
+mends-bad: bench-build
+	@status=0; \
+	$(foreach test,$(MENDS_CASES),$(BENCH_DIR)/obj/fde_tb +test=$(test) +seed=$(SEED) +error_limit=100 +period_ns=8 \
+	  > $(BENCH_DIR)/$(test)_bad.log 2>&1; \
+	if grep -q '^BENCH PASS' $(BENCH_DIR)/$(test)_bad.log; then echo "FAIL $(test) passed the RTL of 2.0"; status=1; fi; \
+	for fault in $(mends_faults_$(test)); do \
+	  if grep -m 1 -E "ERROR .*$$fault" $(BENCH_DIR)/$(test)_bad.log; then :; \
+	  else echo "FAIL $(test) on the RTL of 2.0 did not show: $$fault"; status=1; fi; \
+	done;) \
+	exit $$status
+
+# HOP DELAY ACROSS BRING-UPS
+# test=uplink_start with the whole run moved against the free-running clocks, in 20 steps of
+# 70 ns. A step fails when a hop's delay moves at a re-enable or a second bring-up.
+# The target fails on any failed step unless signoff/pending lists bench-hop-bringup, and fails
+# when every step passes while it is still listed.
+HOP_SHIFTS := 0 70 140 210 280 350 420 490 560 630 700 770 840 910 980 1050 1120 1190 1260 1330
+
+hop-bringup: bench-build
+	@start=$$(date +%s); \
+	echo $(HOP_SHIFTS) | tr ' ' '\n' | xargs -P 4 -I SHIFT sh -c '$(BENCH_DIR)/obj/fde_tb +test=uplink_start \
+	  +seed=$(SEED) +start_shift_ns=SHIFT +period_ns=8 > $(BENCH_DIR)/hop_shift_SHIFT.log 2>&1'; \
+	moved=0; other=0; \
+	for shift in $(HOP_SHIFTS); do \
+	  log=$(BENCH_DIR)/hop_shift_$$shift.log; \
+	  result="$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)"; \
+	  if grep -q 'hop delay into link .* moved' $$log; then moved=$$((moved + 1)); grep -m 1 'hop delay into link .* moved' $$log; fi; \
+	  if [ "$$result" != "BENCH PASS" ] && [ $$(grep ERROR $$log | grep -vc 'hop delay into link .* moved') -gt 0 -o -z "$$result" ]; then \
+	    other=$$((other + 1)); echo "shift $$shift ns: $${result:-no verdict}"; grep -m 3 ERROR $$log; fi; \
+	done; \
+	echo "hop bring-up: $$moved of $(words $(HOP_SHIFTS)) shifts moved a hop delay, $$other failed otherwise, $$(( $$(date +%s) - start )) s"; \
+	listed=$$(grep -c '^bench-hop-bringup ' signoff/pending); \
+	if [ $$other -gt 0 ]; then echo "FAIL bench-hop-bringup: runs failed on other checks"; exit 1; \
+	elif [ $$moved -gt 0 ] && [ $$listed -gt 0 ]; then echo "PENDING bench-hop-bringup: listed in signoff/pending"; \
+	elif [ $$moved -gt 0 ]; then echo "FAIL bench-hop-bringup"; exit 1; \
+	elif [ $$listed -gt 0 ]; then echo "FAIL bench-hop-bringup: passes, but signoff/pending lists it"; exit 1; \
+	else echo "PASS bench-hop-bringup"; fi
