@@ -182,3 +182,7 @@ reason = "raw reset pins, which reach only reset synchronizers and the two-stage
 what = "unread_input"
 names = ["cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "the link block's register fields end at bit 24, so the upper bits of a write have no destination"
+
+[[mutants.keep]]
+module = "sync_bit"
+reason = "its simulated route, a delay that Yosys drops, gives the skew runs of the bench the one-edge lead between a toggle and a reset"

@@ -96,3 +96,7 @@ reason = "raw reset pins, which reach only reset synchronizers and two-stage cle
 what = "unread_input"
 names = ["dfe_ul_iq0[15]", "dfe_ul_iq0[31]", "dfe_ul_iq1[15]", "dfe_ul_iq1[31]"]
 reason = "the DFE sends 15-bit I and Q sign-extended to 16 bits, and the sign copies in bits 15 and 31 carry nothing that the block stores"
+
+[[mutants.keep]]
+module = "sync_bit"
+reason = "its simulated route, a delay that Yosys drops, gives the skew runs of the bench the one-edge lead between a toggle and a reset"
