@@ -462,3 +462,101 @@ count, the channel widths and the Gray buses) are not repeated here.
      - Worded for ``u_link2``, whose placement alone decides it.
      - plan, Fourth attempt
      - closed
+
+Release 2.0 from its ports
+--------------------------
+
+Simulation of release 2.0 from its ports found rows 35 to 39, each against
+a rule of Interface, Plan or the specification with legal input. Reading
+Interface against the design found row 40. Release 2.1 mends rows 35 to 39
+in the RTL (Plan, section "RTL freeze").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 31 18 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 35
+     - Uplink delay short after an early strobe. With ``TX_FILL`` 210 to
+       229 and the first frame pulse about 2 us after the release, the
+       framers align while some transmit buffers hold 20 to 130 words less
+       than ``TX_FILL``. The mapper catches up at about twice the line
+       rate with the contexts already running, and every later sample
+       leaves 1.6 to 1.9 basic frames early (up to 5 in other runs), with
+       no event. ``DELAY`` 2 or 3 runs the ring empty. ``tx_rst_n`` alone
+       with a pulse 160 ns after its release gives the same (``TX_FILL``
+       151, ``DELAY`` 8: 431 ns short).
+     - high
+     - The contexts run only from the first cycle in which the mapper,
+       with the framer aligned, has the buffer at ``TX_FILL`` words.
+     - ``test=uplink_start``
+     - passed in RTL simulation
+   * - 36
+     - ``RX_DESKEW`` of a hyperframe or more never arms the link. With
+       15,057 (6,723 plus one hyperframe) no link is released after three
+       strobes, ``RX_FILL`` reads 0 and no event is set, because the
+       arming count was loaded again at every strobe, 8,333 or 8,334
+       cycles apart.
+     - medium
+     - The count starts at a strobe that finds the link unreleased and not
+       counting, and runs through later strobes.
+     - ``test=rx_arming`` (8,349 and 8,350)
+     - passed in RTL simulation
+   * - 37
+     - Hop delay not fixed for a given set of registers. A seven-slot hop
+       moves from 4,413.2 to 4,380.7 ns after its destination is enabled
+       again, other containers of 5 to 8 slots by up to 13 words after a
+       re-enable, an underflow restart or a bring-up, and a one-slot hop
+       loses 26 basic frames for good (37,620.2 to 30,849.3 ns) after a
+       6 us outage of its source, with no event.
+     - high
+     - Each hop sample carries two marks, first slot of its container and
+       first read since the source started. A hop-fed context counts from
+       a container's first slot, reads from its own first slot, and starts
+       afresh at a start mark and after an underflow. A choice of one basic
+       frame at each start of the destination's count remains (Interface,
+       section "Hop forwarding").
+     - ``test=uplink_start`` (three re-enables of a seven-slot hop, a 6 us
+       outage, a second bring-up)
+     - slot and source break passed; the choice at a start open
+       (``bench-hop-bringup`` in ``signoff/pending``)
+   * - 38
+     - Reset crossings with no stage of margin. When a synchronizer's
+       first stage takes a toggle that a reset clears one edge before the
+       reset, as the 6.0 ns rule allows, ``tx_rst_n`` loads ``RTD`` with
+       0x000 and its valid bit and sets the tx underflow event,
+       ``rx_rstN_n`` clears the received HFN and BFN, and a core reset gives
+       ``tx_buf`` a false transmit mark (no effect at the ports). Each edge
+       was taken at the same stage as its mask.
+     - medium
+     - Each edge is taken one stage after a two-stage synchronizer of the
+       sender's reset that masks it, and the held words have no reset. In
+       RTL simulation ``sync_bit`` gives a toggle the one-edge lead.
+     - ``test=rx_arming``, ``test=tx_realign``; the transmit mark only by
+       the other runs
+     - passed in RTL simulation
+   * - 39
+     - A realignment sends the new frame numbers in the hyperframe that it
+       cuts. With the new strobe two words after the framers chose Z.64,
+       all four links send HFN 0 in the Z.64 of the hyperframe after HFN 5.
+     - medium
+     - The number byte is taken when its control word is chosen.
+     - ``test=tx_realign``
+     - passed in RTL simulation
+   * - 40
+     - Two statements of Interface were false. The uplink ``DELAY`` range
+       was given as 1 to L - 1, while with the DFE at the carrier rate a
+       ring underflows at ``DELAY`` 1 to 4 and overflows at L - 3 to L - 1.
+       A link was said to overflow when more than 256 words early, while
+       the buffer refuses a deskew fill above 247 IQ words (246 and 247
+       released, 250 and 251 refused).
+     - low
+     - Interface and Plan corrected: ``DELAY`` 6 to L - 6 from the DFE,
+       release at deskew fills of 1 to 247.
+     - Interface, sections "Uplink contexts" and "Release and deskew"
+     - closed

@@ -39,6 +39,9 @@ Control word
     192          BFN bits 11:8 in bits 3:0, 0x00, 0x00, 0x00
     ===========  ===========================================================
 
+    HFN and BFN are those of the transmit hyperframe that the word is in,
+    also when a realignment cuts that hyperframe short.
+
 IQ block
     Words 1 to 15 of a basic frame form a 480-bit IQ block, word 1 in
     bits 31:0 and word 15 in bits 479:448. The block is cut into sixteen
@@ -109,8 +112,9 @@ Downlink port
     ``dfe_dl_valid[L]`` and ``dfe_dl_ready`` are both high. The downlink
     never stalls the links. While ``dfe_dl_ready`` is low, a lane holds
     its output sample and puts the samples that arrive into a two-entry
-    skid buffer. A sample that arrives while the skid buffer is full is
-    dropped and the samples already held are kept. The drop counter of its
+    skid buffer. A sample that reaches the lane at an edge where
+    ``dfe_dl_ready`` is low and the skid buffer is full is dropped, and the
+    samples already held are kept. The drop counter of its
     tag counts it, and the tag's drop event is set. The skid buffer is sent
     in order ahead of new samples, so with ``dfe_dl_ready`` high it empties
     by one entry in each cycle in which no new sample arrives. Samples of
@@ -118,31 +122,32 @@ Downlink port
     free.
 
 Uplink port
-    A sample moves on lane ``L`` at a rising edge where
-    ``dfe_ul_valid[L]`` and ``dfe_ul_ready`` are both high. It goes to
-    the enabled uplink context, on the lane's two links, whose source is
-    the DFE and whose tag equals the sample's tag. A context that stays
-    silent under the programming rules owns no tag. A tag owned on both
-    links of a lane is a programming error, and both links take the
-    sample. A sample whose tag no such context owns is dropped and sets
-    the unowned-tag event of its tag. A sample that reaches its context
-    while the transmit side is not aligned is dropped without an event.
-    The block takes I from bits 30:16 and Q from bits 14:0 and ignores
+    A sample moves on lane ``L`` at a rising edge where ``dfe_ul_valid[L]``
+    and ``dfe_ul_ready`` are both high. It goes to the enabled uplink
+    context, on the lane's two links, whose source is the DFE and whose tag
+    equals the sample's tag. A context that stays silent under the
+    programming rules owns no tag. A tag owned on both links of a lane is a
+    programming error, and both links take the sample. A sample whose tag
+    no such context owns is dropped and sets the unowned-tag event of its
+    tag. The block takes I from bits 30:16 and Q from bits 14:0 and ignores
     bits 31 and 15. ``dfe_ul_ready`` is low while the core domain is in
     reset and whenever the sample FIFO of some enabled DFE-fed context has
     fewer than four free entries. The DFE may drive valid while ready is
     low, and such a sample is not taken. Two samples of one link can never
     arrive in one cycle, because each link is served by exactly one lane.
+    The DFE may send the samples of each context evenly at the carrier's
+    rate.
 
 Register port
     The requester raises ``reg_req`` with ``reg_wr``, ``reg_addr`` and
     ``reg_wdata`` and holds all four until it sees ``reg_ack``. The block
     raises ``reg_ack`` for exactly one cycle, at most 16 cycles after the
     request, with read data on ``reg_rdata`` in that cycle (0 otherwise).
-    The requester must drop ``reg_req`` in the cycle after ``reg_ack`` and
-    keep it low for at least one cycle before the next request. An address
-    that holds no register reads as 0, ignores writes, and is acknowledged
-    like any other.
+    For a request raised during core reset, the 16 cycles count from the
+    release. The requester must drop ``reg_req`` in the cycle after
+    ``reg_ack`` and keep it low for at least one cycle before the next
+    request. An address that holds no register reads as 0, ignores writes,
+    and is acknowledged like any other.
 
     A write takes effect at the access edge of its request, and a read
     returns the register as it stood just before that edge. The access
@@ -231,8 +236,10 @@ first cycle after it is taken with no further wait. A request that was
 pending when ``core_rst_n`` fell gets no ``reg_ack``. If ``reg_req`` is
 still high after the release, the request is carried out afresh. A toggle
 that crosses between domains (the frame event into ``tx_clk``, the
-hyperframe marks of the buffers) is ignored while either of its domains is
-in reset, and after both releases the edge detector starts from the
+hyperframe marks of the buffers, the ``RTD`` stamps, and the receive and
+underflow events) is ignored while either of its domains is in reset, also
+when the toggle that a reset clears reaches its receiver an edge before
+that reset does. After both releases the edge detector starts from the
 settled synchronizer output, so a release never looks like an event.
 
 Resets across a transfer
@@ -247,8 +254,10 @@ crossing                          outcome when either side is reset during the t
 ================================  ==============================================================
 buffer pointers (Gray)            both halves of the buffer are cleared, the receive buffer
                                   flushed and released again, the transmit buffer aligned again
-receive and transmit marks        the mark is taken or not, and a link or framer is released
-                                  or aligned only from a mark written after the reset
+receive and transmit marks        the mark is taken or not, a mark that is taken carries the
+                                  address, HFN and BFN written with it, and a link or framer
+                                  is released or aligned only from a mark written after the
+                                  reset
 comma locked, in sync,            the level reads its value before or after the reset, never a
 transmit aligned                  third, and ``released`` does not outlive ``in sync``
 receive and underflow events      the event is reported or not, and a toggle cleared by the
@@ -293,9 +302,11 @@ Comma alignment
 
 Hyperframe sync
     The link enters sync when a second K28.5 is found at byte 0 exactly
-    4,096 words after the first. It leaves sync when two hyperframe starts
-    in a row lack K28.5 at byte 0, and then aligns afresh. Code and
-    disparity errors set events but do not end sync.
+    4,096 words after the first. If that K28.5 is missing, the search
+    starts again. The link leaves sync when two hyperframe starts in a row
+    lack K28.5 at byte 0, and then aligns afresh. Code and disparity errors
+    set events but do not end sync. They count only while the link is in
+    sync.
 
 Receive buffer
     Only the 15 IQ words of each basic frame are written, so the 256-entry
@@ -310,24 +321,35 @@ Receive buffer
 Release and deskew
     The core side holds the buffer flushed (reading nothing, read pointer
     following the write pointer) until the link is released. Frame timing
-    gives one common hyperframe strobe to all links. At
-    ``RX_DESKEW`` core cycles after a common strobe, the link is armed.
-    It is released at the first core cycle, from arming on, in which its
-    latest hyperframe mark is readable. The read pointer then jumps to the
-    mark, and the number of words written after the mark word in that
-    cycle (write pointer less mark, less one) is kept as the link's deskew
-    fill and shown in ``RX_FILL``. The mark word is read in that same
-    cycle, and from then on a word is read whenever the buffer holds more
-    than the deskew fill, which is as soon as the word that comes deskew
-    fill words after it has been written. A link whose mark has already
-    been overwritten at arming (more than 256 words early) sets the
-    overflow event and tries again at the next strobe. A
-    link that leaves sync is flushed and released again in the same way.
+    gives one common hyperframe strobe to all links. A strobe that finds
+    the link in sync, not released and not counting starts a count of
+    ``RX_DESKEW`` core cycles, and the link is armed when the count ends. A
+    later strobe, one in the arming cycle included, does not restart the
+    count, so every value of the field arms the link ``RX_DESKEW`` cycles
+    after the strobe that started the count, also when further strobes come
+    in between. The link is released in the arming cycle if its latest
+    hyperframe mark is readable. The read pointer then jumps to the mark,
+    and the number of words written after the mark word in that cycle
+    (write pointer less mark, less one) is kept as the link's deskew fill
+    and shown in ``RX_FILL``. The mark word is read in that same cycle, and
+    from then on a word is read whenever the buffer holds more than the
+    deskew fill, which is as soon as the word that comes deskew fill words
+    after it has been written. A link is released with a deskew fill of 1
+    to 247 IQ words and refused from 249 on, and a fill of 0 or 248 can go
+    either way. A refused link tries again at the next strobe. From a fill
+    of 250 on it also sets the overflow event, which a fill of 248 or 249
+    can set too. A link that leaves sync is flushed and released again in
+    the same way.
 
-    With ``RX_DESKEW`` set at or after the latest link's mark, all links
-    start their hyperframes in the same core cycle to within one word.
-    Two links 4.2 us apart need 242 IQ words of fill, which the buffer
-    holds.
+    A link armed before its mark of that hyperframe has arrived finds the
+    previous mark overwritten, so the arming point must lie between the
+    latest link's mark and 247 IQ words after the earliest link's mark. At
+    the buffer read, links released together start their hyperframes in the
+    same core cycle, and the other words of the hyperframe within three
+    words of each other, because each link reads a word once the word
+    ``RX_FILL`` IQ words after it has arrived. The path on to the DFE port
+    adds up to three core cycles between links. Two links 4.2 us apart need
+    242 IQ words of fill, which the buffer holds.
 
 Demapper and downlink contexts
     Each IQ word is cut into samples as its slots complete (at most two
@@ -344,10 +366,12 @@ Demapper and downlink contexts
 
     A context makes no output until ``DELAY`` samples have been written
     since it last started. It starts when enabled and when its link is
-    released. Whenever the link's receive buffer is flushed or reset (loss
-    of sync, ``rx_rstN_n`` or ``core_rst_n``), every downlink context of
-    the link restarts its fill count, so no sample written before the
-    flush reaches the DFE or the hop switch.
+    released, and from each start it writes from the first slot of its
+    container on, so that its ring holds whole containers. Whenever the
+    link's receive buffer is flushed or reset (loss of sync, ``rx_rstN_n``
+    or ``core_rst_n``), every downlink context of the link restarts its
+    fill count, so no sample written before the flush reaches the DFE or
+    the hop switch.
 
 Rx latency
     From the SerDes pin to the DFE port, excluding the programmed delay
@@ -356,33 +380,52 @@ Rx latency
     port is the sample of the same context written ``DELAY`` samples after
     it. The latency is measured from the ``rx_clk`` edge that samples the
     last bit of the IQ word that comes ``RX_FILL`` IQ words after the word
-    that completes the trigger, to the DFE port, with ``RX_FILL`` read
-    after the link's latest release. Both the programmed delay and the
-    deskew fill drop out this way. The stage count is in the
-    specification.
+    that completes the trigger, to the ``core_clk`` edge at which the
+    sample is first driven on the DFE port, with ``RX_FILL`` read after
+    the link's latest release. Both the programmed delay and the deskew
+    fill drop out this way. The bound holds while ``dfe_dl_ready`` has
+    been high since the trigger arrived. After a stall the sample also
+    waits until the backlog of the skid buffer has drained. The stage count
+    is in the specification.
 
 Transmit path
 -------------
 
 Uplink contexts
-    A context takes samples from the DFE (tag match) or from the hop
-    switch (context number match), as ``CTX_CTRL`` says, into an
-    eight-entry sample FIFO, and writes them into its ring in bank 2N+1.
+    A context takes samples from the DFE (tag match) or from the hop switch
+    (context number match), as ``CTX_CTRL`` says, into an eight-entry
+    sample FIFO, and writes them into its ring in bank 2N+1. The contexts
+    of a link run from the first cycle in which the mapper, with the framer
+    aligned, finds the transmit buffer at ``TX_FILL`` words, until the
+    framer loses its alignment or a reset stops the transmit side. A sample
+    that reaches a context that does not run is dropped without an event.
     Once the ring holds ``DELAY`` samples, counted from reset, enable or
-    the release of the transmit side, the mapper reads one sample per
-    owned slot per basic frame. A context whose ring is empty when read
-    gives zeros, sets the underflow event and starts its count again, so
-    it gives zeros until the ring once more holds ``DELAY`` samples and
-    the programmed delay is kept. A sample that finds the FIFO
-    or the ring full is dropped and sets the overflow event.
+    the start of the run, the mapper reads one sample per owned slot per
+    basic frame. The delay through the transmit buffer is then ``TX_FILL``
+    IQ words however early the strobe that aligned the framer came. A
+    context whose ring is empty when read gives zeros, sets the underflow
+    event and starts its count again, so it gives zeros until the ring once
+    more holds ``DELAY`` samples and the programmed delay is kept. A sample
+    that finds the FIFO or the ring full is dropped and sets the overflow
+    event.
+
+    A downlink ring of L entries takes any ``DELAY`` from 1 to L - 1. An
+    uplink ring also holds the samples that arrive between two reads of its
+    container, so with the DFE at the carrier rate it keeps ``DELAY`` from
+    6 to L - 6. A hop-fed context of n slots keeps ``DELAY`` from 1 to
+    L - n - 1, since its reads wait for the first slot of its own
+    container (see Hop forwarding).
 
 Mapper and transmit buffer
     The mapper packs the slots of the enabled uplink contexts into the 15
     IQ words of each basic frame (unowned slots are 0) and writes them into
-    the transmit buffer until it holds ``TX_FILL`` words. It counts its own
-    hyperframes of 3,840 IQ words. The write address of its first IQ word
-    of each hyperframe (the mark) crosses to ``tx_clk`` as held data
-    behind a synchronized toggle.
+    the transmit buffer until it holds ``TX_FILL`` words. While the buffer
+    holds fewer, the mapper issues a slot in every core cycle, about twice
+    the line rate. It counts its own hyperframes of 3,840 IQ words. The
+    write address of its first IQ word of each hyperframe (the mark)
+    crosses to ``tx_clk`` as held data behind a synchronized toggle. A slot
+    that several uplink containers cover is filled by the lowest-numbered
+    enabled context. A silent uplink context owns no slot.
 
 Framer
     ``tx_timing`` counts 4,096 words per hyperframe in ``tx_clk``, aligned
@@ -392,14 +435,23 @@ Framer
     yet aligned, jumps its read pointer to the latest mark if that mark is
     readable. From then on it reads one IQ word for each IQ word slot, so
     IQ word ``i`` of each mapper hyperframe is sent in IQ word ``i`` of a
-    transmit hyperframe. Until it is aligned, and after any read that
-    finds the buffer empty (underflow event), it sends zero IQ words and
-    aligns again at a later strobe. The four framers start their
-    hyperframes on the same ``tx_clk`` edge. Before the first strobe after
-    reset, a framer sends words of four D0.0 characters with running
-    disparity. The running disparity is negative at the release of
-    ``tx_rst_n``. After ``tx_rst_n`` alone, transmit timing waits for the
-    next frame pulse to align again.
+    transmit hyperframe. Until it is aligned, and after any read that finds
+    the buffer empty (underflow event), it sends zero IQ words and aligns
+    again at a later strobe. The four framers start their hyperframes on
+    the same ``tx_clk`` edge. Before the first strobe after reset, a framer
+    sends words of four D0.0 characters with running disparity. The running
+    disparity is negative at the release of ``tx_rst_n``. After
+    ``tx_rst_n`` alone, transmit timing waits for the next frame pulse to
+    align again. A strobe that comes 0.23 us (14 ``tx_clk`` cycles) or more
+    after the release of ``tx_rst_n`` or ``core_rst_n`` aligns the framers,
+    because the first mark and its word have crossed the transmit buffer by
+    then. If every synchronizer on the way takes an extra edge, the time
+    is 0.25 us. Both figures are derived from the stage counts, not
+    measured.
+
+    A re-arm that moves transmit timing ends the framers' alignment at its
+    first strobe. The uplink contexts restart as after an enable, and the
+    framers align again at the next strobe.
 
 Round-trip delay
     ``rtd_capture`` stamps each transmit hyperframe start and each receive
@@ -407,9 +459,11 @@ Round-trip delay
     the transmit word count. The receive event crosses into ``tx_clk``
     through a two-stage synchronizer and the fixed crossing delay is taken
     off. ``RTD`` reads the latest receive stamp less the latest transmit
-    stamp, modulo 4,096 words, to within one word. After ``tx_rst_n`` it
-    reads invalid until a receive hyperframe start is stamped after the
-    first transmit hyperframe start.
+    stamp, modulo 4,096 words. It is the time from the ``tx_clk`` edge
+    that launches the word carrying the transmit K28.5 to the moment code
+    bit ``a`` of the received K28.5 is on the rx pins, in words, to within
+    one word. After ``tx_rst_n`` it reads invalid until a receive
+    hyperframe start is stamped after the first transmit hyperframe start.
 
 Hop forwarding
     A downlink context with its hop bit set sends each delayed sample to
@@ -425,10 +479,33 @@ Hop forwarding
     event of the addressed link. A sample sent to a context that is
     disabled, takes the DFE, stays silent under the programming rules or
     does not exist (``HOP_CTX`` at or above ``CONTEXTS``) is dropped with
-    the same event. A sample that reaches a hop-fed context while the
-    transmit side is not aligned is dropped without an event. The delay
-    from link to link is fixed to within one word for a given set of
-    registers.
+    the same event.
+
+    Each hop sample carries two marks (``dl_rd_hop_mark``): the first slot
+    of the source container, and the first read since the source context
+    last started. A hop-fed context takes samples from the first slot of a
+    source container on, drops earlier ones without an event, counts
+    ``DELAY`` samples from there and starts its reads at the first slot of
+    its own container, so slot k of the source container leaves in slot k
+    of a destination container of the same size. A sample with the start
+    mark empties the destination's FIFO and ring and starts the count
+    afresh from that sample, as an enable does. A break in the source
+    (disable and enable, loss of sync, receive reset) therefore gives zeros
+    until the ring holds ``DELAY`` samples again, but does not shorten the
+    delay. After an underflow a hop-fed context also empties its FIFO and
+    counts again from a container start.
+
+    The slot at which the destination is enabled and a break in the
+    source therefore do not move the delay. The basic frame of the first
+    read still depends on the start: it is the first in which the ring
+    holds ``DELAY`` samples at the destination's first slot, and when the
+    write that completes the count comes close to the mapper's issue of
+    that slot, the phases of the clocks at the start decide between two
+    delays a basic frame apart. The delay from link to link is therefore
+    fixed to within one word from a start of the destination's count to
+    the next one (enable, underflow, start mark, bring-up), and can differ
+    by one basic frame from one start to the next. No register setting is
+    known that keeps a hop clear of that choice.
 
 Register map
 ------------
@@ -443,11 +520,15 @@ Link N (block N, N = 0 to 3)
 offset     name                type  fields
 =========  ==================  ====  =================================================================
 0x000      ``LINK_STATUS``     RO    0 comma locked, 1 in sync, 2 released, 3 transmit aligned,
-                                     15:8 received HFN, 27:16 received BFN (both at the latest mark)
+                                     15:8 received HFN, 27:16 received BFN, both as received before
+                                     the latest mark, that is of the hyperframe before it (0 at the
+                                     first mark after a receive reset)
 0x001      ``LINK_EVENTS``     W1C   0 sync lost, 1 rx overflow, 2 code error, 3 disparity error,
-                                     4 tx underflow, 5 context underflow, 6 context overflow
+                                     4 tx underflow, 5 context underflow, 6 context overflow. An
+                                     invalid code group can also set the disparity error bit.
 0x002      ``LINK_IRQ_MASK``   RW    6:0 one bit per ``LINK_EVENTS`` bit, 1 passes it to ``reg_irq``
-0x003      ``RX_DESKEW``       RW    13:0 arming point in core cycles after the common strobe (0)
+0x003      ``RX_DESKEW``       RW    13:0 arming point in core cycles after the strobe that starts the
+                                     count (0)
 0x004      ``TX_FILL``         RW    7:0 transmit buffer fill in words, 8 to 240 (16)
 0x005      ``RTD``             RO    11:0 round-trip delay in words, 31 valid
 0x006      ``RX_FILL``         RO    7:0 deskew fill in IQ words kept at the latest release, 0 while
@@ -455,12 +536,14 @@ offset     name                type  fields
 0x100+4c   ``DL_CTRL`` c       RW    0 enable, 1 to DFE, 2 to hop, 6:4 tag, 9:8 hop link, 15:12 hop
                                      context
 0x101+4c   ``DL_POS`` c        RW    3:0 first slot, 8:4 slot count (1 to 16)
-0x102+4c   ``DL_RING`` c       RW    8:0 ring base, 24:16 ring length less one
+0x102+4c   ``DL_RING`` c       RW    8:0 ring base, 24:16 ring length less one. A ring that passes
+                                     the end of its bank wraps to entry 0.
 0x103+4c   ``DL_DELAY`` c      RW    8:0 delay in samples, 1 to ring length less one
 0x200+4c   ``UL_CTRL`` c       RW    0 enable, 1 source is the hop switch (0: the DFE), 6:4 tag
 0x201+4c   ``UL_POS`` c        RW    as ``DL_POS``
 0x202+4c   ``UL_RING`` c       RW    as ``DL_RING``
-0x203+4c   ``UL_DELAY`` c      RW    as ``DL_DELAY``
+0x203+4c   ``UL_DELAY`` c      RW    8:0 delay in samples, 6 to ring length less six from the DFE, 1
+                                     to ring length less slot count less one from the hop switch
 =========  ==================  ====  =================================================================
 
 Context ``c`` runs from 0 to ``CONTEXTS`` less one; higher context
@@ -476,7 +559,9 @@ Frame timing (block 4)
                                    transmit count
 0x002      ``TMG_IRQ_MASK``  RW    as ``LINK_IRQ_MASK``
 0x003      ``TMG_CTRL``      RW    0 re-arm: writing 1 makes the next frame pulse align both counts,
-                                   and the bit reads 1 until that pulse
+                                   and the bit reads 1 until that pulse. Writing 0 has no effect.
+                                   A re-arm that moves transmit timing realigns the framers and
+                                   restarts the uplink contexts (see Framer).
 =========  ================  ====  =================================================================
 
 A frame pulse is on the core count when its rising edge comes a whole
@@ -510,7 +595,20 @@ Programming rules and collisions
   the registers keep their values. A context is reprogrammed by clearing
   enable, writing, and setting enable again. A ``CTRL`` write to a
   disabled context takes every field together with enable. Clearing
-  enable stops its output after at most 4 core cycles.
+  enable stops the context's reads after at most one core cycle, and
+  without a stall its output at the DFE port after at most 4. Up to
+  three of its samples that the DFE lane already holds (output register
+  and skid buffer) still leave, ahead of any later sample on the lane.
+* A sample taken at the uplink port at edge ``t`` reaches its context at
+  edge ``t+2`` and meets the settings that stand after edge ``t+1``, so an
+  enable or disable with that access edge or an earlier one applies to it.
+  After an enable, the first downlink sample of a context is that of the
+  first slot of its container, from the first IQ word that completes that
+  slot and leaves the receive buffer at the access edge or later. A word
+  leaves the buffer 81.1 to 113.4 ns (4 ``rx_clk`` plus 2 ``core_clk``
+  cycles to 5 ``rx_clk`` plus 4 ``core_clk`` cycles) after the ``rx_clk``
+  edge that samples the last bit of the IQ word ``RX_FILL`` IQ words after
+  it.
 * A context whose ``DELAY`` is 0 or not below its ring length, whose slot
   count is 0, or whose container passes slot 15, stays silent while
   enabled.
@@ -600,6 +698,9 @@ port                                  dir    clock      function
 ``dl_rd_hop``,                        out    core_clk   the read sample goes to this hop destination
 ``dl_rd_hop_link[1:0]``,
 ``dl_rd_hop_ctx[3:0]``
+``dl_rd_hop_mark[1:0]``               out    core_clk   marks of the read sample: bit 0 first slot
+                                                        of its container, bit 1 first read since
+                                                        the context started
 ``ul_wr_en``, ``ul_wr_addr[8:0]``,    out    core_clk   write port A of bank 2N+1
 ``ul_wr_data[29:0]``
 ``ul_rd_en``, ``ul_rd_addr[8:0]``     out    core_clk   read port B of bank 2N+1
@@ -612,6 +713,8 @@ port                                  dir    clock      function
 ``hop_in_valid``,                     in     core_clk   hop sample for this link
 ``hop_in_ctx[3:0]``,
 ``hop_in_data[29:0]``
+``hop_in_mark[1:0]``                  in     core_clk   marks of the hop sample, as
+                                                        ``dl_rd_hop_mark``
 ``hop_in_drop``                       out    core_clk   the hop sample of two cycles before found no
                                                         live hop-fed context with its number
 ====================================  =====  =========  ===========================================

@@ -70,8 +70,12 @@ At a hyperframe strobe the framer jumps its read pointer to the latest
 readable mark and from then on reads one IQ word per IQ word slot. IQ
 word ``i`` of a mapper hyperframe thus leaves in IQ word ``i`` of a
 transmit hyperframe. After a read that finds the buffer empty the framer
-sends zero IQ words and aligns again at a later strobe. The fixed fill
-keeps the delay through the buffer constant, which the fixed hop delay
+sends zero IQ words and aligns again at a later strobe. A strobe can align
+the framer before the buffer holds ``TX_FILL`` words, and until it does the
+mapper catches up at about twice the line rate. The contexts therefore run
+only from the first cycle in which the mapper, with the framer aligned, has
+reached the fill, so each ring is read once per basic frame. The fixed fill
+then keeps the delay through the buffer constant, which the fixed hop delay
 relies on.
 
 Hop forwarding
@@ -79,11 +83,40 @@ Hop forwarding
 
 A downlink context with its hop bit set sends each delayed sample through
 ``hop_switch`` to one uplink context of a programmed link, at a delay fixed
-to within one word. Hop traffic cannot share the full-rate workload. Eight
-local 20 MHz carriers in each direction already fill all 16 slots of all
-four links (4 x 480 bits = 8 x 240 bits per basic frame), which leaves no
-container for a forwarded carrier. The testbench carries hop traffic in a
-separate run.
+to within one word between two starts of the destination's count (see
+below). Hop traffic cannot share the full-rate workload. Eight local
+20 MHz carriers in each direction already fill all 16 slots of all four
+links (4 x 480 bits = 8 x 240 bits per basic frame), which leaves no
+container for a forwarded carrier. The
+testbench carries hop traffic in a separate run.
+
+A downlink context writes from the first slot of its container on, so its
+ring and the hop samples come in whole containers. Each hop sample carries
+two marks through ``dm_xbar`` and ``hop_switch``: the first slot of its
+container, and the first read since the source context started. A hop-fed
+uplink context counts ``DELAY`` from the first slot of a source container
+and starts its reads at the first slot of its own, so the slot at which an
+enable lands does not move the delay. A start mark empties its FIFO and
+ring and starts the count afresh, and an underflow empties them to count
+again from the next container start, so a gap in the source does not
+shorten the delay either.
+
+One choice is left. The first read comes in the first basic frame in
+which the ring holds ``DELAY`` samples at the destination's first slot.
+The write that completes the count follows the ``rx_clk`` word grid through
+synchronizers and the mapper's issue of that slot the ``tx_clk`` grid, so
+where the two come close, the clock phases at each start pick one of two
+delays a basic frame apart. Any rule based on arrival times has such a
+boundary somewhere. In the hop sweep of r13 (``make -f tb/bench.mk
+hop-bringup``, ``test=uplink_start`` at 20 start phases) the one-slot hop
+came out a basic frame apart after the second bring-up in 13 of them.
+Carrying the source's basic-frame number with each hop sample and pairing
+it with the destination's frame count by an offset from the registers
+would remove the choice, but it would change what ``UL_DELAY`` means for a
+hop-fed context. The delay is therefore fixed to within one word from one
+start of the destination's count to the next, not across starts
+(Interface, section "Hop forwarding"), and ``signoff/pending`` lists the
+sweep.
 
 Units and pipelines
 -------------------
@@ -128,7 +161,8 @@ entry, with one exception, the uplink read data (see
    * - rx_ctx x CONTEXTS
      - core_clk
      - sample FIFO, ring write and read pointers, delay, fill count, tag and
-       hop destination
+       hop destination, writes from the first slot of the container, hop
+       marks of each read
      - FIFO register
    * - dl_ring_port
      - core_clk
@@ -138,7 +172,8 @@ entry, with one exception, the uplink read data (see
    * - tx_ctx x CONTEXTS
      - core_clk
      - DFE (by tag) or hop (by context number) samples into an eight-entry
-       FIFO, ring in bank 2N+1, underflow and overflow
+       FIFO, ring in bank 2N+1, underflow and overflow, hop-fed count from a
+       source container's first slot and reads from its own first slot
      - FIFO register
    * - ul_ring_port
      - core_clk
@@ -147,7 +182,9 @@ entry, with one exception, the uplink read data (see
    * - tx_map
      - core_clk
      - slots packed into 15 IQ words per basic frame, fill held at
-       ``TX_FILL``, 3,840-word hyperframe count and mark
+       ``TX_FILL``, 3,840-word hyperframe count and mark, contexts run once
+       the fill is reached after alignment, first slot of each container
+       flagged
      - slot fetch, word register, buffer write with pointer
    * - tx_buf
      - core_clk, tx_clk
@@ -155,8 +192,8 @@ entry, with one exception, the uplink read data (see
      - two synchronizer stages, read issue, SRAM read (tx)
    * - tx_framer
      - tx_clk
-     - word count from ``tmg_tx_hf``, control words, IQ words in their slots,
-       zero words until aligned
+     - word count from ``tmg_tx_hf``, control words with HFN and BFN taken
+       when each is chosen, IQ words in their slots, zero words until aligned
      - word register
    * - tx_encode
      - tx_clk
@@ -200,7 +237,7 @@ entry, with one exception, the uplink read data (see
    * - dm_xbar
      - core_clk
      - eight banks, a 2:1 select in each downlink pair's channel, lane and
-       hop registers with tag and destination carried along
+       hop registers with tag, destination and hop marks carried along
      - bank read, select into the lane and hop registers
    * - dfe_port
      - core_clk
@@ -210,7 +247,8 @@ entry, with one exception, the uplink read data (see
    * - hop_switch
      - core_clk
      - hop registers to the uplink contexts of the destination link one
-       cycle later, links 0 and 1 first, four-entry queue per link
+       cycle later, links 0 and 1 first, four-entry queue per link, samples
+       with their marks
      - queue register
    * - clock muxes
      - each clock
@@ -311,8 +349,9 @@ same, which keeps each port busy in 61.44 / 125 = 49% of the cycles.
 Largest delay
 ~~~~~~~~~~~~~
 
-A ring of L entries takes any ``DELAY`` from 1 to L - 1 in both
-directions.
+A downlink ring of L entries takes any ``DELAY`` from 1 to L - 1. An
+uplink ring fed by the DFE keeps it from 6 to L - 6, and one fed by the hop
+switch, with n slots, from 1 to L - n - 1. The margins are derived below.
 
 * Downlink. The write of a sample and the read of the sample ``DELAY``
   before it leave the ring port in the same register and reach the bank at
@@ -328,10 +367,21 @@ directions.
   an entry whose write was granted before it. Both requests pass the same
   two registers to the bank and reach it in the order of their grants.
 
-The uplink margin is set by the DFE rather than by the pipeline. A
-context at ``DELAY`` holds ``DELAY`` samples once it starts, and the DFE
-can run at most L - ``DELAY`` samples ahead of the mapper before a sample
-finds the ring full.
+The uplink margin comes from the pace of the two ends. The mapper reads
+the n slots of a container within about n words, once per basic frame,
+while a DFE at the carrier rate delivers the same n samples evenly over 16
+words. The fill therefore falls by up to n(16 - n)/16 samples during the
+reads and rises by as much between them, at most 4 at n = 8. Whole samples
+and the word timing of the reads add up to two more. The count starts at
+the write that brings the fill to ``DELAY``, which can fall anywhere in
+that swing, so ``DELAY`` must stay six samples clear of both ends of the
+ring. A 20 MHz stream in 256 entries still gets 250 samples, 8.1 us.
+
+A hop-fed context counts ``DELAY`` from the first slot of a source
+container, but its reads wait for the first slot of its own container,
+which can come up to a container later. Its ring must then hold ``DELAY``
+samples, the n samples of one more container and one sample in flight,
+which leaves ``DELAY`` up to L - n - 1.
 
 Sizing
 ------
@@ -432,6 +482,10 @@ synchronizers and the four timing signals between ``frame_timing`` and
    * - transmit aligned, underflow event
      - tx_clk to core_clk
      - level and toggle
+   * - transmit reset, as the gate of the ``RTD`` stamp and underflow
+       toggles
+     - tx_clk to core_clk
+     - level, two-flop synchronizer
    * - receive hyperframe start for ``RTD``
      - rx_clk to tx_clk
      - toggle
@@ -470,12 +524,30 @@ may stand at 1.
 A sender that enters reset can flip its toggle, because the toggle is
 cleared by that reset. The flip and the raw reset both reach the receiver
 within 6.0 ns, less than one period of any receiving clock, so the
-synchronized reset is seen at most one cycle after the flip. The extra
-edge stage covers that cycle, and the edge is dropped when the sender's
-reset is seen with it.
+receiver's first stage can take the flip one edge before the reset's
+synchronizer takes the reset, and no earlier. Every toggle edge is
+therefore taken one stage after its synchronizer, where the sender's reset,
+brought in through a two-stage synchronizer of its own, already masks it:
+
+* ``rx_reset_seen`` for the receive mark and the receive events;
+* ``rx_up`` for the receive hyperframe start of ``RTD``;
+* ``tx_up`` for the ``RTD`` stamp and the underflow event;
+* ``core_up`` for the transmit mark, ``core_run`` for the frame event and
+  ``tx_run`` for the frame event off the count.
+
+A status that crosses back later (``tx_active``, ``core_active``) only
+keeps the settling after a release from looking like an event.
 
 Held data is written before its toggle flips and stays unchanged until the
-next flip, at least one hyperframe later.
+next flip, at least one hyperframe later. The held words of the receive
+mark, the ``RTD`` stamp, the transmit mark and the frame event have no
+reset, so a sender reset just after a flip cannot change them before they
+are taken.
+
+In RTL simulation ``sync_bit`` takes a level or a reset 0.5 ns late and a
+toggle (parameter ``TOGGLE``) at once, so a testbench that drops a reset
+less than 0.5 ns before a clock edge gets the one-edge lead that the 6.0 ns
+bound allows. Synthesis ignores the delay, and netlists run without it.
 
 Resets
 ------
@@ -633,11 +705,11 @@ adds the 1,632 um height of the south leg to the L.
 Partitions
 ~~~~~~~~~~
 
-A partition is 1,500 x 782.46 um. Its 23,400 synthesized cells, with scan,
-ties, diodes and repair, fill 63.0% of its rows at placement, inside the
+A partition is 1,500 x 782.46 um. Its 24,300 synthesized cells, with scan,
+ties, diodes and repair, fill 64.7% of its rows at placement, inside the
 57 to 65% band around the 62% target. Its two SRAMs stand side by side
 along the south long side with their pins facing north. The SerDes pins
-are on the west part of the north long side. The 330 core-side pins lie on
+are on the west part of the north long side. The 334 core-side pins lie on
 the east short side, 20 to 158 um from its south end beside the SRAMs, in
 this order from the south: uplink ring port, downlink ring port, DFE
 inputs, hop inputs, core clock and timing, register slice, resets and
@@ -1003,15 +1075,15 @@ pins of the top and the partition's interface. Its trials are run record
 worked together, and the net counts below come from the trials' placed
 databases (``flow/cut_demand.tcl``).
 
-Each partition has 330 core pins. The table gives where they go.
+Each partition has 334 core pins. The table gives where they go.
 
 =====================================  ====  =============================================
 core pins                              bits  talk to
 =====================================  ====  =============================================
 ``ul_*`` (uplink ring port)            80    bank 2p+1 and its return register
-``dl_*`` (downlink ring port)          61    bank 2p and the pair registers
+``dl_*`` (downlink ring port)          63    bank 2p and the pair registers
 ``dfe_in_*``                           36    DFE port, 34 bits shared by the pair's links
-``hop_in_*``                           36    hop switch
+``hop_in_*``                           38    hop switch
 ``cfg_*``, ``link_irq``                80    register port, 45 bits shared by all links
 ``tmg_*``                              23    frame and transmit timing, 22 bits shared
 clocks, resets, test                   14    south pins and clock muxes
@@ -1215,10 +1287,65 @@ with its test enable on ``scan_en``.
 RTL freeze
 ----------
 
-The RTL is frozen as of commit ``7537452``, the last that changed ``rtl/``,
-and every layout from r07 on is built from it. A later change to ``rtl/``
-needs a reason from a sign-off report, a review finding or a failing test,
-and is listed here with that reason. None has been made since.
+The RTL was frozen at commit ``7537452``, and the layouts from r07 to r10
+are built from it. A later change to ``rtl/`` needs a reason from a
+sign-off report, a review finding or a failing test, and is listed here
+with that reason. Release 2.0 is laid out from ``5bb8cde``, which takes in
+the two fixes of the functional ECO of release 1.1:
+
+* ``rtd_capture`` detects the receive hyperframe toggle's edge one stage
+  later and masks it with the receive domain's running level, with
+  ``OFFSET`` one word larger for the added stage. A receive reset with the
+  toggle at 1 gave an ``RTD`` stamp that no receive hyperframe start had
+  given (Design review, row 24, ``test=tx_phase`` and
+  ``test=reset_sweep``).
+* ``rx_align`` searches window offsets 0 to 39 instead of 1 to 40. A comma
+  at bit offset 0 reached the aligned word one ``rx_clk`` earlier than at
+  the other offsets, and ``RTD`` missed its one-word bound there (Design
+  review, row 25, ``rtd-offset0``).
+
+The RTL of release 2.1, commits ``a5f7506`` and ``4b927be``, mends five
+faults that simulation of release 2.0 found from the ports (Design review,
+rows 35 to 39):
+
+* ``tx_map``, ``tx_ctx``: the uplink contexts run only from the first
+  cycle in which the mapper, with the framer aligned, has the buffer at
+  ``TX_FILL`` words. An early aligning strobe let them run while the mapper
+  caught up at twice the line rate, and the uplink delay came out short for
+  good (row 35, ``test=uplink_start``).
+* ``rx_ctx``, ``rx_demap``, ``tx_ctx``, ``tx_map``: a downlink context
+  writes from the first slot of its container and marks each read, and a
+  hop-fed uplink context counts from a container start, restarts at the
+  source's start mark, empties its FIFO after an underflow and reads from
+  the first slot of its container. The hop delay moved with the slot at
+  which an enable landed and shrank after a gap in the source (row 37,
+  ``test=uplink_start``).
+* ``link_dl``, ``link_ul``, ``fde_link``, ``fde_top``, ``dm_xbar``,
+  ``hop_switch``: the hop marks across the partition boundary
+  (``dl_rd_hop_mark``, ``hop_in_mark``) and through the hop queues, and the
+  wiring of the mapper's new outputs (rows 35 and 37).
+* ``rx_buf``: the deskew count starts only at a strobe that finds the link
+  unreleased and not counting, and runs through later strobes. It was
+  loaded again at every strobe, so an ``RX_DESKEW`` of a hyperframe or more
+  never armed the link (row 36, ``test=rx_arming``). The mark edge is taken
+  one stage after its synchronizer and the held words have no reset, so a
+  receive reset no longer clears the received HFN and BFN (row 38,
+  ``test=rx_arming``).
+* ``rtd_capture``, ``link_ul``: the stamp and underflow edges are masked by
+  the transmit reset in two core stages (``tx_up``), and the stamp has no
+  reset. A transmit reset could load ``RTD`` with 0 and set the underflow
+  event (row 38, ``test=tx_realign``).
+* ``tx_buf``: the transmit mark edge is taken one stage later and gated by
+  ``core_up`` and ``tx_live``, and the held mark has no reset. A core
+  reset gave a false mark, which had no effect at the ports (row 38,
+  covered only by the bench's other runs and the reset sweep passing).
+* ``tx_framer``: HFN and BFN are taken when their control word is chosen.
+  A realignment within two words after Z.64 put the new hyperframe's
+  number into the old one (row 39, ``test=tx_realign``).
+* ``sync_bit``, ``frame_timing``, ``tx_timing``: the ``TOGGLE`` parameter
+  and the simulated route that gives the skew runs their lead, toggle
+  synchronizers marked with it, and the frame event's held data without
+  reset (row 38, ``test=rx_arming``, ``test=tx_realign``).
 
 Risks
 -----

@@ -11,7 +11,7 @@ arithmetic. The partition is tested inside the top as ``u_link0`` to
 ``tb/fde_tb_tests.svh``, and ``make -f tb/bench.mk bench`` runs them all.
 
 A run is chosen with ``+test=NAME`` and passes when its last line is
-``BENCH PASS``. Sign-off runs all nine of the table below in Verilator with ``+period_ns=8``
+``BENCH PASS``. Sign-off runs all twelve of the table below in Verilator with ``+period_ns=8``
 on the RTL, again for every mutant, and on both netlists of each level
 from three random starts and from all ones. Five of them start from a random
 state (``+verilator+rand+reset+2``), and every run prints its start state
@@ -19,11 +19,13 @@ and simulator seed. Sign-off gives the seed (``+verilator+seed+1`` on the
 RTL), while ``make -f tb/bench.mk bench`` gives each run its own. Note that
 the simulator gives every word of one memory array the same random value,
 so the memories start random per array and seed, not per word. CI runs the
-nine sign-off runs on every landing, with coverage and mutants, at both
+twelve sign-off runs on every landing, with coverage and mutants, at both
 levels. From release 2.0 on the RTL carries both fixes of release 1.1
 (design review, rows 24 and 25); on the frozen RTL of releases 1.0 and 1.1,
 ``test=tx_phase`` and ``test=reset_sweep`` fail on row 24, which the bad
-case of the reset sweep shows.
+case of the reset sweep shows. ``test=uplink_start``, ``test=rx_arming``
+and ``test=tx_realign`` cover the mends of release 2.1 (design review,
+rows 35 to 39) and must fail on the RTL of release 2.0 (see Bad cases).
 
 Checks in every run
 -------------------
@@ -50,51 +52,99 @@ These checks run from the first judged cycle to the end of every run:
 Runs
 ----
 
-====================  ====================================================================
-run                   covers
-====================  ====================================================================
-``test=workload``     All eight carriers each way at full rate. It measures the DFE
-                      rate of both directions, the link word rate and the rx latency,
-                      and gives the activity for power.
-``test=reset_core``   Downlink backpressure (``dfe_dl_ready`` low for 1, 3 and 100
-                      cycles and at random), drop counts and events. ``core_rst_n``
-                      alone in mid-traffic, reprogramming, a frame pulse off the
-                      transmit count, and ``rx_rst0_n`` alone in mid-traffic.
-``test=reset_all``    All six resets together from a random start, then
-                      ``tx_rst_n`` and ``core_rst_n`` across the frame-event crossing,
-                      and ``RTD`` invalid until a new stamp after ``tx_rst_n``.
-``test=sync``         Sync loss and new release, deskew of links 4.2 us apart, the
-                      overflow of a link 4.7 us early, code and disparity errors, hop
-                      forwarding at a delay of 200 samples and ``rx_rst1_n`` alone in
-                      mid-traffic.
-``test=contexts``     Shortest and longest delays, overlapping and silent contexts,
-                      writes to live contexts, disable and enable in mid-traffic,
-                      ``tx_rst_n`` alone in mid-traffic, and hop forwarding with its
-                      fixed delay, collisions and drops.
-``test=tx_phase``     ``tx_rst_n`` with a realignment at four ``tx_clk`` phases, and
-                      ``RTD`` against the pins to within one word on every link, with
-                      the comma at bit offsets 1 to 39. ``+rtd_offset=0`` puts every
-                      comma at bit offset 0 (design review, row 25; ``make
-                      -f tb/bench.mk rtd-offset0`` in ``make bench-sweeps``,
-                      outside the sign-off runs), and ``rtd-offset0-bad`` must
-                      see the 1.0 RTL read one word low there.
-``test=registers``    Reset values, read-back of every writable register, unmapped and
-                      read-only addresses, comma alignment at all 40 bit offsets with
-                      a receive reset at each, events, interrupt masks, W1C
-                      collisions, context underflow and overflow, and the re-arm.
-``test=limits``       The longest delays on 16 and 256-entry rings, a delay equal to
-                      the ring length, link 1 sliding against link 0 over two basic
-                      frames, and single low cycles of ``dfe_dl_ready``.
-``test=reset_sweep``  The sample of the reset sweep: receive resets of the four
-                      links across the comma at which they enter sync, two of them with
-                      the ``RTD`` receive toggle at 1, a transmit reset pair, and a core
-                      reset while the links wait for sync again.
-====================  ====================================================================
+======================  ====================================================================
+run                     covers
+======================  ====================================================================
+``test=workload``       All eight carriers each way at full rate. It measures the DFE
+                        rate of both directions, the link word rate and the rx latency,
+                        and gives the activity for power.
+``test=reset_core``     Downlink backpressure (``dfe_dl_ready`` low for 1, 3 and 100
+                        cycles and at random), drop counts and events. ``core_rst_n``
+                        alone in mid-traffic, reprogramming, a frame pulse off the
+                        transmit count, and ``rx_rst0_n`` alone in mid-traffic.
+``test=reset_all``      All six resets together from a random start, then
+                        ``tx_rst_n`` and ``core_rst_n`` across the frame-event crossing,
+                        and ``RTD`` invalid until a new stamp after ``tx_rst_n``.
+``test=sync``           Sync loss and new release, deskew of links 4.2 us apart, the
+                        overflow of a link 4.7 us early, code and disparity errors, hop
+                        forwarding at a delay of 200 samples and ``rx_rst1_n`` alone in
+                        mid-traffic.
+``test=contexts``       Shortest and longest delays, overlapping and silent contexts,
+                        writes to live contexts, disable and enable in mid-traffic,
+                        ``tx_rst_n`` alone in mid-traffic, and hop forwarding with its
+                        fixed delay, collisions and drops.
+``test=tx_phase``       ``tx_rst_n`` with a realignment at four ``tx_clk`` phases, and
+                        ``RTD`` against the pins to within one word on every link, with
+                        the comma at bit offsets 1 to 39. ``+rtd_offset=0`` puts every
+                        comma at bit offset 0 (design review, row 25; ``make
+                        -f tb/bench.mk rtd-offset0`` in ``make bench-sweeps``,
+                        outside the sign-off runs), and ``rtd-offset0-bad`` must
+                        see the 1.0 RTL read one word low there.
+``test=registers``      Reset values, read-back of every writable register, unmapped and
+                        read-only addresses, comma alignment at all 40 bit offsets with
+                        a receive reset at each, events, interrupt masks, W1C
+                        collisions, context underflow and overflow, and the re-arm.
+``test=limits``         The longest delays on 16 and 256-entry rings, a delay equal to
+                        the ring length, link 1 sliding against link 0 over two basic
+                        frames, and single low cycles of ``dfe_dl_ready``.
+``test=reset_sweep``    The sample of the reset sweep: receive resets of the four
+                        links across the comma at which they enter sync, two of them with
+                        the ``RTD`` receive toggle at 1, a transmit reset pair, and a core
+                        reset while the links wait for sync again.
+``test=uplink_start``   The delay of two one-slot DFE carriers per link against
+                        ``DELAY`` basic frames plus ``TX_FILL`` / 15, after a first
+                        pulse that comes before the transmit buffers hold ``TX_FILL``
+                        words, and after ``tx_rst_n`` alone with a pulse 160 ns after
+                        its release. The hop delay of every source slot before and
+                        after three re-enables of a seven-slot destination and a 6 us
+                        outage of a one-slot source. With ``+hop_bringup=1`` (the hop
+                        sweep only) a second bring-up with the same registers follows.
+``test=rx_arming``      ``RX_DESKEW`` of 8,349 and 8,350 against 16 on another link:
+                        no release 8,000 cycles after the strobe, then ``RX_FILL``
+                        within one or two words of that link. ``rx_rst1_n`` falling
+                        0.25 ns before a ``core_clk`` edge with the mark toggle at 1:
+                        the received HFN and BFN kept, and only the sync-lost event.
+``test=tx_realign``     One underflow on every link from a ``TX_FILL`` of 2, below its
+                        range, and a re-armed pulse that puts the new K28.5 two words
+                        after Z.64. ``tx_rst_n`` falling 0.25 ns before a ``core_clk``
+                        edge with the ``RTD`` stamp and underflow toggles at 1: ``RTD``
+                        at the fourth edge invalid or the previous stamp, and no event.
+======================  ====================================================================
 
 ``test=contexts``, ``test=limits`` and ``test=registers`` open with one
 reset alone from the random start (core, transmit and receive, in that
 order) before their usual first reset, and ``test=tx_phase`` resets each
 link's receive side once its ``RTD`` receive toggle stands at 1.
+
+Bad cases
+---------
+
+``make bench-sweeps`` builds the bench of each bad case from a copy of
+``rtl/`` with patches of ``tests/cases`` taken out again (``patch -R``, in
+reverse name order):
+
+* ``release_2_0_rtl/2_mends.patch`` out of ``rtl/`` gives the RTL of
+  release 2.0 with the simulated synchronizer route of
+  ``release_2_0_rtl/1_route.patch``. ``make -f tb/bench.mk mends-bad``
+  runs the three runs of the mends there with ``+error_limit=100``, so
+  that a run does not end at its fifth error, and requires every message
+  of the table below. Without the route, a reset and a toggle reach their
+  synchronizers on the same edge and the faults of row 38 do not show.
+* ``1_route.patch`` out of that copy gives the RTL of release 2.0.
+* The two fixes of ``frozen_rtl`` out of the RTL of release 2.0 give the
+  frozen RTL of releases 1.0 and 1.1, for the bad cases of the reset sweep
+  and of ``RTD`` at bit offset 0.
+
+======================  ================================================  ==========
+run                     message required on the RTL of release 2.0        review row
+======================  ================================================  ==========
+``test=uplink_start``   ``samples left ... off DELAY``                    35
+                        ``hop delay into link ... moved``                 37
+``test=rx_arming``      ``was not released within``                       36
+                        ``LINK_STATUS is ... after rx_rst1_n fell``       38
+``test=tx_realign``     ``control word Z.64 is``                          39
+                        ``RTD reads ... at the fourth core_clk edge``     38
+======================  ================================================  ==========
 
 Resets
 ------
@@ -131,7 +181,7 @@ show, to within one word.
      - ``test=reset_core``, 49 to 79 ns
      - ``test=reset_core`` (link 0), ``test=sync`` (link 1),
        ``test=registers`` (every link, 41 times, idle words only)
-     - ``test=contexts``, ``test=tx_phase``
+     - ``test=contexts``, ``test=tx_phase``, ``test=uplink_start``
    * - ports checked while held, before the next clock edge
      - every run, at 0.01 ns
      - ``LINK_STATUS`` taken at the first core edge after the fall
@@ -167,6 +217,11 @@ show, to within one word.
      - .
      - ``test=tx_phase`` (every link), ``test=reset_sweep`` (links 2 and 3)
      - .
+   * - 0.25 ns before a ``core_clk`` edge, a toggle that the reset clears
+       at 1
+     - .
+     - ``test=rx_arming`` (link 1, mark toggle)
+     - ``test=tx_realign`` (``RTD`` stamp and underflow toggles)
    * - in each cycle of a transfer between clocks
      - the frame event (``test=reset_all``), one sample step
        (``test=reset_sweep``), and the full sweep
@@ -218,9 +273,9 @@ release, but not of CI: CI runs the sample, which is one of the sign-off
 runs. On the RTL of release 2.0 the full sweep passes in all three parts
 (run r12, seed 1: 90 receive, 37 core and 103 transmit steps, 236 s side by
 side), as it did on the ECO RTL of release 1.1 (run r10, 227 s) and with
-the stamp patch alone (r09, 260 s). Its bad case builds the frozen RTL of
-releases 1.0 and 1.1 (``rtl/`` with both fixes taken out again), on which
-the sample must fail on a false round-trip stamp.
+the stamp patch alone (r09, 260 s). Its bad case runs on the frozen RTL of
+releases 1.0 and 1.1 (see Bad cases), on which the sample must fail on a
+false round-trip stamp.
 
 After a core reset the links are released at the strobe of the new frame
 pulse, and the bench checks the downlink there. The uplink runs again only
@@ -241,6 +296,34 @@ at which the reset fell, before they could follow it in the same time step
 
 Open
 ----
+
+* The hop delay can take one of two values a basic frame apart at each
+  start of the destination's count (Interface, section "Hop forwarding").
+  ``make -f tb/bench.mk hop-bringup`` runs ``test=uplink_start`` with its
+  second bring-up and the whole run moved against the free-running clocks
+  in 20 steps of 70 ns (``+start_shift_ns``). In r13 the one-slot hop
+  moved by a basic frame after the second bring-up in 13 of the 20
+  (28,800.8 against 29,061.2 ns), and in one of them the seven-slot hop
+  also moved after a re-enable (4,581.0 against 4,841.4 ns).
+  ``signoff/pending`` lists it as ``bench-hop-bringup``. The sign-off run
+  leaves the second bring-up out, because its verdict would then hang on
+  sub-nanosecond timing that the gate-level and mutant runs change. Its
+  re-enable case can still meet the choice at other phases.
+* The skew runs of ``test=rx_arming`` and ``test=tx_realign`` rely on the
+  simulated route of ``sync_bit`` and so exercise the one-edge lead only
+  on the RTL. Netlists have no such delay. The synthesis tool's chip lint
+  rules refuse the simulated delay, and we do not run that rule set.
+* The receive event toggles of ``link_dl`` keep the level route in
+  simulation, so no run gives them the lead. Their edge is taken a stage
+  after the mask by construction.
+* The false transmit mark of ``tx_buf`` after a core reset has no effect
+  at the ports, so no port check can fail on it. Its mend is covered only
+  by the other runs and the reset sweep passing.
+* ``RX_DESKEW`` of 16,383 is not simulated. Only 8,349 and 8,350 are run
+  above a hyperframe.
+* The twelve runs take 41 s in all under sign-off (the partition's record
+  run of r13), against the 40 s that it asks for, so its gate-level runs
+  and mutants run slower.
 
 The mutant draws below are those of run r12's release runs, the same as in
 run r10's.
