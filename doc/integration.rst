@@ -219,18 +219,23 @@ maximum one.
 Known limits
 ------------
 
-Release 2.0 is laid out from RTL that carries both fixes of release 1.1
-(Design review, rows 24 and 25), in the 8.19 mm2 outline of the fourth
-outline attempt (Plan, section "Floorplan"). The README's table carries
-the figures of the release runs, and ``signoff/pending`` lists the first
-two items below.
+Release 2.1 is laid out from RTL that carries the fixes of release 1.1
+and the five mends of 2.1 (Plan, section "RTL freeze"), in the 8.19 mm2
+outline of the fourth outline attempt (Plan, section "Floorplan"). The
+README's table carries the figures of the release runs, and
+``signoff/pending`` lists the first three items below.
 
-* The top's own cells fill 37.6% of its rows at placement, against the
+* The top's own cells fill 38.3% of its rows at placement, against the
   62% target (Plan, section "Utilization and area"). Rows near 62% overflow
   global routing at the bank field's north edge in every arrangement that
   was tried.
-* The L is 6.699 mm2, within the 7 mm2 allotment, and above the 6.501 mm2
+* The L is 6.699 mm2, within the 7 mm2 allotment, and above the 6.506 mm2
   that the 62% outline of its own macros and channels would take.
+* A hop's delay is fixed to within one word between two starts of its
+  destination's count, and can differ by one basic frame from one start to
+  the next (Interface, section "Hop forwarding").
+* The partition has two hop mark pins each way (``dl_rd_hop_mark[1:0]``,
+  ``hop_in_mark[1:0]``) beyond those of 2.0, joined inside the top.
 * The bounding box is 8.193 mm2, within the specification's 8.2 mm2, and
   the notch 18.2% of it.
 * Against release 1.0, a link whose comma lies at bit offset 0 takes one

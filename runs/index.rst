@@ -38,6 +38,8 @@ r11_outline, trial r11h         93c799e   global route   +0.587    0        +0.1
 r11_outline, trial r11i         fa9c6e2   detail route   +0.183    0        +0.100  0         0           0.21 mm2
 r12_release, fde_link           36de3b5   release        +1.112    0        +0.096  0         0           0.65 mm2
 r12_release, fde_top            36de3b5   release        +0.160    0        +0.101  0         0           0.24 mm2
+r13_release, fde_link           48c55ee   release        +1.077    0        +0.091  0         0           0.67 mm2
+r13_release, fde_top            48c55ee   release        +0.307    0        +0.036  0         0           0.23 mm2
 ==============================  ========  =============  ========  =======  ======  ========  ==========  ===========
 
 In r05 to r10 the figures are after detailed routing on extracted wires,
