@@ -325,31 +325,33 @@ Open
   run of r13), against the 40 s that it asks for, so its gate-level runs
   and mutants run slower.
 
-The mutant draws below are those of run r12's release runs, the same as in
-run r10's.
+The mutant draws below are those of run r13's release runs. The draw
+comes from each expression's text, so the new RTL of 2.1 moved part of it.
+``sync_bit`` is simulated whole in the mutant runs (``[[mutants.keep]]``),
+because its simulated route is a delay that the mutant runs would drop.
 
 * The partition's release run drew 30 mutants over all modules and 20
-  in control logic; 26 and 19 were caught or proved equivalent, as in the
-  release. Five survive, the same five with the sweep's sample in the runs
-  as without it: ``u_dl.u_buf.u_mark_sync.q``, ``u_ul.dfe_in_take`` and
-  ``u_dl.u_port.dl_wr_en`` with their reset taken away, ``run`` stuck at 1
-  in the issue condition of ``tx_map``, and ``event_toggle ^ rx_event``
-  stuck at 0 in ``link_dl``. They are not counted as caught. Read from
-  the RTL (not proved), each of the three flops without a reset loads,
-  while the reset is held, a value that the same reset holds at 0 (the
-  synchronizer's first stage, ``dfe_owned != 0`` and ``write_now``), so
-  one clock edge inside a reset of the minimum length, with the clocks
-  running as Interface, section "Resets", requires, gives it the reset
-  value. The five runs from a random start did not tell them apart, and no
-  run within that section's rules is expected to. The other two need a run
-  that meets their conditions; none has been written.
+  in control logic; 26 and 16 were caught or proved equivalent. Eight
+  survive and are not counted as caught. From before 2.1:
+  ``u_ul.dfe_in_take`` and ``u_dl.u_port.dl_wr_en`` with their reset taken
+  away, and ``run`` stuck at 1 in the issue condition of ``tx_map``. Read
+  from the RTL (not proved), each flop without a reset loads, while the
+  reset is held, a value that the same reset holds at 0, so one clock edge
+  inside a reset of the minimum length gives it the reset value. In the
+  logic of 2.1: ``tmg_hf`` inverted in the enable of ``rx_buf``'s count
+  gate, the set value of ``tx_ctx``'s ``reading_q`` stuck at 1,
+  ``tx_ctx``'s ``drain`` stuck at 0, ``slot == first_word`` inverted in
+  ``rx_ctx``, and an entry compare of ``tx_ctx``'s FIFO stuck at 1 in its
+  clock gate. No run has been written for them yet.
 * The top's release run caught all 30 mutants over all modules and 16
-  of 20 in control logic, the same four surviving as in the release:
-  ``k28`` inverted in one symbol decoder of ``u_link1``, a constant bit of
-  the framer's control-word case in ``u_link2``, ``u_link1.hop_valid_q``
-  with its reset taken away, and bit 3 of the mapper's ``frame_q`` in
-  ``u_link0`` stuck at 0. They are not counted as caught. The random starts
-  and the sweep's sample did not catch ``hop_valid_q``; read from the RTL
-  (not proved), it loads ``hop_in_valid`` while the reset is held, which a
-  flop of the top's hop switch on the same core reset holds low, as for the
-  partition's three flops above.
+  of 20 in control logic. Four survive and are not counted as caught:
+  ``k28`` inverted in one symbol decoder of ``u_link1`` and
+  ``u_link1.hop_valid_q`` with its reset taken away, as in 2.0, and bit 4
+  of ``rx_ctx``'s ``read_slot`` in two contexts, stuck at 0 and inverted in
+  its restart value. Read from the RTL (not proved): a container ends at
+  slot 15, so the bit is 0 in every run and the stuck-at mutant changes
+  nothing reachable; the inverted restart value misplaces the first-slot
+  marks of that context's hop samples, and no run sends hop traffic from
+  that context. ``hop_valid_q`` loads ``hop_in_valid`` while the reset is
+  held, which a flop of the top's hop switch on the same core reset holds
+  low.
