@@ -220,6 +220,16 @@ side in the partition (``u_tx_up`` of ``rtd_capture`` and of ``link_ul``),
 where one would serve both masks; this was seen after the layout and left
 for a later change.
 
+CI
+--
+
+From a fresh clone of ``370c358`` with an empty ``HOME`` (``bash .ci/run``,
+on four cores beside the release runs) CI passed with exit 0 in 5,687 s,
+over its 30-minute aim. The partition's bench took 2,214 s and the top's
+2,094 s there, and their mutants 2,591 and 2,683 s. Its flow gave the final
+DEF files of the release byte for byte (``fde_link`` 35a5604d2d5a,
+``fde_top`` 6a1cb04745a1).
+
 Not run
 -------
 
@@ -227,7 +237,4 @@ Not run
   in, and the stricter antenna deck were not run on the 2.1 GDS (4 h 11
   min and 45 min on 2.0's).
 * A clean checkout of the release commit was not run.
-* CI from a fresh clone of ``370c358`` with an empty ``HOME`` (``bash
-  .ci/run``, on four cores beside the release runs) had passed the
-  partition's bench (2,214 s), coverage and mutants when the release
-  landed, and was still running.
+
