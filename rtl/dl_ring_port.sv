@@ -11,6 +11,7 @@ module dl_ring_port
   input  logic sample_valid,
   input  logic [SAMPLE_BITS-1:0] sample,
   input  logic [CTX_BITS-1:0] sample_ctx,
+  input  logic [HOP_FRAME_BITS-1:0] sample_frame,
 
   input  ctx_cfg_t cfg [CONTEXTS],
   input  logic [CONTEXTS-1:0] ready,
@@ -29,6 +30,7 @@ module dl_ring_port
   output logic dl_rd_hop,
   output logic [1:0] dl_rd_hop_link,
   output logic [CTX_BITS-1:0] dl_rd_hop_ctx,
+  output logic [HOP_FRAME_BITS-1:0] dl_rd_hop_frame,   // label of the sample written with the read
   output logic ev_ctx_overflow
 );
 
@@ -44,8 +46,10 @@ module dl_ring_port
   logic tail_clk;
   logic [SAMPLE_BITS-1:0] head_sample;
   logic [CTX_BITS-1:0] head_ctx;
+  logic [HOP_FRAME_BITS-1:0] head_frame;
   logic [SAMPLE_BITS-1:0] tail_sample;
   logic [CTX_BITS-1:0] tail_ctx;
+  logic [HOP_FRAME_BITS-1:0] tail_frame;
   logic head_load;
   logic tail_load;
 
@@ -87,12 +91,15 @@ module dl_ring_port
     if (!core_rst_n) begin
       head_sample <= '0;
       head_ctx <= '0;
+      head_frame <= '0;
     end else if (fill == 2'd2) begin
       head_sample <= tail_sample;
       head_ctx <= tail_ctx;
+      head_frame <= tail_frame;
     end else begin
       head_sample <= sample;
       head_ctx <= sample_ctx;
+      head_frame <= sample_frame;
     end
   end
 
@@ -100,15 +107,18 @@ module dl_ring_port
     if (!core_rst_n) begin
       tail_sample <= '0;
       tail_ctx <= '0;
+      tail_frame <= '0;
     end else begin
       tail_sample <= sample;
       tail_ctx <= sample_ctx;
+      tail_frame <= sample_frame;
     end
   end
 
   // CONTEXT SELECT
   logic [SAMPLE_BITS-1:0] out_sample;
   logic [CTX_BITS-1:0] out_ctx;
+  logic [HOP_FRAME_BITS-1:0] out_frame;
   logic [CONTEXTS-1:0] out_sel;
   logic write_now;
   logic read_now;
@@ -118,6 +128,7 @@ module dl_ring_port
 
   assign out_sample = pass ? sample : head_sample;
   assign out_ctx = pass ? sample_ctx : head_ctx;
+  assign out_frame = pass ? sample_frame : head_frame;
 
   always_comb begin
     out_wr_offset = '0;
@@ -184,6 +195,7 @@ module dl_ring_port
       dl_rd_hop <= 1'b0;
       dl_rd_hop_link <= '0;
       dl_rd_hop_ctx <= '0;
+      dl_rd_hop_frame <= '0;
     end else begin
       dl_rd_addr <= out_cfg.base + out_rd_offset;
       dl_rd_dfe <= out_cfg.to_dfe;
@@ -191,6 +203,7 @@ module dl_ring_port
       dl_rd_hop <= out_cfg.to_hop;
       dl_rd_hop_link <= out_cfg.hop_link;
       dl_rd_hop_ctx <= out_cfg.hop_ctx;
+      dl_rd_hop_frame <= out_frame;
     end
   end
 

@@ -18,6 +18,7 @@ module dm_xbar
   input  logic [LINKS-1:0][1:0] dl_rd_hop_link,
   input  logic [LINKS-1:0][CTX_BITS-1:0] dl_rd_hop_ctx,
   input  logic [LINKS-1:0][1:0] dl_rd_hop_mark,
+  input  logic [LINKS-1:0][HOP_FRAME_BITS-1:0] dl_rd_hop_frame,
   output logic [LINKS-1:0] tmg_dl_slot,
 
   // UPLINK PORTS OF THE LINKS
@@ -35,6 +36,7 @@ module dm_xbar
   output logic [1:0][1:0] pair_hop_link,
   output logic [1:0][CTX_BITS-1:0] pair_hop_ctx,
   output logic [1:0][1:0] pair_hop_mark,
+  output logic [1:0][HOP_FRAME_BITS-1:0] pair_hop_frame,
   output logic [1:0][SAMPLE_BITS-1:0] pair_sample
 );
 
@@ -193,6 +195,7 @@ module dm_xbar
     logic [1:0] read_hop_link;
     logic [CTX_BITS-1:0] read_hop_ctx;
     logic [1:0] read_hop_mark;
+    logic [HOP_FRAME_BITS-1:0] read_hop_frame;
     logic data_odd;
     logic read_clk;
     logic pair_clk;
@@ -202,6 +205,7 @@ module dm_xbar
     logic [1:0] hop_link;
     logic [CTX_BITS-1:0] hop_ctx;
     logic [1:0] hop_mark;
+    logic [HOP_FRAME_BITS-1:0] hop_frame;
     logic [SAMPLE_BITS-1:0] sample;
     logic [SAMPLE_BITS-1:0] selected;
 
@@ -233,11 +237,13 @@ module dm_xbar
         read_hop_link <= '0;
         read_hop_ctx <= '0;
         read_hop_mark <= '0;
+        read_hop_frame <= '0;
       end else begin
         read_tag <= slot_odd ? dl_rd_tag[ODD] : dl_rd_tag[EVEN];
         read_hop_link <= slot_odd ? dl_rd_hop_link[ODD] : dl_rd_hop_link[EVEN];
         read_hop_ctx <= slot_odd ? dl_rd_hop_ctx[ODD] : dl_rd_hop_ctx[EVEN];
         read_hop_mark <= slot_odd ? dl_rd_hop_mark[ODD] : dl_rd_hop_mark[EVEN];
+        read_hop_frame <= slot_odd ? dl_rd_hop_frame[ODD] : dl_rd_hop_frame[EVEN];
       end
     end
 
@@ -270,12 +276,14 @@ module dm_xbar
         hop_link <= '0;
         hop_ctx <= '0;
         hop_mark <= '0;
+        hop_frame <= '0;
       end else begin
         sample <= selected;
         tag <= read_tag;
         hop_link <= read_hop_link;
         hop_ctx <= read_hop_ctx;
         hop_mark <= read_hop_mark;
+        hop_frame <= read_hop_frame;
       end
     end
 
@@ -285,6 +293,7 @@ module dm_xbar
     assign pair_hop_link[q] = hop_link;
     assign pair_hop_ctx[q] = hop_ctx;
     assign pair_hop_mark[q] = hop_mark;
+    assign pair_hop_frame[q] = hop_frame;
     assign pair_sample[q] = sample;
   end
 

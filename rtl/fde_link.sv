@@ -45,6 +45,7 @@ module fde_link
   output logic [1:0] dl_rd_hop_link,
   output logic [CTX_BITS-1:0] dl_rd_hop_ctx,
   output logic [1:0] dl_rd_hop_mark,
+  output logic [HOP_FRAME_BITS-1:0] dl_rd_hop_frame,
 
   // BANK 2N+1
   output logic ul_wr_en,
@@ -63,6 +64,7 @@ module fde_link
   input  logic hop_in_valid,
   input  logic [CTX_BITS-1:0] hop_in_ctx,
   input  logic [1:0] hop_in_mark,
+  input  logic [HOP_FRAME_BITS-1:0] hop_in_frame,
   input  logic [SAMPLE_BITS-1:0] hop_in_data,
   output logic hop_in_drop
 );
@@ -88,6 +90,7 @@ module fde_link
   logic hop_valid_q;
   logic [CTX_BITS-1:0] hop_ctx_q;
   logic [1:0] hop_mark_q;
+  logic [HOP_FRAME_BITS-1:0] hop_frame_q;
   logic [SAMPLE_BITS-1:0] hop_data_q;
   logic hop_clk;
   logic tmg_tx_hf_q;
@@ -204,10 +207,12 @@ module fde_link
     if (!core_rst_sync_n) begin
       hop_ctx_q <= '0;
       hop_mark_q <= '0;
+      hop_frame_q <= '0;
       hop_data_q <= '0;
     end else begin
       hop_ctx_q <= hop_in_ctx;
       hop_mark_q <= hop_in_mark;
+      hop_frame_q <= hop_in_frame;
       hop_data_q <= hop_in_data;
     end
   end
@@ -297,6 +302,7 @@ module fde_link
     .dl_rd_hop_link (dl_rd_hop_link),
     .dl_rd_hop_ctx  (dl_rd_hop_ctx),
     .dl_rd_hop_mark (dl_rd_hop_mark),
+    .dl_rd_hop_frame(dl_rd_hop_frame),
     .comma_locked   (comma_locked),
     .in_sync        (in_sync),
     .released       (released),
@@ -328,6 +334,7 @@ module fde_link
     .hop_valid       (hop_valid_q),
     .hop_ctx         (hop_ctx_q),
     .hop_mark        (hop_mark_q),
+    .hop_frame       (hop_frame_q),
     .hop_data        (hop_data_q),
     .dfe_in_take     (dfe_in_take),
     .dfe_in_room     (dfe_in_room),

@@ -16,12 +16,16 @@ package fde_pkg;
   localparam int RING_ADDR_BITS = 9;     // 512 entries per delay-memory bank
   localparam int BUF_ADDR_BITS = 8;      // 256 entries per link buffer
   localparam int TAG_BITS = 3;
+  localparam int HOP_FRAME_BITS = 5;     // basic-frame label on the hop path, modulo 32
 
   // CORE TIMEBASE
   // 10 ms is 1,250,000 core cycles and 150 hyperframes, so a hyperframe is
   // 8,333 1/3 cycles: the strobe follows a count of thirds.
   localparam int HF_THIRDS = 25000;
   localparam int FRAME_CYCLES = 1250000;
+  // A basic frame is 3,125 / 96 core cycles (8 ns against 260 5/12 ns).
+  localparam int BF_STEP = 96;
+  localparam int BF_CYCLE_UNITS = 3125;
 
   // 8B/10B SPECIAL CHARACTERS
   localparam logic [7:0] K28_5 = 8'hBC;

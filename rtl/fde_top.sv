@@ -149,6 +149,7 @@ module fde_top
   logic [LINKS-1:0][1:0] dl_rd_hop_link;
   logic [LINKS-1:0][CTX_BITS-1:0] dl_rd_hop_ctx;
   logic [LINKS-1:0][1:0] dl_rd_hop_mark;
+  logic [LINKS-1:0][HOP_FRAME_BITS-1:0] dl_rd_hop_frame;
   logic [LINKS-1:0] ul_wr_en;
   logic [LINKS-1:0][RING_ADDR_BITS-1:0] ul_wr_addr;
   logic [LINKS-1:0][SAMPLE_BITS-1:0] ul_wr_data;
@@ -163,6 +164,7 @@ module fde_top
   logic [LINKS-1:0] hop_in_valid;
   logic [LINKS-1:0][CTX_BITS-1:0] hop_in_ctx;
   logic [LINKS-1:0][1:0] hop_in_mark;
+  logic [LINKS-1:0][HOP_FRAME_BITS-1:0] hop_in_frame;
   logic [LINKS-1:0][SAMPLE_BITS-1:0] hop_in_data;
   logic [LINKS-1:0] hop_in_drop;
 
@@ -203,6 +205,7 @@ module fde_top
     .dl_rd_hop_link(dl_rd_hop_link[0]),
     .dl_rd_hop_ctx (dl_rd_hop_ctx[0]),
     .dl_rd_hop_mark(dl_rd_hop_mark[0]),
+    .dl_rd_hop_frame(dl_rd_hop_frame[0]),
     .ul_wr_en      (ul_wr_en[0]),
     .ul_wr_addr    (ul_wr_addr[0]),
     .ul_wr_data    (ul_wr_data[0]),
@@ -217,6 +220,7 @@ module fde_top
     .hop_in_valid  (hop_in_valid[0]),
     .hop_in_ctx    (hop_in_ctx[0]),
     .hop_in_mark   (hop_in_mark[0]),
+    .hop_in_frame  (hop_in_frame[0]),
     .hop_in_data   (hop_in_data[0]),
     .hop_in_drop   (hop_in_drop[0])
   );
@@ -257,6 +261,7 @@ module fde_top
     .dl_rd_hop_link(dl_rd_hop_link[1]),
     .dl_rd_hop_ctx (dl_rd_hop_ctx[1]),
     .dl_rd_hop_mark(dl_rd_hop_mark[1]),
+    .dl_rd_hop_frame(dl_rd_hop_frame[1]),
     .ul_wr_en      (ul_wr_en[1]),
     .ul_wr_addr    (ul_wr_addr[1]),
     .ul_wr_data    (ul_wr_data[1]),
@@ -271,6 +276,7 @@ module fde_top
     .hop_in_valid  (hop_in_valid[1]),
     .hop_in_ctx    (hop_in_ctx[1]),
     .hop_in_mark   (hop_in_mark[1]),
+    .hop_in_frame  (hop_in_frame[1]),
     .hop_in_data   (hop_in_data[1]),
     .hop_in_drop   (hop_in_drop[1])
   );
@@ -311,6 +317,7 @@ module fde_top
     .dl_rd_hop_link(dl_rd_hop_link[2]),
     .dl_rd_hop_ctx (dl_rd_hop_ctx[2]),
     .dl_rd_hop_mark(dl_rd_hop_mark[2]),
+    .dl_rd_hop_frame(dl_rd_hop_frame[2]),
     .ul_wr_en      (ul_wr_en[2]),
     .ul_wr_addr    (ul_wr_addr[2]),
     .ul_wr_data    (ul_wr_data[2]),
@@ -325,6 +332,7 @@ module fde_top
     .hop_in_valid  (hop_in_valid[2]),
     .hop_in_ctx    (hop_in_ctx[2]),
     .hop_in_mark   (hop_in_mark[2]),
+    .hop_in_frame  (hop_in_frame[2]),
     .hop_in_data   (hop_in_data[2]),
     .hop_in_drop   (hop_in_drop[2])
   );
@@ -365,6 +373,7 @@ module fde_top
     .dl_rd_hop_link(dl_rd_hop_link[3]),
     .dl_rd_hop_ctx (dl_rd_hop_ctx[3]),
     .dl_rd_hop_mark(dl_rd_hop_mark[3]),
+    .dl_rd_hop_frame(dl_rd_hop_frame[3]),
     .ul_wr_en      (ul_wr_en[3]),
     .ul_wr_addr    (ul_wr_addr[3]),
     .ul_wr_data    (ul_wr_data[3]),
@@ -379,6 +388,7 @@ module fde_top
     .hop_in_valid  (hop_in_valid[3]),
     .hop_in_ctx    (hop_in_ctx[3]),
     .hop_in_mark   (hop_in_mark[3]),
+    .hop_in_frame  (hop_in_frame[3]),
     .hop_in_data   (hop_in_data[3]),
     .hop_in_drop   (hop_in_drop[3])
   );
@@ -474,6 +484,7 @@ module fde_top
   logic [1:0][1:0] pair_hop_link;
   logic [1:0][CTX_BITS-1:0] pair_hop_ctx;
   logic [1:0][1:0] pair_hop_mark;
+  logic [1:0][HOP_FRAME_BITS-1:0] pair_hop_frame;
   logic [1:0][SAMPLE_BITS-1:0] pair_sample;
 
   dm_xbar u_dm_xbar (
@@ -491,6 +502,7 @@ module fde_top
     .dl_rd_hop_link(dl_rd_hop_link),
     .dl_rd_hop_ctx (dl_rd_hop_ctx),
     .dl_rd_hop_mark(dl_rd_hop_mark),
+    .dl_rd_hop_frame(dl_rd_hop_frame),
     .tmg_dl_slot   (tmg_dl_slot),
     .ul_wr_en      (ul_wr_en),
     .ul_wr_addr    (ul_wr_addr),
@@ -504,6 +516,7 @@ module fde_top
     .pair_hop_link (pair_hop_link),
     .pair_hop_ctx  (pair_hop_ctx),
     .pair_hop_mark (pair_hop_mark),
+    .pair_hop_frame(pair_hop_frame),
     .pair_sample   (pair_sample)
   );
 
@@ -548,10 +561,12 @@ module fde_top
     .pair_link   (pair_hop_link),
     .pair_ctx    (pair_hop_ctx),
     .pair_mark   (pair_hop_mark),
+    .pair_frame  (pair_hop_frame),
     .pair_sample (pair_sample),
     .hop_in_valid(hop_in_valid),
     .hop_in_ctx  (hop_in_ctx),
     .hop_in_mark (hop_in_mark),
+    .hop_in_frame(hop_in_frame),
     .hop_in_data (hop_in_data),
     .hop_in_drop (hop_in_drop),
     .reg_write   (hop_write),

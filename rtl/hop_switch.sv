@@ -11,12 +11,14 @@ module hop_switch
   input  logic [1:0][1:0] pair_link,
   input  logic [1:0][CTX_BITS-1:0] pair_ctx,
   input  logic [1:0][1:0] pair_mark,
+  input  logic [1:0][HOP_FRAME_BITS-1:0] pair_frame,
   input  logic [1:0][SAMPLE_BITS-1:0] pair_sample,
 
   // LINKS
   output logic [LINKS-1:0] hop_in_valid,
   output logic [LINKS-1:0][CTX_BITS-1:0] hop_in_ctx,
   output logic [LINKS-1:0][1:0] hop_in_mark,
+  output logic [LINKS-1:0][HOP_FRAME_BITS-1:0] hop_in_frame,
   output logic [LINKS-1:0][SAMPLE_BITS-1:0] hop_in_data,
   input  logic [LINKS-1:0] hop_in_drop,         // refused by the link's contexts
 
@@ -28,13 +30,13 @@ module hop_switch
   output logic irq
 );
 
-  localparam int ENTRY_BITS = 2 + CTX_BITS + SAMPLE_BITS;
+  localparam int ENTRY_BITS = HOP_FRAME_BITS + 2 + CTX_BITS + SAMPLE_BITS;
 
   logic [1:0][ENTRY_BITS-1:0] arrival;
   logic [LINKS-1:0] drop;
 
-  assign arrival[0] = {pair_mark[0], pair_ctx[0], pair_sample[0]};
-  assign arrival[1] = {pair_mark[1], pair_ctx[1], pair_sample[1]};
+  assign arrival[0] = {pair_frame[0], pair_mark[0], pair_ctx[0], pair_sample[0]};
+  assign arrival[1] = {pair_frame[1], pair_mark[1], pair_ctx[1], pair_sample[1]};
 
   // LINK QUEUES
   // Each link takes one sample a cycle. The queue is served first, then pair 0, then pair 1,
@@ -110,7 +112,7 @@ module hop_switch
     end
 
     assign hop_in_valid[n] = valid;
-    assign {hop_in_mark[n], hop_in_ctx[n], hop_in_data[n]} = out_entry;
+    assign {hop_in_frame[n], hop_in_mark[n], hop_in_ctx[n], hop_in_data[n]} = out_entry;
 
     // Queue entries
     for (genvar entry = 0; entry < 4; entry++) begin : g_entry

@@ -33,6 +33,7 @@ module link_dl
   output logic [1:0] dl_rd_hop_link,
   output logic [CTX_BITS-1:0] dl_rd_hop_ctx,
   output logic [1:0] dl_rd_hop_mark,       // 0 first slot of the container, 1 first since the start
+  output logic [HOP_FRAME_BITS-1:0] dl_rd_hop_frame,   // basic-frame label of the sample written with the read
 
   // STATUS
   output logic comma_locked,
@@ -172,6 +173,7 @@ module link_dl
   logic word_valid;
   logic [31:0] word;
   logic [3:0] word_index;
+  logic [HOP_FRAME_BITS-1:0] word_frame;
 
   rx_buf u_buf (
     .rx_clk          (rx_clk),
@@ -197,7 +199,8 @@ module link_dl
     .ev_overflow_core(overflow_core),
     .word_valid      (word_valid),
     .word            (word),
-    .word_index      (word_index)
+    .word_index      (word_index),
+    .word_frame      (word_frame)
   );
 
   // CONTEXTS
@@ -240,6 +243,7 @@ module link_dl
   logic sample_valid;
   logic [SAMPLE_BITS-1:0] sample;
   logic [CTX_BITS-1:0] sample_ctx;
+  logic [HOP_FRAME_BITS-1:0] sample_frame;
 
   rx_demap u_demap (
     .core_clk    (core_clk),
@@ -249,12 +253,14 @@ module link_dl
     .word_valid  (word_valid),
     .word        (word),
     .word_index  (word_index),
+    .word_frame  (word_frame),
     .claim_word  (claim_word),
     .claim_last  (claim_last),
     .take        (take),
     .sample_valid(sample_valid),
     .sample      (sample),
-    .sample_ctx  (sample_ctx)
+    .sample_ctx  (sample_ctx),
+    .sample_frame(sample_frame)
   );
 
   dl_ring_port u_port (
@@ -266,6 +272,7 @@ module link_dl
     .sample_valid   (sample_valid),
     .sample         (sample),
     .sample_ctx     (sample_ctx),
+    .sample_frame   (sample_frame),
     .cfg            (dl_cfg),
     .ready          (ready),
     .primed         (primed),
@@ -282,6 +289,7 @@ module link_dl
     .dl_rd_hop      (dl_rd_hop),
     .dl_rd_hop_link (dl_rd_hop_link),
     .dl_rd_hop_ctx  (dl_rd_hop_ctx),
+    .dl_rd_hop_frame(dl_rd_hop_frame),
     .ev_ctx_overflow(ev_ctx_overflow)
   );
 

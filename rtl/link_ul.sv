@@ -20,6 +20,7 @@ module link_ul
   input  logic hop_valid,
   input  logic [CTX_BITS-1:0] hop_ctx,
   input  logic [1:0] hop_mark,                  // 0 first slot of the source container, 1 source restarted
+  input  logic [HOP_FRAME_BITS-1:0] hop_frame,  // basic-frame label of the hop sample
   input  logic [SAMPLE_BITS-1:0] hop_data,
   output logic dfe_in_take,
   output logic dfe_in_room,
@@ -74,6 +75,12 @@ module link_ul
   logic [RING_ADDR_BITS-1:0] ring_base [CONTEXTS];
   logic [CONTEXTS-1:0] owner;
   logic [CONTEXTS-1:0] owner_first;
+  logic [HOP_FRAME_BITS-1:0] owner_frame;
+  logic [HOP_FRAME_BITS-1:0] frame_now;
+  logic [HOP_FRAME_BITS-1:0] hop_lead;
+  logic [HOP_FRAME_BITS-1:0] hop_target;
+  logic [HOP_FRAME_BITS-1:0] hop_paired;
+  logic [HOP_FRAME_BITS-1:0] hop_ahead;
   logic rd_valid;
   logic [SAMPLE_BITS-1:0] rd_sample;
   logic buf_write;
@@ -96,6 +103,21 @@ module link_ul
   logic underflow_toggle_late;
   logic underflow_toggle_prev;
 
+  // HOP READ FRAME
+  // A hop-fed context that completes its count with the sample now at the input reads its first
+  // slot in the mapper's basic frame hop_target. Pairing the label with the mapper's own count
+  // makes that frame a value of the registers and of the source's stream, not of arrival times.
+  // With transmit timing on the core count, the frame lies 1 to 5 basic frames ahead of the
+  // mapper when the count completes, for any register setting (plan, Hop forwarding). Outside that
+  // window, as when a pulse off the core count has aligned transmit timing alone, the labels do
+  // not match the mapper's count, and the read starts two basic frames on instead.
+  localparam int HOP_WINDOW = 5;
+
+  assign hop_paired = hop_frame + hop_lead;
+  assign hop_ahead = hop_paired - frame_now;
+  assign hop_target = (hop_ahead != '0 && hop_ahead <= HOP_FRAME_BITS'(HOP_WINDOW))
+                    ? hop_paired : frame_now + HOP_FRAME_BITS'(2);
+
   // CONTEXTS
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_ctx
     tx_ctx #(
@@ -113,6 +135,7 @@ module link_ul
       .hop_valid  (hop_valid),
       .hop_ctx    (hop_ctx),
       .hop_mark   (hop_mark),
+      .hop_target (hop_target),
       .hop_data   (hop_data),
       .dfe_owned  (dfe_owned[c]),
       .hop_owned  (hop_owned[c]),
@@ -126,6 +149,7 @@ module link_ul
       .ring_empty (ring_empty[c]),
       .rd_offset  (rd_offset[c]),
       .slot_first (owner_first[c]),
+      .slot_frame (owner_frame),
       .rd_grant   (rd_grant[c]),
       .rd_miss    (rd_miss[c]),
       .ev_overflow(ctx_overflow[c])
@@ -191,6 +215,9 @@ module link_ul
     .paced      (paced),
     .owner      (owner),
     .owner_first(owner_first),
+    .owner_frame(owner_frame),
+    .frame_now  (frame_now),
+    .hop_lead   (hop_lead),
     .rd_valid   (rd_valid),
     .rd_sample  (rd_sample),
     .buf_rptr   (buf_rptr),

@@ -28,7 +28,8 @@ module rx_buf
   output logic ev_overflow_core,
   output logic word_valid,
   output logic [31:0] word,
-  output logic [3:0] word_index       // IQ word in the basic frame, 0 to 14
+  output logic [3:0] word_index,      // IQ word in the basic frame, 0 to 14
+  output logic [HOP_FRAME_BITS-1:0] word_frame   // basic-frame label of the word on the common count
 );
 
   // A mark older than this is treated as overwritten. The write side sees the
@@ -254,6 +255,36 @@ module rx_buf
     end
   end
 
+  // FRAME LABEL AT RELEASE
+  // Beside the count, basic frames of the common count are counted from the strobe that started
+  // it, at 96 / 3,125 of a basic frame per core cycle. At release, after RX_DESKEW cycles, this
+  // gives floor(RX_DESKEW * 96 / 3,125) modulo 32, a value of the register alone, which labels
+  // the mark word. Labels of the received basic frames then follow on from it, so each one names
+  // the basic frame of the common count in which that received frame is read, to within one,
+  // and the same received frame gets the same label at every release with the same RX_DESKEW.
+  logic [11:0] phase;
+  logic [11:0] phase_step;
+  logic [HOP_FRAME_BITS-1:0] release_frame;
+
+  assign phase_step = phase + 12'(BF_STEP);
+
+  always_ff @(posedge count_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      phase <= '0;
+      release_frame <= '0;
+    end else if (waiting) begin
+      if (phase_step >= 12'(BF_CYCLE_UNITS)) begin
+        phase <= phase_step - 12'(BF_CYCLE_UNITS);
+        release_frame <= release_frame + 1'b1;
+      end else begin
+        phase <= phase_step;
+      end
+    end else begin
+      phase <= '0;
+      release_frame <= '0;
+    end
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       waiting <= 1'b0;
@@ -400,6 +431,17 @@ module rx_buf
     end else begin
       word_valid <= (read || release_now) && !rx_reset_seen;
       word_index <= release_now ? 4'd0 : index;
+    end
+  end
+
+  // The label steps at the first IQ word of each received basic frame after the mark.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      word_frame <= '0;
+    end else if (release_now) begin
+      word_frame <= release_frame;
+    end else if (read && index == 4'd0) begin
+      word_frame <= word_frame + 1'b1;
     end
   end
 

@@ -9,12 +9,14 @@ module rx_demap
   input  logic word_valid,
   input  logic [31:0] word,
   input  logic [3:0] word_index,
+  input  logic [HOP_FRAME_BITS-1:0] word_frame,
   input  logic [CONTEXTS-1:0] claim_word,      // contexts covering the slot that ends in the word
   input  logic [CONTEXTS-1:0] claim_last,      // contexts covering slot 15
   input  logic [CONTEXTS-1:0] take,            // the context writes this slot's sample
   output logic sample_valid,
   output logic [SAMPLE_BITS-1:0] sample,
-  output logic [CTX_BITS-1:0] sample_ctx
+  output logic [CTX_BITS-1:0] sample_ctx,
+  output logic [HOP_FRAME_BITS-1:0] sample_frame   // label of the basic frame of the sample
 );
 
   // SLOT OWNERS
@@ -77,6 +79,7 @@ module rx_demap
   logic hold_clk;
   logic [SAMPLE_BITS-1:0] hold_sample;
   logic [CTX_BITS-1:0] hold_ctx;
+  logic [HOP_FRAME_BITS-1:0] hold_frame;
 
   clk_gate u_hold_gate (
     .clk    (core_clk),
@@ -89,9 +92,11 @@ module rx_demap
     if (!core_rst_n) begin
       hold_sample <= '0;
       hold_ctx <= '0;
+      hold_frame <= '0;
     end else begin
       hold_sample <= word[31:2];
       hold_ctx <= owner_last;
+      hold_frame <= word_frame;
     end
   end
 
@@ -109,12 +114,15 @@ module rx_demap
     if (!core_rst_n) begin
       sample <= '0;
       sample_ctx <= '0;
+      sample_frame <= '0;
     end else if (word_valid) begin
       sample <= slot_sample;
       sample_ctx <= owner_word;
+      sample_frame <= word_frame;
     end else begin
       sample <= hold_sample;
       sample_ctx <= hold_ctx;
+      sample_frame <= hold_frame;
     end
   end
 

@@ -20,6 +20,7 @@ module tx_ctx
   input  logic hop_valid,
   input  logic [CTX_BITS-1:0] hop_ctx,
   input  logic [1:0] hop_mark,                  // 0 first slot of the source container, 1 source restarted
+  input  logic [HOP_FRAME_BITS-1:0] hop_target, // mapper basic frame of the first read, if this sample completes the count
   input  logic [SAMPLE_BITS-1:0] hop_data,
   output logic dfe_owned,
   output logic hop_owned,
@@ -37,6 +38,7 @@ module tx_ctx
   output logic ring_empty,
   output logic [RING_ADDR_BITS-1:0] rd_offset,
   input  logic slot_first,                      // the owned slot is the first of the container
+  input  logic [HOP_FRAME_BITS-1:0] slot_frame, // mapper basic frame of that slot, modulo 32
   input  logic rd_grant,
   input  logic rd_miss,
 
@@ -75,6 +77,10 @@ module tx_ctx
   logic ring_clk;
   logic primed_q;                               // the ring held DELAY samples
   logic reading_q;
+  logic aim;
+  logic aimed_q;                                // the count is complete, the first read is set
+  logic [HOP_FRAME_BITS-1:0] target_q;
+  logic [9:0] taken;
 
   // SETTINGS CHECK
   assign settings_ok = cfg.count != 5'd0
@@ -254,20 +260,47 @@ module tx_ctx
     end
   end
 
+  // HOP READ FRAME
+  // Until the reads start, the FIFO and the ring hold every sample taken since the count began.
+  // The sample that brings them to DELAY sets the mapper basic frame of the first read from its
+  // label (link_ul), so the first read of a hop-fed context does not hang on when that sample
+  // arrives.
+  assign taken = rebase ? '0 : fill + 10'(count);
+  assign aim = cfg.to_hop && push && (rebase || (!aimed_q && !reading_q))
+            && (taken + 1'b1 == {1'b0, cfg.delay});
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      aimed_q <= 1'b0;
+      target_q <= '0;
+    end else if (restart) begin
+      aimed_q <= 1'b0;
+    end else if (aim) begin
+      aimed_q <= 1'b1;
+      target_q <= hop_target;
+    end else if (rebase || rd_miss) begin
+      aimed_q <= 1'b0;
+    end
+  end
+
   // READ START
-  // A hop-fed context starts its reads at the first slot of its container, so that slot k of
-  // the source container leaves in slot k.
+  // A hop-fed context starts its reads at the first slot of its container in the basic frame
+  // that its count set, so that slot k of the source container leaves in slot k.
+  logic hop_go;
+
+  assign hop_go = aimed_q && slot_first && (slot_frame == target_q);
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       reading_q <= 1'b0;
     end else if (restart || rebase || rd_miss) begin
       reading_q <= 1'b0;
-    end else if (primed_q && slot_first) begin
+    end else if (hop_go) begin
       reading_q <= 1'b1;
     end
   end
 
-  assign started = primed_q && (!cfg.to_hop || reading_q || slot_first);
+  assign started = cfg.to_hop ? (reading_q || hop_go) : primed_q;
 
   // EVENTS
   assign ev_overflow = (arrive & !push) | (wr_grant & ring_full);

@@ -17,6 +17,9 @@ module tx_map
   // RING READS
   output logic [CONTEXTS-1:0] owner,
   output logic [CONTEXTS-1:0] owner_first,      // and the slot is the first of the container
+  output logic [HOP_FRAME_BITS-1:0] owner_frame,  // basic frame of that slot, modulo 32
+  output logic [HOP_FRAME_BITS-1:0] frame_now,    // basic frame of the next slot issue
+  output logic [HOP_FRAME_BITS-1:0] hop_lead,     // basic frames from a hop label to its read
   input  logic rd_valid,
   input  logic [SAMPLE_BITS-1:0] rd_sample,
 
@@ -62,6 +65,23 @@ module tx_map
       fill_limit_q <= '0;
     end else begin
       fill_limit_q <= tx_fill;
+    end
+  end
+
+  // HOP LEAD
+  // A hop sample labelled with basic frame L of the core count reaches the uplink context less
+  // than 2.5 basic frames after that frame starts, and the mapper issues its slots at most
+  // ceil(TX_FILL / 15) basic frames ahead of the core count. A hop-fed context that completes
+  // its count with a sample of label L reads its first slot in the mapper's basic frame
+  // L + hop_lead, which therefore lies ahead (plan, Hop forwarding).
+  localparam int HOP_MARGIN = 3;
+
+  always_comb begin
+    hop_lead = HOP_FRAME_BITS'(HOP_MARGIN);
+    for (int k = 0; k < 17; k++) begin
+      if (fill_limit_q > 8'(IQ_WORDS * k)) begin
+        hop_lead = hop_lead + 1'b1;
+      end
     end
   end
 
@@ -129,14 +149,17 @@ module tx_map
   end
 
   assign first_owner = covers & (~covers + 1'b1);
+  assign frame_now = frame_q[HOP_FRAME_BITS-1:0];
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       owner <= '0;
       owner_first <= '0;
+      owner_frame <= '0;
     end else begin
       owner <= issue ? first_owner : '0;
       owner_first <= issue ? first_owner & at_first : '0;
+      owner_frame <= frame_q[HOP_FRAME_BITS-1:0];
     end
   end
 

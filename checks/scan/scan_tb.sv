@@ -116,6 +116,7 @@ module scan_tb;
     .dl_rd_hop_link(),
     .dl_rd_hop_ctx(),
     .dl_rd_hop_mark(),
+    .dl_rd_hop_frame(),
     .ul_wr_en    (),
     .ul_wr_addr  (),
     .ul_wr_data  (),
@@ -130,6 +131,7 @@ module scan_tb;
     .hop_in_valid(1'b0),
     .hop_in_ctx  (4'h0),
     .hop_in_mark (2'h0),
+    .hop_in_frame(5'h0),
     .hop_in_data (30'h0),
     .hop_in_drop ()
   );
