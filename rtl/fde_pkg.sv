@@ -16,7 +16,7 @@ package fde_pkg;
   localparam int RING_ADDR_BITS = 9;     // 512 entries per delay-memory bank
   localparam int BUF_ADDR_BITS = 8;      // 256 entries per link buffer
   localparam int TAG_BITS = 3;
-  localparam int HOP_FRAME_BITS = 5;     // basic-frame label on the hop path, modulo 32
+  localparam int HOP_FRAME_BITS = 3;     // basic-frame label on the hop path, modulo 8
 
   // CORE TIMEBASE
   // 10 ms is 1,250,000 core cycles and 150 hyperframes, so a hyperframe is

@@ -105,12 +105,12 @@ module link_ul
 
   // HOP READ FRAME
   // A hop-fed context that completes its count with the sample now at the input reads its first
-  // slot in the mapper's basic frame hop_target. Pairing the label with the mapper's own count
-  // makes that frame a value of the registers and of the source's stream, not of arrival times.
-  // With transmit timing on the core count, the frame lies 1 to 5 basic frames ahead of the
-  // mapper when the count completes, for any register setting (plan, Hop forwarding). Outside that
-  // window, as when a pulse off the core count has aligned transmit timing alone, the labels do
-  // not match the mapper's count, and the read starts two basic frames on instead.
+  // slot in the mapper's basic frame hop_target, modulo 8. Pairing the label with the mapper's own
+  // count makes that frame a value of the registers and of the source's stream, not of arrival
+  // times. With transmit timing on the core count, the frame lies 1 to 5 basic frames ahead of the
+  // mapper when the count completes, for any register setting (plan, Hop forwarding), so labels
+  // modulo 8 name it. Where the difference modulo 8 is 0, 6 or 7, as when a pulse off the core
+  // count has aligned transmit timing alone, the read starts two basic frames on instead.
   localparam int HOP_WINDOW = 5;
 
   assign hop_paired = hop_frame + hop_lead;

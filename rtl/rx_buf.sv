@@ -258,7 +258,7 @@ module rx_buf
   // FRAME LABEL AT RELEASE
   // Beside the count, basic frames of the common count are counted from the strobe that started
   // it, at 96 / 3,125 of a basic frame per core cycle. At release, after RX_DESKEW cycles, this
-  // gives floor(RX_DESKEW * 96 / 3,125) modulo 32, a value of the register alone, which labels
+  // gives floor(RX_DESKEW * 96 / 3,125) modulo 8, a value of the register alone, which labels
   // the mark word. Labels of the received basic frames then follow on from it, so each one names
   // the basic frame of the common count in which that received frame is read, to within one,
   // and the same received frame gets the same label at every release with the same RX_DESKEW.

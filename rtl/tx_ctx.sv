@@ -38,7 +38,7 @@ module tx_ctx
   output logic ring_empty,
   output logic [RING_ADDR_BITS-1:0] rd_offset,
   input  logic slot_first,                      // the owned slot is the first of the container
-  input  logic [HOP_FRAME_BITS-1:0] slot_frame, // mapper basic frame of that slot, modulo 32
+  input  logic [HOP_FRAME_BITS-1:0] slot_frame, // mapper basic frame of that slot, modulo 8
   input  logic rd_grant,
   input  logic rd_miss,
 

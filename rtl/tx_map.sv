@@ -17,7 +17,7 @@ module tx_map
   // RING READS
   output logic [CONTEXTS-1:0] owner,
   output logic [CONTEXTS-1:0] owner_first,      // and the slot is the first of the container
-  output logic [HOP_FRAME_BITS-1:0] owner_frame,  // basic frame of that slot, modulo 32
+  output logic [HOP_FRAME_BITS-1:0] owner_frame,  // basic frame of that slot, modulo 8
   output logic [HOP_FRAME_BITS-1:0] frame_now,    // basic frame of the next slot issue
   output logic [HOP_FRAME_BITS-1:0] hop_lead,     // basic frames from a hop label to its read
   input  logic rd_valid,

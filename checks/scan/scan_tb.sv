@@ -131,7 +131,7 @@ module scan_tb;
     .hop_in_valid(1'b0),
     .hop_in_ctx  (4'h0),
     .hop_in_mark (2'h0),
-    .hop_in_frame(5'h0),
+    .hop_in_frame(3'h0),
     .hop_in_data (30'h0),
     .hop_in_drop ()
   );
