@@ -126,7 +126,7 @@ mends-bad: bench-build
 	exit $$status
 
 # HOP DELAY ACROSS BRING-UPS
-# test=uplink_start with its second bring-up (+hop_bringup=1), the whole run moved against the
+# test=uplink_start, with its second bring-up, the whole run moved against the
 # free-running clocks in 20 steps of 70 ns. A step fails when a hop's delay moves at a re-enable
 # or at the second bring-up.
 # The target fails on any failed step unless signoff/pending lists bench-hop-bringup, and fails
@@ -136,7 +136,7 @@ HOP_SHIFTS := 0 70 140 210 280 350 420 490 560 630 700 770 840 910 980 1050 1120
 hop-bringup: bench-build
 	@start=$$(date +%s); \
 	echo $(HOP_SHIFTS) | tr ' ' '\n' | xargs -P 4 -I SHIFT sh -c '$(BENCH_DIR)/obj/fde_tb +test=uplink_start \
-	  +seed=$(SEED) +hop_bringup=1 +start_shift_ns=SHIFT +period_ns=8 > $(BENCH_DIR)/hop_shift_SHIFT.log 2>&1'; \
+	  +seed=$(SEED) +start_shift_ns=SHIFT +period_ns=8 > $(BENCH_DIR)/hop_shift_SHIFT.log 2>&1'; \
 	moved=0; other=0; \
 	for shift in $(HOP_SHIFTS); do \
 	  log=$(BENCH_DIR)/hop_shift_$$shift.log; \
