@@ -175,6 +175,13 @@ while {[llength $repairs]} {
     set_routing_adjustments
     global_route -start_incremental
 
+    # DESIGN RULES ON THE ROUTED WIRES
+    # A later round repairs slew and capacitance again where the round before left a pin over its
+    # limit on the routed wires.
+    if {$round > 1 && "design" in $repairs} {
+        repair_design -cap_margin $eco_design_margin -slew_margin $eco_design_margin
+    }
+
     # TIMING REPAIR
     # A tool may be told to repair only the ends that miss their margin.
     set repair_options {setup {} hold {}}
@@ -278,6 +285,19 @@ while {[llength $repairs]} {
         puts [format "%s setup: worst slack %.3f ns on the routed wires: round %d repairs it to %.3f ns" \
             $mode $late [expr {$round + 1}] $eco_reroute_setup_margin]
         set repairs setup
+    }
+    # The legalizer can also move a buffer that the design repair added far from the pin that it
+    # serves, and the routed wire to that pin then breaks its slew limit (r14: a bank address pin
+    # of the top at 0.83 ns against 0.60 ns, behind a buffer 1 mm away).
+    if {$pass eq "func" && $round < 3} {
+        set over [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+        if {$over > 0} {
+            puts "$mode design rules: $over pins over their slew or capacitance limit on the routed wires: round [expr {$round + 1}] repairs them"
+            report_check_types -max_slew -max_capacitance -violators
+            lappend repairs design
+        }
+    }
+    if {[llength $repairs]} {
         lassign [layout_snapshot] cells_before nets_before
         foreach item {added resized removed moved rerouted} {
             dict set record $item 0
