@@ -516,15 +516,16 @@ in the RTL (Plan, section "RTL freeze").
        6 us outage of its source, with no event.
      - high
      - Each hop sample carries two marks, first slot of its container and
-       first read since the source started. A hop-fed context counts from
-       a container's first slot, reads from its own first slot, and starts
-       afresh at a start mark and after an underflow. A choice of one basic
-       frame at each start of the destination's count remains (Interface,
-       section "Hop forwarding").
+       first read since the source started, and a basic-frame label on the
+       core count. A hop-fed context counts from a container's first slot,
+       starts afresh at a start mark and after an underflow, and reads its
+       first slot in the basic frame that the label of the sample that
+       completes its count sets (Interface, section "Hop forwarding").
      - ``test=uplink_start`` (three re-enables of a seven-slot hop, a 6 us
-       outage, a second bring-up)
-     - slot and source break passed; the choice at a start open
-       (``bench-hop-bringup`` in ``signoff/pending``)
+       outage, a second bring-up, each hop container's transmit basic
+       frame against the registers), ``make -f tb/bench.mk hop-bringup``
+       (20 start phases)
+     - passed in RTL simulation
    * - 38
      - Reset crossings with no stage of margin. When a synchronizer's
        first stage takes a toggle that a reset clears one edge before the

@@ -219,23 +219,35 @@ maximum one.
 Known limits
 ------------
 
-Release 2.1 is laid out from RTL that carries the fixes of release 1.1
-and the five mends of 2.1 (Plan, section "RTL freeze"), in the 8.19 mm2
+Release 2.2 is laid out from RTL that carries the fixes of release 1.1
+and the mends of 2.1 and 2.2 (Plan, section "RTL freeze"), in the 8.19 mm2
 outline of the fourth outline attempt (Plan, section "Floorplan"). The
 README's table carries the figures of the release runs, and
-``signoff/pending`` lists the first three items below.
+``signoff/pending`` lists the first four items below.
 
-* The top's own cells fill 38.3% of its rows at placement, against the
+* The top's own cells fill 39.4% of its rows at placement, against the
   62% target (Plan, section "Utilization and area"). Rows near 62% overflow
   global routing at the bank field's north edge in every arrangement that
   was tried.
-* The L is 6.699 mm2, within the 7 mm2 allotment, and above the 6.506 mm2
+* The L is 6.699 mm2, within the 7 mm2 allotment, and above the 6.516 mm2
   that the 62% outline of its own macros and channels would take.
-* A hop's delay is fixed to within one word between two starts of its
-  destination's count, and can differ by one basic frame from one start to
-  the next (Interface, section "Hop forwarding").
-* The partition has two hop mark pins each way (``dl_rd_hop_mark[1:0]``,
-  ``hop_in_mark[1:0]``) beyond those of 2.0, joined inside the top.
+* The partition's cells fill 66.8% of its rows at placement, above the
+  band of 57 to 65%; its box stays 1.174 mm2.
+* Flat timing over both levels reads -0.034 ns of shift-mode hold at the
+  fast corner on a core-to-tx path inside ``u_link0``; each level's own
+  views keep +0.07 ns or more. The functional mode is not touched.
+* A hop's delay is fixed to within one word for a given set of registers
+  while transmit timing is on the core count. After a frame pulse off the
+  core count has aligned transmit timing alone, a hop-fed context can start
+  two basic frames after its count completes, at a delay that depends on
+  arrival times, until a re-arm and a receive reset of the source link
+  (Interface, section "Hop forwarding").
+* Against 2.0 the partition has two hop mark pins each way
+  (``dl_rd_hop_mark[1:0]``, ``hop_in_mark[1:0]``, from 2.1) and three hop
+  frame label pins each way (``dl_rd_hop_frame[2:0]``,
+  ``hop_in_frame[2:0]``, from 2.2), all joined inside the top. The label
+  pins stand at the north end of the partition's core-side pins, above the
+  scan pins.
 * The bounding box is 8.193 mm2, within the specification's 8.2 mm2, and
   the notch 18.2% of it.
 * Against release 1.0, a link whose comma lies at bit offset 0 takes one

@@ -401,7 +401,8 @@ Uplink contexts
     that reaches a context that does not run is dropped without an event.
     Once the ring holds ``DELAY`` samples, counted from reset, enable or
     the start of the run, the mapper reads one sample per owned slot per
-    basic frame. The delay through the transmit buffer is then ``TX_FILL``
+    basic frame; a hop-fed context starts its reads in the basic frame that
+    its count sets (see Hop forwarding). The delay through the transmit buffer is then ``TX_FILL``
     IQ words however early the strobe that aligned the framer came. A
     context whose ring is empty when read gives zeros, sets the underflow
     event and starts its count again, so it gives zeros until the ring once
@@ -413,8 +414,8 @@ Uplink contexts
     uplink ring also holds the samples that arrive between two reads of its
     container, so with the DFE at the carrier rate it keeps ``DELAY`` from
     6 to L - 6. A hop-fed context of n slots keeps ``DELAY`` from 1 to
-    L - n - 1, since its reads wait for the first slot of its own
-    container (see Hop forwarding).
+    L - 6n, since its first read comes up to five basic frames after its
+    count completes (see Hop forwarding).
 
 Mapper and transmit buffer
     The mapper packs the slots of the enabled uplink contexts into the 15
@@ -481,31 +482,60 @@ Hop forwarding
     does not exist (``HOP_CTX`` at or above ``CONTEXTS``) is dropped with
     the same event.
 
-    Each hop sample carries two marks (``dl_rd_hop_mark``): the first slot
-    of the source container, and the first read since the source context
-    last started. A hop-fed context takes samples from the first slot of a
-    source container on, drops earlier ones without an event, counts
-    ``DELAY`` samples from there and starts its reads at the first slot of
-    its own container, so slot k of the source container leaves in slot k
-    of a destination container of the same size. A sample with the start
-    mark empties the destination's FIFO and ring and starts the count
-    afresh from that sample, as an enable does. A break in the source
-    (disable and enable, loss of sync, receive reset) therefore gives zeros
-    until the ring holds ``DELAY`` samples again, but does not shorten the
-    delay. After an underflow a hop-fed context also empties its FIFO and
-    counts again from a container start.
+    Each hop sample carries two marks (``dl_rd_hop_mark``), the first slot
+    of the source container and the first read since the source context
+    last started, and a basic-frame label (``dl_rd_hop_frame``). A link
+    labels its received basic frames from each release: the mark word gets
+    floor(``RX_DESKEW`` x 96 / 3,125) modulo 8, which is ``RX_DESKEW``
+    core cycles counted in basic frames of 3,125 / 96 core cycles, and
+    each later received basic frame the next label. The label is thus the
+    basic frame of the core count in which the link reads that frame, to
+    within one, and the same for the same received frame at every release
+    with the same ``RX_DESKEW``. A hop sample carries the label of the
+    sample that the source wrote in the cycle of its read.
 
-    The slot at which the destination is enabled and a break in the
-    source therefore do not move the delay. The basic frame of the first
-    read still depends on the start: it is the first in which the ring
-    holds ``DELAY`` samples at the destination's first slot, and when the
-    write that completes the count comes close to the mapper's issue of
-    that slot, the phases of the clocks at the start decide between two
-    delays a basic frame apart. The delay from link to link is therefore
-    fixed to within one word from a start of the destination's count to
-    the next one (enable, underflow, start mark, bring-up), and can differ
-    by one basic frame from one start to the next. No register setting is
-    known that keeps a hop clear of that choice.
+    A hop-fed context takes samples from the first slot of a source
+    container on, drops earlier ones without an event, and counts
+    ``DELAY`` samples from there. The sample that completes the count,
+    with label ``L``, sets the first read: the first slot of the context's
+    own container in the next mapper basic frame whose number is ``L`` +
+    ceil(``TX_FILL`` / 15) + 3 modulo 8, where the mapper counts basic
+    frames as the framer sends them. That read returns the first sample
+    taken, so slot k of the source container leaves in slot k of a
+    destination container of the same size, one container per basic frame.
+    A sample with the start mark empties the destination's FIFO and ring
+    and starts the count afresh from that sample, as an enable does. A
+    break in the source (disable and enable, loss of sync, receive reset)
+    therefore gives zeros until the count completes again. After an
+    underflow a hop-fed context also empties its FIFO and counts again
+    from a container start.
+
+    The basic frame of the first read is a value of the registers and of
+    the source's received stream, not of arrival times. With containers of
+    n slots at both ends, the first slot of the container that the source
+    link received in basic frame m of a hyperframe leaves in transmit
+    basic frame m + floor(``RX_DESKEW`` x 96 / 3,125) +
+    floor((``UL_DELAY`` + ``DL_DELAY`` - 1) / n) + ceil(``TX_FILL`` / 15)
+    + 3, modulo 8, with the source link's ``RX_DESKEW`` and ``DL_DELAY``
+    and the destination's ``UL_DELAY`` and ``TX_FILL``: the one of that
+    number that comes 1 to 5 basic frames after the count completes, which
+    while transmit timing is on the core count is always the same one. The
+    delay from link to link is therefore fixed to within one word for a
+    given set of registers and a given phase of the source's link partner
+    against the frame pulse, across enables, underflows, breaks in the
+    source and bring-ups.
+
+    This holds while transmit timing is on the core count, so that the
+    links' labels and the mapper's count come from the same frame pulse.
+    A pulse off the core count that aligns transmit timing alone (after
+    ``tx_rst_n`` alone, ``TMG_EVENTS`` bit 0), or a re-arm that moves both
+    counts after the source link was released, breaks that. The read
+    frame still comes 1 to 5 basic frames after the count completes when
+    its number allows, but at a delay that the move shifts, and where the
+    number lies 0, 6 or 7 basic frames ahead the first read comes two
+    basic frames after the count completes, which depends on arrival
+    times. A ``TMG_CTRL`` re-arm with the pulse on the intended timing,
+    followed by a receive reset of the source link, restores the pairing.
 
 Register map
 ------------
@@ -543,7 +573,7 @@ offset     name                type  fields
 0x201+4c   ``UL_POS`` c        RW    as ``DL_POS``
 0x202+4c   ``UL_RING`` c       RW    as ``DL_RING``
 0x203+4c   ``UL_DELAY`` c      RW    8:0 delay in samples, 6 to ring length less six from the DFE, 1
-                                     to ring length less slot count less one from the hop switch
+                                     to ring length less six times the slot count from the hop switch
 =========  ==================  ====  =================================================================
 
 Context ``c`` runs from 0 to ``CONTEXTS`` less one; higher context
@@ -701,6 +731,8 @@ port                                  dir    clock      function
 ``dl_rd_hop_mark[1:0]``               out    core_clk   marks of the read sample: bit 0 first slot
                                                         of its container, bit 1 first read since
                                                         the context started
+``dl_rd_hop_frame[4:0]``              out    core_clk   basic-frame label of the sample written in
+                                                        the cycle of the read (Hop forwarding)
 ``ul_wr_en``, ``ul_wr_addr[8:0]``,    out    core_clk   write port A of bank 2N+1
 ``ul_wr_data[29:0]``
 ``ul_rd_en``, ``ul_rd_addr[8:0]``     out    core_clk   read port B of bank 2N+1
@@ -715,6 +747,8 @@ port                                  dir    clock      function
 ``hop_in_data[29:0]``
 ``hop_in_mark[1:0]``                  in     core_clk   marks of the hop sample, as
                                                         ``dl_rd_hop_mark``
+``hop_in_frame[4:0]``                 in     core_clk   label of the hop sample, as
+                                                        ``dl_rd_hop_frame``
 ``hop_in_drop``                       out    core_clk   the hop sample of two cycles before found no
                                                         live hop-fed context with its number
 ====================================  =====  =========  ===========================================

@@ -83,12 +83,11 @@ Hop forwarding
 
 A downlink context with its hop bit set sends each delayed sample through
 ``hop_switch`` to one uplink context of a programmed link, at a delay fixed
-to within one word between two starts of the destination's count (see
-below). Hop traffic cannot share the full-rate workload. Eight local
-20 MHz carriers in each direction already fill all 16 slots of all four
-links (4 x 480 bits = 8 x 240 bits per basic frame), which leaves no
-container for a forwarded carrier. The
-testbench carries hop traffic in a separate run.
+to within one word for a given set of registers (see below). Hop traffic
+cannot share the full-rate workload. Eight local 20 MHz carriers in each
+direction already fill all 16 slots of all four links (4 x 480 bits = 8 x
+240 bits per basic frame), which leaves no container for a forwarded
+carrier. The testbench carries hop traffic in a separate run.
 
 A downlink context writes from the first slot of its container on, so its
 ring and the hop samples come in whole containers. Each hop sample carries
@@ -101,22 +100,46 @@ ring and starts the count afresh, and an underflow empties them to count
 again from the next container start, so a gap in the source does not
 shorten the delay either.
 
-One choice is left. The first read comes in the first basic frame in
-which the ring holds ``DELAY`` samples at the destination's first slot.
-The write that completes the count follows the ``rx_clk`` word grid through
+Which basic frame the first read comes in is set by labels, not by arrival
+times. A rule on arrival times, such as the first basic frame in which the
+ring holds ``DELAY`` samples at the first slot, has a boundary somewhere:
+the write that completes the count follows the ``rx_clk`` word grid through
 synchronizers and the mapper's issue of that slot the ``tx_clk`` grid, so
 where the two come close, the clock phases at each start pick one of two
-delays a basic frame apart. Any rule based on arrival times has such a
-boundary somewhere. In the hop sweep of r13 (``make -f tb/bench.mk
-hop-bringup``, ``test=uplink_start`` at 20 start phases) the one-slot hop
-came out a basic frame apart after the second bring-up in 13 of them.
-Carrying the source's basic-frame number with each hop sample and pairing
-it with the destination's frame count by an offset from the registers
-would remove the choice, but it would change what ``UL_DELAY`` means for a
-hop-fed context. The delay is therefore fixed to within one word from one
-start of the destination's count to the next, not across starts
-(Interface, section "Hop forwarding"), and ``signoff/pending`` lists the
-sweep.
+delays a basic frame apart.
+
+Both ends are tied to the frame pulse: a link releases its receive stream
+``RX_DESKEW`` core cycles after a common strobe, and the framers send
+transmit basic frame n when the core count is in its basic frame n, give or
+take the crossing of the frame event. A link labels each received basic
+frame with the basic frame of the core count in which it is read, modulo 8,
+computed from ``RX_DESKEW`` alone (a phase count of 96 per core cycle
+against 3,125 per basic frame, beside the deskew count), so the label does
+not hang on when a word arrives. Each hop sample carries the label of the
+sample written with its read (``dl_rd_hop_frame``, ``hop_in_frame``, three
+bits beside the marks). The hop-fed context that completes its count with a
+sample of label L reads its first slot in the mapper's basic frame L +
+ceil(``TX_FILL`` / 15) + 3. When the count completes, the mapper, which runs
+``TX_FILL`` words ahead of the framer, is less than ``TX_FILL`` / 15 + 2.5
+basic frames past the start of basic frame L: the label is up to 1.1 basic
+frames behind the core count, the last slot of a container is written 0.9
+of a basic frame after its first word, and the hop path takes about 14
+cycles (0.45 of a basic frame). The read frame thus lies 1 to 5 basic
+frames ahead of the mapper, and labels modulo 8 name it. ``link_ul``
+trusts the pairing only within that window. A transmit timing that is off
+the core count gives labels that do not match the mapper's count, and the
+read then starts two basic frames on, as an arrival rule would (Interface,
+section "Hop forwarding").
+
+The cost is ring space: the first read comes up to five basic frames after
+the count completes, where an arrival rule waits at most one, so a hop-fed
+ring of n-slot containers keeps ``DELAY`` up to L - 6n. Three bits cross
+the partition boundary each way, and each uplink context holds a three-bit
+read frame. The label pins come last on the partition's core side
+(``flow/fde_link/settings.tcl``): placed among the ``dl_*`` and ``hop_*``
+pins, they move the pins after them by an odd count, which swaps Metal3 and
+Metal5 for about 80 of them, and the top's global routing then overflows
+across the bank field (GRT-0116, r14).
 
 Units and pipelines
 -------------------
@@ -405,9 +428,12 @@ CONTEXTS    cells     registers  cell area
 One step of ``CONTEXTS`` moves the block by about 6,650 cells. Even the
 largest accepted value stays 27,000 cells below 136,000, so ``CONTEXTS``
 is 12. The planning estimates are corrected to the measured figures: a
-partition holds about 25,400 cells (not 28,000), the top's own logic about
-6,300 (not 24,000), and the block about 108,700 cells and 2.1 mm2 of cells
-(not 136,000 and 2.4 mm2). At 2 the block is about 42,000 cells, not
+partition holds about 25,400 cells at first synthesis (not 28,000), the
+top's own logic about 6,300 (not 24,000), and the block about 108,700 cells
+and 2.1 mm2 of cells (not 136,000 and 2.4 mm2). With the mends of releases
+2.1 and 2.2 (RTL freeze) the partition synthesizes to 25,645 cells and the
+top's own logic to 6,685 (run r14), so the estimates stand at 25,600,
+6,700 and about 109,300 cells for the block. At 2 the block is about 42,000 cells, not
 88,000. The design was neither padded nor cut to meet the estimate. The
 top's own logic is small because its units (frame timing, register port,
 bank crossbar, DFE port and hop switch) hold little state beyond their
@@ -1346,6 +1372,15 @@ rows 35 to 39):
   and the simulated route that gives the skew runs their lead, toggle
   synchronizers marked with it, and the frame event's held data without
   reset (row 38, ``test=rx_arming``, ``test=tx_realign``).
+* ``rx_buf``, ``rx_demap``, ``dl_ring_port``, ``link_dl``, ``link_ul``,
+  ``tx_map``, ``tx_ctx``, ``fde_link``, ``fde_top``, ``dm_xbar``,
+  ``hop_switch``: basic-frame labels on the hop path, and the first read of
+  a hop-fed context set from the label of the sample that completes its
+  count. The first read came in the first basic frame in which the ring
+  held ``DELAY`` samples, so the clock phases at a start could move the hop
+  delay by a basic frame across bring-ups and restarts (row 37,
+  ``test=uplink_start`` with its second bring-up, ``make -f tb/bench.mk
+  hop-bringup``).
 
 Risks
 -----

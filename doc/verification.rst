@@ -96,9 +96,12 @@ run                     covers
                         pulse that comes before the transmit buffers hold ``TX_FILL``
                         words, and after ``tx_rst_n`` alone with a pulse 160 ns after
                         its release. The hop delay of every source slot before and
-                        after three re-enables of a seven-slot destination and a 6 us
-                        outage of a one-slot source. With ``+hop_bringup=1`` (the hop
-                        sweep only) a second bring-up with the same registers follows.
+                        after three re-enables of a seven-slot destination, a 6 us
+                        outage of a one-slot source, and a second bring-up with the
+                        same registers. From the second part on, the transmit basic
+                        frame of each hop container's first slot against the one that
+                        the registers give (Interface, section "Hop forwarding"); one
+                        hop feeds context 11, the highest.
 ``test=rx_arming``      ``RX_DESKEW`` of 8,349 and 8,350 against 16 on another link:
                         no release 8,000 cycles after the strobe, then ``RX_FILL``
                         within one or two words of that link. ``rx_rst1_n`` falling
@@ -297,18 +300,17 @@ at which the reset fell, before they could follow it in the same time step
 Open
 ----
 
-* The hop delay can take one of two values a basic frame apart at each
-  start of the destination's count (Interface, section "Hop forwarding").
-  ``make -f tb/bench.mk hop-bringup`` runs ``test=uplink_start`` with its
-  second bring-up and the whole run moved against the free-running clocks
-  in 20 steps of 70 ns (``+start_shift_ns``). In r13 the one-slot hop
-  moved by a basic frame after the second bring-up in 13 of the 20
-  (28,800.8 against 29,061.2 ns), and in one of them the seven-slot hop
-  also moved after a re-enable (4,581.0 against 4,841.4 ns).
-  ``signoff/pending`` lists it as ``bench-hop-bringup``. The sign-off run
-  leaves the second bring-up out, because its verdict would then hang on
-  sub-nanosecond timing that the gate-level and mutant runs change. Its
-  re-enable case can still meet the choice at other phases.
+* No run moves transmit timing off the core count while a hop runs and
+  then restarts the hop, which is where a hop-fed context falls back to
+  starting two basic frames after its count completes. ``test=contexts``
+  meets that state (its hops run after ``tx_rst_n`` alone and a pulse off
+  the core count) and checks only that each hop's delay is fixed within
+  the run.
+* The first read of a hop-fed context lies 1 to 5 basic frames after its
+  count completes by the plan's estimate; the runs of the bench give 3.0
+  to 3.6 (uplink_start over its 20 start phases, RTL with a probe that is
+  not in the tree). No run sets the label, slot and ``TX_FILL`` to the
+  corners of that estimate.
 * The skew runs of ``test=rx_arming`` and ``test=tx_realign`` rely on the
   simulated route of ``sync_bit`` and so exercise the one-edge lead only
   on the RTL. Netlists have no such delay. The synthesis tool's chip lint
