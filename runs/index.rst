@@ -40,6 +40,9 @@ r12_release, fde_link           36de3b5   release        +1.112    0        +0.0
 r12_release, fde_top            36de3b5   release        +0.160    0        +0.101  0         0           0.24 mm2
 r13_release, fde_link           48c55ee   release        +1.077    0        +0.091  0         0           0.67 mm2
 r13_release, fde_top            48c55ee   release        +0.307    0        +0.036  0         0           0.23 mm2
+r14_release, fde_top, 1st       5e297ba   global route   .         .        .       fails     .           .
+r14_release, fde_link           7132be9   release        +1.230    0        +0.070  0         0           0.69 mm2
+r14_release, fde_top            7132be9   release        +0.059    0        +0.073  0         0           0.23 mm2
 ==============================  ========  =============  ========  =======  ======  ========  ==========  ===========
 
 In r05 to r10 the figures are after detailed routing on extracted wires,
@@ -52,4 +55,6 @@ with ideal clocks and before hold repair, so hold at that stage is not a
 result. The r11 trials give the flow's slack after the clock tree's repair
 (r11c after detailed routing on extracted wires, r11d at placement), and
 their overflow is the share of the die that the global router found over
-capacity.
+capacity. The first top layout of r14 failed global routing (GRT-0116) with the
+label pins among the partition's older pins; the router does not report a
+share for it here.
