@@ -25,7 +25,7 @@ Changes
   ``bench-hop-bringup`` leaves ``signoff/pending``.
 * ``e98a4c9``: the label pins last on the partition's core side, and a
   design-rule check after each round of the post-route ECO (below).
-* ``@@DOC@@``: interface, plan, review table, test plan, integration notes.
+* ``8043793``: interface, plan, review table, test plan, integration notes.
 
 Where the first read falls
 --------------------------
