@@ -110,7 +110,7 @@ rtd-offset0-bad: bench-build
 # there on every fault that it covers, so each run raises the error limit and every listed
 # message must appear.
 MENDS_CASES := uplink_start rx_arming tx_realign
-mends_faults_uplink_start := 'samples left .* off DELAY' 'hop delay into link .* moved'
+mends_faults_uplink_start := 'samples left .* off DELAY' 'hop delay into link .* moved' 'sent the container of basic frame'
 mends_faults_rx_arming := 'was not released within' 'LINK_STATUS is .* after rx_rst1_n fell'
 mends_faults_tx_realign := 'control word Z.64 is' 'RTD reads .* at the fourth core_clk edge'
 
