@@ -105,6 +105,26 @@ transmit steps, 131 s side by side), ``rtd-offset0`` (``RTD`` 180, 200,
 simulated route (``2_mends.patch`` written again, now with the labels),
 and the frozen RTL's bad cases fail as before.
 
+In the release run itself ``mends-bad`` failed at first: on the RTL of 2.0
+the new frame check of ``test=uplink_start`` reported every hop container
+and used up the run's error limit of 100 before the re-enable case, so
+"hop delay into link ... moved" never appeared. ``01e5c27`` makes the first
+miss of each context an error and counts the rest, and adds the check's own
+message to the faults that ``mends-bad`` asks for; on the RTL of 2.0 the
+check then missed all 290, 132 and 218 containers of its three hops, and
+all seven faults appear::
+
+  samples left -362.3 to -354.9 ns off DELAY 4 basic frames plus TX_FILL 220 words
+  hop delay into link 1 context 2 moved after the destination was enabled again
+  link 1 hop context 2 sent the container of basic frame 0 of link 0 in transmit basic frame 12, where the registers give 2, modulo 8
+  link 0 was not released within 3000 ns, LINK_STATUS 004e520b
+  link 1 LINK_STATUS is 00000008 after rx_rst1_n fell 0.25 ns before a core_clk edge
+  link 0 control word Z.64 is 00000000, expected 00000001 (HFN 1)
+  link 0 RTD reads 80000000 at the fourth core_clk edge after tx_rst_n fell
+
+The change touches no verdict of a passing run, so the sign-off runs on
+the bench of ``7132be9`` stand.
+
 The twelve runs took about 43 s in all on the bench of ``7132be9``
 (``make -f tb/bench.mk bench``), against the 40 s that sign-off asks for.
 
@@ -208,6 +228,11 @@ The power report gives 21.77 mW in each partition and 108.3 mW at the top
 on the workload, and static IR drop of 0.502% (VDD) and 0.291% (VSS) over
 both levels against 3% per rail; the top's own share is 0.439% and 0.221%
 against its 1.0%.
+
+The integration reports were written again from these databases and the
+release runs (``make reports``, ``a3afb80``): 110 items passed. ``make
+handoff handoff-check-bad`` delivered both levels' views with 96 items
+passing and both checks failing on their bad inputs.
 
 Not run
 -------
