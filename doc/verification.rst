@@ -306,6 +306,9 @@ Open
   meets that state (its hops run after ``tx_rst_n`` alone and a pulse off
   the core count) and checks only that each hop's delay is fixed within
   the run.
+* No run forces an underflow restart of a hop-fed context. Its read frame
+  after such a restart follows from the same rule as after an enable,
+  which the re-enable and the bring-up of ``test=uplink_start`` judge.
 * The first read of a hop-fed context lies 1 to 5 basic frames after its
   count completes by the plan's estimate; the runs of the bench give 3.0
   to 3.6 (uplink_start over its 20 start phases, RTL with a probe that is
