@@ -234,10 +234,27 @@ release runs (``make reports``, ``a3afb80``): 110 items passed. ``make
 handoff handoff-check-bad`` delivered both levels' views with 96 items
 passing and both checks failing on their bad inputs.
 
+CI
+--
+
+From a fresh clone of ``bf4dd8b`` with an empty ``HOME``, in two parts.
+``bash .ci/run`` under ``env -i`` (only ``PATH``, ``PDK_ROOT`` and
+``HOME`` set, on seven cores beside the release run) passed the bench,
+coverage and mutant checks of both levels (bench 832 and 747 s, mutants
+1,692 and 1,877 s) and then stopped at the partition's floorplan: the flow
+reads ``FLOW_HOME`` from the machine's environment, which ``env -i``
+removed (exit 2 after 3,577 s). The remaining CI targets (``tools-present
+ci-layout check-floorplan-bad check-floorplan ci-early four-state
+four-state-bad scan-sim scan-sim-bad equiv-final equiv-final-bad``) then
+ran in the same clone with the machine's environment and an empty
+``HOME``: exit 0 in 818 s, the floorplan checks with their three listed
+items, and both levels' routed DEF files byte for byte as in the
+release's build (``fde_link`` 939a56729df8, ``fde_top`` 1cf215ee8449).
+
 Not run
 -------
 
 * The kit's full DRC deck with its extra rules, with the partitions drawn
   in, and the stricter antenna deck were not run on the 2.2 GDS.
 * A clean checkout of the release commit was not run.
-* CI was not run on this release's commits.
+* A single ``bash .ci/run`` of this release, from start to end.
