@@ -731,7 +731,7 @@ port                                  dir    clock      function
 ``dl_rd_hop_mark[1:0]``               out    core_clk   marks of the read sample: bit 0 first slot
                                                         of its container, bit 1 first read since
                                                         the context started
-``dl_rd_hop_frame[4:0]``              out    core_clk   basic-frame label of the sample written in
+``dl_rd_hop_frame[2:0]``              out    core_clk   basic-frame label of the sample written in
                                                         the cycle of the read (Hop forwarding)
 ``ul_wr_en``, ``ul_wr_addr[8:0]``,    out    core_clk   write port A of bank 2N+1
 ``ul_wr_data[29:0]``
@@ -747,7 +747,7 @@ port                                  dir    clock      function
 ``hop_in_data[29:0]``
 ``hop_in_mark[1:0]``                  in     core_clk   marks of the hop sample, as
                                                         ``dl_rd_hop_mark``
-``hop_in_frame[4:0]``                 in     core_clk   label of the hop sample, as
+``hop_in_frame[2:0]``                 in     core_clk   label of the hop sample, as
                                                         ``dl_rd_hop_frame``
 ``hop_in_drop``                       out    core_clk   the hop sample of two cycles before found no
                                                         live hop-fed context with its number

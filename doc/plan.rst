@@ -1372,15 +1372,17 @@ rows 35 to 39):
   and the simulated route that gives the skew runs their lead, toggle
   synchronizers marked with it, and the frame event's held data without
   reset (row 38, ``test=rx_arming``, ``test=tx_realign``).
-* ``rx_buf``, ``rx_demap``, ``dl_ring_port``, ``link_dl``, ``link_ul``,
-  ``tx_map``, ``tx_ctx``, ``fde_link``, ``fde_top``, ``dm_xbar``,
-  ``hop_switch``: basic-frame labels on the hop path, and the first read of
-  a hop-fed context set from the label of the sample that completes its
-  count. The first read came in the first basic frame in which the ring
-  held ``DELAY`` samples, so the clock phases at a start could move the hop
-  delay by a basic frame across bring-ups and restarts (row 37,
-  ``test=uplink_start`` with its second bring-up, ``make -f tb/bench.mk
-  hop-bringup``).
+
+The RTL of release 2.2, commits ``5e297ba`` and ``a16df8f``, adds
+basic-frame labels on the hop path (``rx_buf``, ``rx_demap``,
+``dl_ring_port``, ``link_dl``, ``link_ul``, ``tx_map``, ``tx_ctx``,
+``fde_link``, ``fde_top``, ``dm_xbar``, ``hop_switch``), and sets the
+first read of a hop-fed context from the label of the sample that completes
+its count. The first read came in the first basic frame in which the ring
+held ``DELAY`` samples, so the clock phases at a start could move the hop
+delay by a basic frame across bring-ups and restarts (row 37,
+``test=uplink_start`` with its second bring-up, ``make -f tb/bench.mk
+hop-bringup``).
 
 Risks
 -----
