@@ -236,18 +236,20 @@ README's table carries the figures of the release runs, and
 * Flat timing over both levels reads -0.034 ns of shift-mode hold at the
   fast corner on a core-to-tx path inside ``u_link0``; each level's own
   views keep +0.07 ns or more. The functional mode is not touched.
-* A hop's delay is fixed to within one word for a given set of registers
-  while transmit timing is on the core count. After a frame pulse off the
-  core count has aligned transmit timing alone, a hop-fed context can start
-  two basic frames after its count completes, at a delay that depends on
-  arrival times, until a re-arm and a receive reset of the source link
-  (Interface, section "Hop forwarding").
+* After ``core_rst_n`` alone with transmit timing kept, the hop path
+  takes the place of transmit timing on the new core count from the word
+  count with which transmit timing answers the first frame event. A word
+  of crossing jitter in that answer can give a hop a delay one basic frame
+  away from the one it had before the reset. The delay then stays fixed
+  until the next such reset (Interface, section "Hop forwarding").
 * Against 2.0 the partition has two hop mark pins each way
   (``dl_rd_hop_mark[1:0]``, ``hop_in_mark[1:0]``, from 2.1) and three hop
   frame label pins each way (``dl_rd_hop_frame[2:0]``,
-  ``hop_in_frame[2:0]``, from 2.2), all joined inside the top. The label
-  pins stand at the north end of the partition's core-side pins, above the
-  scan pins.
+  ``hop_in_frame[2:0]``, from 2.2), all joined inside the top. From 2.3 it
+  also takes the core count's align strobe and the transmit offset
+  (``hf_align``, ``tx_offset[7:0]``) from the top's frame timing. The label
+  and offset pins stand at the north end of the partition's core-side
+  pins, above the scan pins.
 * The bounding box is 8.193 mm2, within the specification's 8.2 mm2, and
   the notch 18.2% of it.
 * Against release 1.0, a link whose comma lies at bit offset 0 takes one

@@ -486,13 +486,27 @@ Hop forwarding
     of the source container and the first read since the source context
     last started, and a basic-frame label (``dl_rd_hop_frame``). A link
     labels its received basic frames from each release: the mark word gets
-    floor(``RX_DESKEW`` x 96 / 3,125) modulo 8, which is ``RX_DESKEW``
-    core cycles counted in basic frames of 3,125 / 96 core cycles, and
-    each later received basic frame the next label. The label is thus the
-    basic frame of the core count in which the link reads that frame, to
-    within one, and the same for the same received frame at every release
-    with the same ``RX_DESKEW``. A hop sample carries the label of the
-    sample that the source wrote in the cycle of its read.
+    floor(``RX_DESKEW`` x 96 / 3,125), which is ``RX_DESKEW`` core cycles
+    counted in basic frames of 3,125 / 96 core cycles, and each later
+    received basic frame the next label. The label is thus the basic frame
+    of the core count in which the link reads that frame, to within one,
+    and the same for the same received frame at every release with the
+    same ``RX_DESKEW``. A link keeps counting core cycles while it is
+    released, and when the core count aligns again (a ``TMG_CTRL``
+    re-arm) it moves its labels back by the basic frames and the fraction
+    that the count had reached there, so that they stay on the core count.
+
+    The labels on the hop path are taken on transmit timing: the label
+    less the offset of transmit timing on the core count, modulo 8. The
+    top measures that offset in 1/32 basic frame at every frame event that
+    aligns one of the two counts. Transmit timing answers each frame event
+    with its word count there and whether it aligned. Where it aligned, the
+    offset is the core count's place at the pulse, which is 0 when the
+    core count aligned too and 0 for a pulse on the core count. Where only
+    the core count aligned (the first pulse after ``core_rst_n`` alone),
+    the offset is the answered word count, two 1/32 basic frames a word,
+    behind it. A hop sample carries the label of the sample that the
+    source wrote in the cycle of its read.
 
     A hop-fed context takes samples from the first slot of a source
     container on, drops earlier ones without an event, and counts
@@ -510,32 +524,26 @@ Hop forwarding
     underflow a hop-fed context also empties its FIFO and counts again
     from a container start.
 
-    The basic frame of the first read is a value of the registers and of
-    the source's received stream, not of arrival times. With containers of
-    n slots at both ends, the first slot of the container that the source
-    link received in basic frame m of a hyperframe leaves in transmit
-    basic frame m + floor(``RX_DESKEW`` x 96 / 3,125) +
+    The basic frame of the first read is a value of the registers, of the
+    source's received stream and of the frame events that placed the two
+    counts, not of arrival times. With containers of n slots at both ends,
+    transmit timing on the core count and a source link released under
+    the core count as it stands, the first slot of the container that the
+    source link received in basic frame m of a hyperframe leaves in
+    transmit basic frame m + floor(``RX_DESKEW`` x 96 / 3,125) +
     floor((``UL_DELAY`` + ``DL_DELAY`` - 1) / n) + ceil(``TX_FILL`` / 15)
     + 3, modulo 8, with the source link's ``RX_DESKEW`` and ``DL_DELAY``
     and the destination's ``UL_DELAY`` and ``TX_FILL``: the one of that
-    number that comes 1 to 5 basic frames after the count completes, which
-    while transmit timing is on the core count is always the same one. The
-    delay from link to link is therefore fixed to within one word for a
-    given set of registers and a given phase of the source's link partner
-    against the frame pulse, across enables, underflows, breaks in the
-    source and bring-ups.
-
-    This holds while transmit timing is on the core count, so that the
-    links' labels and the mapper's count come from the same frame pulse.
-    A pulse off the core count that aligns transmit timing alone (after
-    ``tx_rst_n`` alone, ``TMG_EVENTS`` bit 0), or a re-arm that moves both
-    counts after the source link was released, breaks that. The read
-    frame still comes 1 to 5 basic frames after the count completes when
-    its number allows, but at a delay that the move shifts, and where the
-    number lies 0, 6 or 7 basic frames ahead the first read comes two
-    basic frames after the count completes, which depends on arrival
-    times. A ``TMG_CTRL`` re-arm with the pulse on the intended timing,
-    followed by a receive reset of the source link, restores the pairing.
+    number that comes 1 to 5 basic frames after the count completes. A
+    re-arm or a transmit alignment off the core count shifts that number
+    by the offsets above, once, and the delay that the hop has then stays.
+    The delay from link to link is therefore fixed to within one word for
+    a given set of registers, a given phase of the source's link partner
+    against the frame pulse and given frame events, across enables,
+    underflows, breaks in the source and bring-ups. Where the only
+    measured offset is the answered word count, a word of crossing jitter
+    in that answer can move the delay by one basic frame from one
+    ``core_rst_n`` to the next, and it then stays until the next one.
 
 Register map
 ------------
@@ -711,6 +719,11 @@ port                                  dir    clock      function
 ``serdes_rx_data[39:0]``              in     rx_clk     SerDes word of this lane
 ``serdes_tx_data[39:0]``              out    tx_clk     SerDes word of this lane
 ``tmg_hf``                            in     core_clk   common hyperframe strobe
+``hf_align``                          in     core_clk   with ``tmg_hf``, the core count aligned at
+                                                        this strobe
+``tx_offset[7:0]``                    in     core_clk   place of transmit timing on the core count,
+                                                        in 1/32 basic frame, modulo 8 basic frames
+                                                        (Hop forwarding)
 ``tmg_dl_slot``                       in     core_clk   a downlink read may leave the partition two
                                                         cycles after this input is high
 ``tmg_tx_hf``                         in     tx_clk     transmit hyperframe strobe

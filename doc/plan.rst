@@ -125,17 +125,38 @@ basic frames past the start of basic frame L: the label is up to 1.1 basic
 frames behind the core count, the last slot of a container is written 0.9
 of a basic frame after its first word, and the hop path takes about 14
 cycles (0.45 of a basic frame). The read frame thus lies 1 to 5 basic
-frames ahead of the mapper, and labels modulo 8 name it. ``link_ul``
-trusts the pairing only within that window. A transmit timing that is off
-the core count gives labels that do not match the mapper's count, and the
-read then starts two basic frames on, as an arrival rule would (Interface,
-section "Hop forwarding").
+frames ahead of the mapper, and labels modulo 8 name it.
 
+The pairing holds only while the labels and the mappers count from the same
+place, and two events move one of them without the other. A ``TMG_CTRL``
+re-arm moves the core count and transmit timing to a new pulse while the
+links stay released, and a pulse off the core count can align transmit
+timing alone (after ``tx_rst_n`` alone), as can a core reset that leaves
+transmit timing running. Both are handled at the labels:
+
+* A link keeps its phase count running while released. At a strobe where
+  the core count aligns again (``hf_align``) it takes the count's phase
+  there, whole basic frames and remainder, off its labels, which are then
+  those that a release under the new count would have given.
+* ``frame_timing`` keeps the core count's place in 1/32 basic frame beside
+  its count of thirds, without a divider, and ``tx_timing`` answers every
+  frame event with its word count and whether it aligned (a toggle with
+  held data, like the frame event). From an aligning answer the top sets
+  the offset of transmit timing on the core count (``tx_offset``, eight
+  bits to each partition): the core count's place at the pulse, or, where
+  only the core count aligned, the answered words behind it. Each link
+  gives its labels to the hop path less that offset, with the remainders
+  compared, so the labels count on transmit timing.
+
+The offset is exact to 1/32 basic frame where transmit timing aligned, and
+to the word of crossing jitter where only the core count aligned, so the
+pairing keeps the margins above. An arrival rule is no longer needed in
+``link_ul``.
 The cost is ring space: the first read comes up to five basic frames after
 the count completes, where an arrival rule waits at most one, so a hop-fed
 ring of n-slot containers keeps ``DELAY`` up to L - 6n. Three bits cross
-the partition boundary each way, and each uplink context holds a three-bit
-read frame. The label pins come last on the partition's core side
+the partition boundary each way and nine more come in, and each uplink
+context holds a three-bit read frame. The label pins come last on the partition's core side
 (``flow/fde_link/settings.tcl``): placed among the ``dl_*`` and ``hop_*``
 pins, they move the pins after them by an odd count, which swaps Metal3 and
 Metal5 for about 80 of them, and the top's global routing then overflows
@@ -1383,6 +1404,28 @@ held ``DELAY`` samples, so the clock phases at a start could move the hop
 delay by a basic frame across bring-ups and restarts (row 37,
 ``test=uplink_start`` with its second bring-up, ``make -f tb/bench.mk
 hop-bringup``).
+
+The RTL of release 2.3 keeps the hop labels paired with the mappers when
+the two counts come from different frame events (row 41, ``make -f
+tb/bench.mk hop-rearm``):
+
+* ``rx_buf``: the phase count runs on while the link is released, a strobe
+  at which the core count aligns again takes its phase off the labels, and
+  the labels leave less the transmit offset. A re-arm left the labels on
+  the old core count, so a hop's first read came at an arrival rule or
+  before its samples, and the delay moved, or the context underflowed at
+  every start.
+* ``frame_timing``, ``tx_timing``: the core count's place in 1/32 basic
+  frame, the answer of transmit timing to each frame event, and the
+  transmit offset from each aligning answer. A transmit alignment off the
+  core count had no measure on the core side.
+* ``fde_top``, ``fde_link``, ``link_dl``: the align strobe and the transmit
+  offset to each partition (``hf_align``, ``tx_offset[7:0]``), registered
+  on entry.
+* ``link_ul``, ``tx_map``: the read frame is the paired label alone. The
+  start two basic frames after the count completed, taken where the
+  pairing fell outside its window, was an arrival rule, and the mapper's
+  frame output that it compared with is gone.
 
 Risks
 -----

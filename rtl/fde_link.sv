@@ -19,6 +19,8 @@ module fde_link
 
   // FRAME TIMING
   input  logic tmg_hf,
+  input  logic hf_align,                // with tmg_hf, the core count aligned there
+  input  logic [7:0] tx_offset,         // transmit timing on the core count, 1/32 basic frame
   input  logic tmg_dl_slot,
   input  logic tmg_tx_hf,
   input  logic [7:0] tmg_tx_hfn,
@@ -288,6 +290,8 @@ module fde_link
     .scan_en        (scan_en),
     .serdes_rx_data (serdes_rx_data),
     .tmg_hf         (tmg_hf),
+    .hf_align       (hf_align),
+    .tx_offset      (tx_offset),
     .tmg_dl_slot    (tmg_dl_slot),
     .rx_deskew      (rx_deskew),
     .dl_cfg         (dl_cfg),

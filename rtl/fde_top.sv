@@ -127,6 +127,8 @@ module fde_top
 
   // PARTITION BOUNDARY
   logic tmg_hf;
+  logic tmg_align;
+  logic [7:0] tmg_tx_offset;
   logic tmg_tx_hf;
   logic [7:0] tmg_tx_hfn;
   logic [11:0] tmg_tx_bfn;
@@ -183,6 +185,8 @@ module fde_top
     .serdes_rx_data(serdes_rx0_data),
     .serdes_tx_data(serdes_tx0_data),
     .tmg_hf        (tmg_hf),
+    .hf_align      (tmg_align),
+    .tx_offset     (tmg_tx_offset),
     .tmg_dl_slot   (tmg_dl_slot[0]),
     .tmg_tx_hf     (tmg_tx_hf),
     .tmg_tx_hfn    (tmg_tx_hfn),
@@ -239,6 +243,8 @@ module fde_top
     .serdes_rx_data(serdes_rx1_data),
     .serdes_tx_data(serdes_tx1_data),
     .tmg_hf        (tmg_hf),
+    .hf_align      (tmg_align),
+    .tx_offset     (tmg_tx_offset),
     .tmg_dl_slot   (tmg_dl_slot[1]),
     .tmg_tx_hf     (tmg_tx_hf),
     .tmg_tx_hfn    (tmg_tx_hfn),
@@ -295,6 +301,8 @@ module fde_top
     .serdes_rx_data(serdes_rx2_data),
     .serdes_tx_data(serdes_tx2_data),
     .tmg_hf        (tmg_hf),
+    .hf_align      (tmg_align),
+    .tx_offset     (tmg_tx_offset),
     .tmg_dl_slot   (tmg_dl_slot[2]),
     .tmg_tx_hf     (tmg_tx_hf),
     .tmg_tx_hfn    (tmg_tx_hfn),
@@ -351,6 +359,8 @@ module fde_top
     .serdes_rx_data(serdes_rx3_data),
     .serdes_tx_data(serdes_tx3_data),
     .tmg_hf        (tmg_hf),
+    .hf_align      (tmg_align),
+    .tx_offset     (tmg_tx_offset),
     .tmg_dl_slot   (tmg_dl_slot[3]),
     .tmg_tx_hf     (tmg_tx_hf),
     .tmg_tx_hfn    (tmg_tx_hfn),
@@ -402,6 +412,9 @@ module fde_top
   logic [11:0] event_bfn;
   logic tx_off_toggle;
   logic tx_aligned;
+  logic tx_answer_toggle;
+  logic tx_answer_align;
+  logic [6:0] tx_answer_word;
   logic tmg_write;
   logic [31:0] tmg_rdata;
   logic tmg_irq;
@@ -417,7 +430,12 @@ module fde_top
     .event_bfn    (event_bfn),
     .tx_off_toggle(tx_off_toggle),
     .tx_aligned   (tx_aligned),
+    .tx_answer_toggle(tx_answer_toggle),
+    .tx_answer_align (tx_answer_align),
+    .tx_answer_word  (tx_answer_word),
     .tmg_hf       (tmg_hf),
+    .tmg_align    (tmg_align),
+    .tmg_tx_offset(tmg_tx_offset),
     .reg_write    (tmg_write),
     .reg_addr     (cfg_addr),
     .reg_wdata    (cfg_wdata),
@@ -435,6 +453,9 @@ module fde_top
     .event_bfn     (event_bfn),
     .off_toggle    (tx_off_toggle),
     .aligned       (tx_aligned),
+    .answer_toggle (tx_answer_toggle),
+    .answer_align  (tx_answer_align),
+    .answer_word   (tx_answer_word),
     .tmg_tx_hf     (tmg_tx_hf),
     .tmg_tx_hfn    (tmg_tx_hfn),
     .tmg_tx_bfn    (tmg_tx_bfn)

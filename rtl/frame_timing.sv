@@ -16,9 +16,14 @@ module frame_timing
   // ANSWER FROM TX_CLK
   input  logic tx_off_toggle,
   input  logic tx_aligned,
+  input  logic tx_answer_toggle,
+  input  logic tx_answer_align,         // held with the toggle, transmit timing aligned at the event
+  input  logic [6:0] tx_answer_word,    // held with the toggle, transmit word count at the event
 
   // LINKS
   output logic tmg_hf,
+  output logic tmg_align,               // with tmg_hf, the core count aligned at this strobe
+  output logic [7:0] tmg_tx_offset,     // transmit timing on the core count, 1/32 basic frame, modulo 8
 
   // REGISTERS
   input  logic reg_write,
@@ -76,9 +81,11 @@ module frame_timing
       aligned <= 1'b0;
       rearm <= 1'b0;
       tmg_hf <= 1'b0;
+      tmg_align <= 1'b0;
     end else begin
       aligned <= aligned | align;
       tmg_hf <= align | hf_end;
+      tmg_align <= align;
       if (ctrl_write) begin
         rearm <= 1'b1;
       end else if (align) begin
@@ -98,6 +105,34 @@ module frame_timing
       thirds <= thirds_step - THIRDS_WRAP;
     end else begin
       thirds <= thirds_step;
+    end
+  end
+
+  // BASIC-FRAME PHASE
+  // floor(thirds x 1,024 / 3,125) is the count's place in 1/32 basic frames. A step of three
+  // thirds adds 3,072 to the remainder, and the wrap at 25,000 thirds takes off 8,192, which is 0
+  // modulo 8 basic frames, so the phase follows the count exactly without a divider.
+  localparam logic [11:0] PHASE_DIVISOR = 12'd3125;
+  localparam logic [11:0] PHASE_STEP = 12'd3072;
+
+  logic [7:0] bf_phase;
+  logic [11:0] bf_rest;
+  logic [12:0] bf_rest_step;
+
+  assign bf_rest_step = {1'b0, bf_rest} + {1'b0, PHASE_STEP};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bf_phase <= '0;
+      bf_rest <= '0;
+    end else if (align) begin
+      bf_phase <= '0;
+      bf_rest <= '0;
+    end else if (bf_rest_step >= {1'b0, PHASE_DIVISOR}) begin
+      bf_phase <= bf_phase + 8'd1;
+      bf_rest <= 12'(bf_rest_step - {1'b0, PHASE_DIVISOR});
+    end else begin
+      bf_rest <= bf_rest_step[11:0];
     end
   end
 
@@ -200,6 +235,73 @@ module frame_timing
   end
 
   assign tx_off = tx_run & tx_live & (off_delay != off_seen);
+
+  // TRANSMIT OFFSET
+  // Transmit timing answers every frame event with its word count there and whether it aligned.
+  // The core count's phase is taken one cycle after each pulse, where a pulse on the count or an
+  // aligning one reads 0. An event that aligns transmit timing puts it at the pulse's phase; one
+  // that aligns the core count alone puts it the answered words (two 1/32 basic frames each)
+  // behind. The links label their received basic frames on transmit timing from this offset.
+  logic pulse_next;
+  logic pulse_aligned;
+  logic [7:0] pulse_phase;
+  logic answer_sync;
+  logic answer_delay;
+  logic answer_seen;
+  logic answer;
+
+  sync_bit #(
+    .TOGGLE(1'b1)
+  ) u_answer_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (tx_answer_toggle),
+    .q    (answer_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pulse_next <= 1'b0;
+      answer_delay <= 1'b0;
+      answer_seen <= 1'b0;
+    end else begin
+      pulse_next <= pulse_edge;
+      answer_delay <= answer_sync;
+      answer_seen <= answer_delay;
+    end
+  end
+
+  assign answer = tx_run & tx_live & (answer_delay != answer_seen);
+
+  logic pulse_clk;
+
+  clk_gate u_pulse_gate (
+    .clk    (clk),
+    .enable (pulse_edge | pulse_next),
+    .scan_en(scan_en),
+    .gclk   (pulse_clk)
+  );
+
+  always_ff @(posedge pulse_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pulse_aligned <= 1'b0;
+      pulse_phase <= '0;
+    end else if (pulse_edge) begin
+      pulse_aligned <= align;
+    end else begin
+      pulse_phase <= bf_phase;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tmg_tx_offset <= '0;
+    end else if (answer && tx_answer_align) begin
+      tmg_tx_offset <= pulse_phase;
+    end else if (answer && pulse_aligned) begin
+      tmg_tx_offset <= pulse_phase - {tx_answer_word, 1'b0};
+    end
+  end
 
   // REGISTERS
   logic [1:0] events;

@@ -15,6 +15,8 @@ module link_dl
 
   // FRAME TIMING
   input  logic tmg_hf,
+  input  logic hf_align,
+  input  logic [7:0] tx_offset,
   input  logic tmg_dl_slot,
 
   // SETTINGS
@@ -139,15 +141,21 @@ module link_dl
 
   // TIMING INPUTS
   logic hf_q;
+  logic align_q;
   logic slot_q;
+  logic [7:0] offset_q;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       hf_q <= 1'b0;
+      align_q <= 1'b0;
       slot_q <= 1'b0;
+      offset_q <= '0;
     end else begin
       hf_q <= tmg_hf;
+      align_q <= hf_align;
       slot_q <= tmg_dl_slot;
+      offset_q <= tx_offset;
     end
   end
 
@@ -191,6 +199,8 @@ module link_dl
     .rx_reset_seen   (rx_reset_seen),
     .in_sync         (in_sync),
     .tmg_hf          (hf_q),
+    .tmg_align       (align_q),
+    .tx_offset       (offset_q),
     .rx_deskew       (rx_deskew),
     .released        (released),
     .rx_fill         (rx_fill),

@@ -76,11 +76,8 @@ module link_ul
   logic [CONTEXTS-1:0] owner;
   logic [CONTEXTS-1:0] owner_first;
   logic [HOP_FRAME_BITS-1:0] owner_frame;
-  logic [HOP_FRAME_BITS-1:0] frame_now;
   logic [HOP_FRAME_BITS-1:0] hop_lead;
   logic [HOP_FRAME_BITS-1:0] hop_target;
-  logic [HOP_FRAME_BITS-1:0] hop_paired;
-  logic [HOP_FRAME_BITS-1:0] hop_ahead;
   logic rd_valid;
   logic [SAMPLE_BITS-1:0] rd_sample;
   logic buf_write;
@@ -105,18 +102,12 @@ module link_ul
 
   // HOP READ FRAME
   // A hop-fed context that completes its count with the sample now at the input reads its first
-  // slot in the mapper's basic frame hop_target, modulo 8. Pairing the label with the mapper's own
-  // count makes that frame a value of the registers and of the source's stream, not of arrival
-  // times. With transmit timing on the core count, the frame lies 1 to 5 basic frames ahead of the
-  // mapper when the count completes, for any register setting (plan, Hop forwarding), so labels
-  // modulo 8 name it. Where the difference modulo 8 is 0, 6 or 7, as when a pulse off the core
-  // count has aligned transmit timing alone, the read starts two basic frames on instead.
-  localparam int HOP_WINDOW = 5;
-
-  assign hop_paired = hop_frame + hop_lead;
-  assign hop_ahead = hop_paired - frame_now;
-  assign hop_target = (hop_ahead != '0 && hop_ahead <= HOP_FRAME_BITS'(HOP_WINDOW))
-                    ? hop_paired : frame_now + HOP_FRAME_BITS'(2);
+  // slot in the mapper's basic frame hop_target, modulo 8. The labels come on transmit timing, so
+  // pairing them with the mapper's own count makes that frame a value of the registers and of the
+  // source's stream, not of arrival times. The frame lies 1 to 5 basic frames ahead of the mapper
+  // when the count completes, for any register setting (plan, Hop forwarding), so labels modulo 8
+  // name it.
+  assign hop_target = hop_frame + hop_lead;
 
   // CONTEXTS
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_ctx
@@ -216,7 +207,6 @@ module link_ul
     .owner      (owner),
     .owner_first(owner_first),
     .owner_frame(owner_frame),
-    .frame_now  (frame_now),
     .hop_lead   (hop_lead),
     .rd_valid   (rd_valid),
     .rd_sample  (rd_sample),

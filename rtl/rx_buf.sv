@@ -20,6 +20,8 @@ module rx_buf
   input  logic rx_reset_seen,         // receive domain in reset, in core_clk
   input  logic in_sync,               // in core_clk
   input  logic tmg_hf,                // registered common strobe
+  input  logic tmg_align,             // with tmg_hf, the core count aligned there
+  input  logic [7:0] tx_offset,       // transmit timing on the core count, 1/32 basic frame
   input  logic [13:0] rx_deskew,
   output logic released,
   output logic [7:0] rx_fill,         // words written after the mark at release
@@ -29,7 +31,7 @@ module rx_buf
   output logic word_valid,
   output logic [31:0] word,
   output logic [3:0] word_index,      // IQ word in the basic frame, 0 to 14
-  output logic [HOP_FRAME_BITS-1:0] word_frame   // basic-frame label of the word on the common count
+  output logic [HOP_FRAME_BITS-1:0] word_frame   // basic-frame label of the word on transmit timing
 );
 
   // A mark older than this is treated as overwritten. The write side sees the
@@ -258,30 +260,38 @@ module rx_buf
   // FRAME LABEL AT RELEASE
   // Beside the count, basic frames of the common count are counted from the strobe that started
   // it, at 96 / 3,125 of a basic frame per core cycle. At release, after RX_DESKEW cycles, this
-  // gives floor(RX_DESKEW * 96 / 3,125) modulo 8, a value of the register alone, which labels
-  // the mark word. Labels of the received basic frames then follow on from it, so each one names
-  // the basic frame of the common count in which that received frame is read, to within one,
-  // and the same received frame gets the same label at every release with the same RX_DESKEW.
+  // gives floor(RX_DESKEW * 96 / 3,125) modulo 8 and a remainder, values of the register alone,
+  // which label the mark word. Labels of the received basic frames then follow on from it, so
+  // each one names the basic frame of the common count in which that received frame is read, to
+  // within one, and the same received frame gets the same label at every release with the same
+  // RX_DESKEW. The phase runs on while the link is released, and a strobe at which the core
+  // count aligns again moves the labels back by the phase there, so that they stay on the count.
   logic [11:0] phase;
   logic [11:0] phase_step;
+  logic [11:0] phase_next;
   logic [HOP_FRAME_BITS-1:0] release_frame;
+  logic [HOP_FRAME_BITS-1:0] release_frame_next;
+  logic phase_wrap;
+  logic phase_run;
+  logic realign;
 
   assign phase_step = phase + 12'(BF_STEP);
+  assign phase_wrap = phase_step >= 12'(BF_CYCLE_UNITS);
+  assign phase_next = phase_wrap ? phase_step - 12'(BF_CYCLE_UNITS) : phase_step;
+  assign release_frame_next = release_frame + HOP_FRAME_BITS'(phase_wrap);
+  assign phase_run = waiting || released;
+  assign realign = tmg_hf && tmg_align;
 
-  always_ff @(posedge count_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       phase <= '0;
       release_frame <= '0;
-    end else if (waiting) begin
-      if (phase_step >= 12'(BF_CYCLE_UNITS)) begin
-        phase <= phase_step - 12'(BF_CYCLE_UNITS);
-        release_frame <= release_frame + 1'b1;
-      end else begin
-        phase <= phase_step;
-      end
-    end else begin
+    end else if (!phase_run || realign) begin
       phase <= '0;
       release_frame <= '0;
+    end else begin
+      phase <= phase_next;
+      release_frame <= release_frame_next;
     end
   end
 
@@ -434,16 +444,44 @@ module rx_buf
     end
   end
 
-  // The label steps at the first IQ word of each received basic frame after the mark.
+  // The label steps at the first IQ word of each received basic frame after the mark. Where the
+  // core count aligns again, the phase that it would have reached in the next cycle is taken off.
+  logic [HOP_FRAME_BITS-1:0] label;
+  logic [11:0] label_rest;
+  logic [HOP_FRAME_BITS-1:0] label_base;
+  logic [11:0] rest_base;
+  logic [12:0] rest_moved;
+  logic [HOP_FRAME_BITS-1:0] label_moved;
+  logic [HOP_FRAME_BITS-1:0] label_step;
+
+  assign label_base = release_now ? release_frame : label;
+  assign rest_base = release_now ? phase : label_rest;
+  assign label_step = HOP_FRAME_BITS'(read && index == 4'd0);
+  assign rest_moved = {1'b0, rest_base} - {1'b0, phase_next};
+  assign label_moved = label_base - release_frame_next - HOP_FRAME_BITS'(rest_moved[12]);
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      word_frame <= '0;
-    end else if (release_now) begin
-      word_frame <= release_frame;
-    end else if (read && index == 4'd0) begin
-      word_frame <= word_frame + 1'b1;
+      label <= '0;
+      label_rest <= '0;
+    end else if ((released || release_now) && realign) begin
+      label <= label_moved + label_step;
+      label_rest <= rest_moved[12] ? 12'(rest_moved + 13'(BF_CYCLE_UNITS)) : rest_moved[11:0];
+    end else begin
+      label <= label_base + label_step;
+      label_rest <= rest_base;
     end
   end
+
+  // LABEL ON TRANSMIT TIMING
+  // The hop path pairs labels with the mappers, which count basic frames as transmit timing sends
+  // them, so the label is given less the offset of transmit timing on the core count.
+  logic [16:0] rest_scaled;
+  logic [16:0] offset_scaled;
+
+  assign rest_scaled = {label_rest, 5'd0};
+  assign offset_scaled = 17'(tx_offset[4:0]) * 17'(BF_CYCLE_UNITS);
+  assign word_frame = label - tx_offset[7:5] - HOP_FRAME_BITS'(rest_scaled < offset_scaled);
 
   clk_gate u_data_gate (
     .clk    (core_clk),

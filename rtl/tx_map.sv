@@ -18,7 +18,6 @@ module tx_map
   output logic [CONTEXTS-1:0] owner,
   output logic [CONTEXTS-1:0] owner_first,      // and the slot is the first of the container
   output logic [HOP_FRAME_BITS-1:0] owner_frame,  // basic frame of that slot, modulo 8
-  output logic [HOP_FRAME_BITS-1:0] frame_now,    // basic frame of the next slot issue
   output logic [HOP_FRAME_BITS-1:0] hop_lead,     // basic frames from a hop label to its read
   input  logic rd_valid,
   input  logic [SAMPLE_BITS-1:0] rd_sample,
@@ -149,7 +148,6 @@ module tx_map
   end
 
   assign first_owner = covers & (~covers + 1'b1);
-  assign frame_now = frame_q[HOP_FRAME_BITS-1:0];
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

@@ -15,6 +15,9 @@ module tx_timing
   // ANSWER TO THE CORE
   output logic off_toggle,
   output logic aligned,
+  output logic answer_toggle,
+  output logic answer_align,            // held with the toggle
+  output logic [6:0] answer_word,       // held with the toggle, word count modulo 8 basic frames
 
   // FRAMERS
   output logic tmg_tx_hf,
@@ -93,6 +96,32 @@ module tx_timing
       tmg_tx_hf <= align | hf_end;
       word <= align ? 12'd0 : word + 12'd1;
     end
+  end
+
+  // ANSWER
+  // Every frame event is answered with whether it aligned the count and with the count of the
+  // word after it, modulo 8 basic frames, which an aligning event would have made 0.
+  logic answer_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answer_toggle <= 1'b0;
+    end else begin
+      answer_toggle <= answer_toggle ^ frame_event;
+    end
+  end
+
+  clk_gate u_answer_gate (
+    .clk    (clk),
+    .enable (frame_event),
+    .scan_en(scan_en),
+    .gclk   (answer_clk)
+  );
+
+  // The held data has no reset, like the frame event's.
+  always_ff @(posedge answer_clk) begin
+    answer_align <= align;
+    answer_word <= word[6:0] + 7'd1;
   end
 
   // HYPERFRAME NUMBERS

@@ -60,8 +60,8 @@ reason = "the chains are stitched by location after the first global placement, 
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_frame_timing.event_toggle", "u_tx_timing.off_toggle"]
-reason = "toggles that carry one frame event each, 10 ms apart"
+from = ["u_frame_timing.event_toggle", "u_tx_timing.off_toggle", "u_tx_timing.answer_toggle"]
+reason = "toggles that carry one frame event or its answer each, 10 ms apart"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -72,6 +72,11 @@ reason = "status level that changes only when transmit timing aligns"
 scheme = "qualified"
 from = ["u_frame_timing.event_bfn", "u_frame_timing.event_align"]
 reason = "held with the frame event and read in tx_clk only after its toggle has passed a synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_timing.answer_align", "u_tx_timing.answer_word"]
+reason = "held with the answer to a frame event and read in core_clk only after its toggle has passed a synchronizer"
 
 [[crossing]]
 scheme = "other"

@@ -94,6 +94,8 @@ module scan_tb;
     .serdes_rx_data(40'h0),
     .serdes_tx_data(),
     .tmg_hf      (1'b0),
+    .hf_align    (1'b0),
+    .tx_offset   (8'h0),
     .tmg_dl_slot (1'b0),
     .tmg_tx_hf   (1'b0),
     .tmg_tx_hfn  (8'h0),

@@ -26,14 +26,14 @@ set serdes_order {rx_clk serdes_rx_data serdes_tx_data tx_clk}
 set serdes_pin_start 300.0   ;# from the west end of the north side
 set serdes_pin_pitch 2.88
 set serdes_pin_layer Metal4
-# The hop frame labels (release 2.2) come last, so that every older core-side pin keeps the
-# place and the layer that the top's routing was built around. Inserted among the dl_* and hop_*
-# pins, they moved the pins after them by an odd count, swapping Metal3 and Metal5 for about 80
-# of them, and the top's global routing then overflowed across the bank field (r14).
+# The hop frame labels and the transmit offset come last, so that every older core-side pin keeps
+# the place and the layer that the top's routing was built around. Inserted among the dl_* and
+# hop_* pins, the labels moved the pins after them by an odd count, swapping Metal3 and Metal5 for
+# about 80 of them, and the top's global routing then overflowed across the bank field (r14).
 set core_pin_order {ul_rd_data ul_* dl_rd_addr dl_rd_dfe dl_rd_en dl_rd_hop dl_rd_hop_ctx
     dl_rd_hop_link dl_rd_hop_mark dl_rd_tag dl_wr_* dfe_* hop_in_ctx hop_in_data hop_in_drop
     hop_in_mark hop_in_valid core_clk tmg_* link_* cfg_* *_rst_n test_mode scan_*
-    dl_rd_hop_frame hop_in_frame}
+    dl_rd_hop_frame hop_in_frame hf_align tx_offset}
 set core_pin_start 20.16     ;# from the south end of the east side
 set core_pin_pitch 0.42
 set core_pin_layers {Metal3 Metal5}
