@@ -1286,6 +1286,32 @@ behind the muxes. Without it a partition saw ``scan_clk`` on ``rx_clk`` about
 1 ns before ``tx_clk``, and shift-mode hold failed across the partition's
 own crossings, which only flat timing shows.
 
+That tree still brings ``scan_clk`` to a partition's ``tx_clk`` and
+``rx_clk`` pins later than to its ``core_clk`` pin. The transmit branch to
+``u_link0`` is the worst case: its last buffer stands under the notch,
+since the lane channel beside the pin has no rows, and drives about 1.8 mm
+of wire (0.41 pF). At the fast corner of r14 this gave 0.48 ns of slew at
+the partition's root buffer, and the late arrival behind that buffer came
+0.320 ns after the early core arrival, against 0.015 ns for the partition
+alone with its ports driven together. The table gives the largest of these
+gaps over the four partitions, taken at the partitions' root buffers.
+
+========================  =========  ===============  =====================
+late pin, early pin       flat r14   partition alone  taken by the repair
+========================  =========  ===============  =====================
+``tx_clk``, ``core_clk``  0.320 ns   0.015 ns         0.31 ns
+``rx_clk``, ``core_clk``  0.405 ns   0.063 ns         0.35 ns
+========================  =========  ===============  =====================
+
+The partition's shift-mode hold repairs (at the clock tree and in the
+post-route ECO) take the difference as a late source latency on the
+``tx_clk`` and ``rx_clk`` ports, on top of their 0.10 ns margin. Only paths
+into the transmit and receive domains pay for it, mostly the Gray pointer
+synchronizers and the inputs of those domains. The constraints that
+sign-off reads keep the three ports together. The figures hold for the
+top's present trees and are measured again from flat timing when those
+change.
+
 Our scripts measure insertion, skew, utilization, the
 Gray-bus bounds and the rx latency on flat timing over both levels.
 

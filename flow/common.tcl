@@ -166,6 +166,15 @@ proc resume {name {clock_tree_built 0}} {
     source $::rc_script
 }
 
+# In shift mode a level's clock ports can be reached at different times by the level above. The
+# shift-mode hold repairs take that as a late source latency on each port that the settings name.
+proc shift_port_latencies {} {
+    foreach {port lateness} $::shift_port_lateness {
+        set_clock_latency -source -late $lateness [get_ports $port]
+        puts "shift mode: $port taken [format %.2f $lateness] ns late"
+    }
+}
+
 # Every stage ends with a database for the next stage and a DEF for the open tools.
 proc checkpoint {name} {
     global out

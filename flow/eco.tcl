@@ -15,6 +15,9 @@ if {$mode ne [dict get $modes $pass]} {
 }
 resume [dict get $sources $pass] 1
 set_dont_use $dont_use_cells
+if {$mode eq "shift"} {
+    shift_port_latencies
+}
 set block [ord::get_db_block]
 
 # MARGINS

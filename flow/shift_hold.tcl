@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] common.tcl]
 # just built, with the shift-mode constraints in place of the functional ones.
 resume 4_cts 1
 set_dont_use $dont_use_cells
+shift_port_latencies
 
 # SCAN CLOCK TREE
 # Placement repaired the scan clock net as data, so its branches reached the clock muxes up to

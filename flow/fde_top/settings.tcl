@@ -144,6 +144,7 @@ set clock_leads {u_dm_xbar.u_bank*.u_macro/B_CLK 0.5}   ;# pin pattern and lead 
 # early, a path from the core domain into the rx domain missed hold by 0.015 ns in flat timing
 # (r13), while the reverse path kept 0.36 ns.
 set scan_mux_delays {}   ;# pin pattern and cell pairs
+set shift_port_lateness {}   ;# port and ns
 set hold_margin 0.10   ;# ns, the bank inputs need it at the fast corner
 
 # ROUTING REPAIR
