@@ -57,7 +57,9 @@ if {[llength $gates]} {
 }
 
 # SYNTHESIS
-synthesize -stages $out/synth_stages
+# The higher effort maps the partition into 0.6% less cell area, and its rows fill to the
+# utilization band only with every square micron counted.
+synthesize -effort high -stages $out/synth_stages
 
 report_results > $out/synth_results.txt
 report_estimate > $out/synth_estimate.txt
