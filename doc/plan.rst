@@ -731,10 +731,14 @@ adds the 1,632 um height of the south leg to the L.
 Partitions
 ~~~~~~~~~~
 
-A partition is 1,500 x 782.46 um. Its 24,300 synthesized cells, with scan,
-ties, diodes and repair, fill 64.7% of its rows at placement, inside the
-57 to 65% band around the 62% target. Its two SRAMs stand side by side
-along the south long side with their pins facing north. The SerDes pins
+A partition is 1,500 x 782.46 um. Its 25,000 synthesized cells (release
+2.2, at high synthesis effort), with scan, ties and repair, fill 64.7% of
+its rows at placement, inside the 57 to 65% band around the 62% target.
+The rows reach the die on the west, south and east sides and stop one row
+short of the north side, where the SerDes pins on Metal4 would short to
+the supply vias of a row at the edge. Its two SRAMs stand side by side
+along the south long side with their pins facing north, with a halo of
+5 um over the pin edge and 10 um at the ends. The SerDes pins
 are on the west part of the north long side. The 334 core-side pins lie on
 the east short side, 20 to 158 um from its south end beside the SRAMs, in
 this order from the south: uplink ring port, downlink ring port, DFE

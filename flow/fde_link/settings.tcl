@@ -4,13 +4,17 @@ set partitions {}
 set test_clock_ports {}
 
 # FLOORPLAN
-# At CONTEXTS = 12 the placed cells take about 586,500 um2 (469,900 from synthesis, with scan,
-# ties, diodes and repair), which needs 946,000 um2 at 62%. The SRAM band adds 1,425.7 x 152.0 um
-# with its halos. A core of 1,495.2 x 774.9 um (205 rows) leaves 62.3% to the cells. The long
-# side stays as short as the SRAM band allows, because in the top it sets the height of the
-# north-east leg and so the width that the elbow can have under the area cap.
+# At CONTEXTS = 12 the placed cells take about 623,000 um2 (496,500 from synthesis, with scan,
+# ties and repair), which needs 1,005,000 um2 of rows at 62%. The box stays at 1,500 x 782.46 um,
+# because a larger one no longer fits the top's legs and channels, so the rows are as large as
+# the box allows. The core reaches the die on three sides and keeps one row free only under the
+# north side, where the SerDes pins on Metal4 would short to the supply vias of a row at the edge
+# (four router violations in r15). With the SRAM band of 1,425.7 x 143.0 um with its halos, the
+# 206 rows hold 963,100 um2. The long side stays as short as the SRAM band allows, because in the
+# top it sets the height of the north-east leg and so the width that the elbow can have under the
+# area cap.
 set die_area {0 0 1500 782.46}
-set core_area {2.4 3.78 1497.6 778.68}
+set core_area {0 0 1500 778.68}
 set utilization_target 62.0
 set utilization_band {57.0 65.0}
 
@@ -19,7 +23,9 @@ set utilization_band {57.0 65.0}
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set sram_orient MX
 set sram_gap 10.0
-set macro_halo {10.0 15.0}   ;# x y, kept free of standard cells
+# A halo of 5 um over the pin edge routes without a violation and gives 16,000 um2 more rows than
+# the 15 um of release 2.2.
+set macro_halo {10.0 5.0}   ;# x y, kept free of standard cells
 
 # PINS
 set serdes_order {rx_clk serdes_rx_data serdes_tx_data tx_clk}
