@@ -1294,27 +1294,30 @@ That tree still brings ``scan_clk`` to a partition's ``tx_clk`` and
 ``rx_clk`` pins later than to its ``core_clk`` pin. The transmit branch to
 ``u_link0`` is the worst case: its last buffer stands under the notch,
 since the lane channel beside the pin has no rows, and drives about 1.8 mm
-of wire (0.41 pF). At the fast corner of r14 this gave 0.48 ns of slew at
-the partition's root buffer, and the late arrival behind that buffer came
-0.320 ns after the early core arrival, against 0.015 ns for the partition
-alone with its ports driven together. The table gives the largest of these
-gaps over the four partitions, taken at the partitions' root buffers.
+of wire (0.41 pF). At the fast corner this gives 0.46 to 0.48 ns of slew at
+the partition's root buffer, and the late arrival behind that buffer comes
+0.32 to 0.44 ns after the early core arrival, where the partition alone,
+with its ports driven together, sees about 0.01 ns. The table gives the
+largest gap over the four partitions beyond what the partition alone sees,
+at the partitions' root buffers, in release 2.2 (r14) and in a build of
+both levels from the scripts of r15, whose top tree moved the transmit
+branch by 0.14 ns.
 
-========================  =========  ===============  =====================
-late pin, early pin       flat r14   partition alone  taken by the repair
-========================  =========  ===============  =====================
-``tx_clk``, ``core_clk``  0.320 ns   0.015 ns         0.31 ns
-``rx_clk``, ``core_clk``  0.405 ns   0.063 ns         0.35 ns
-========================  =========  ===============  =====================
+========================  ===========  ===========  ============
+late pin, early pin       r14          r15          repair takes
+========================  ===========  ===========  ============
+``tx_clk``, ``core_clk``  0.305 ns     0.444 ns     0.45 ns
+``rx_clk``, ``core_clk``  0.342 ns     0.345 ns     0.35 ns
+========================  ===========  ===========  ============
 
 The partition's shift-mode hold repairs (at the clock tree and in the
-post-route ECO) take the difference as a late source latency on the
-``tx_clk`` and ``rx_clk`` ports, on top of their 0.10 ns margin. Only paths
-into the transmit and receive domains pay for it, mostly the Gray pointer
-synchronizers and the inputs of those domains. The constraints that
-sign-off reads keep the three ports together. The figures hold for the
-top's present trees and are measured again from flat timing when those
-change.
+post-route ECO) take the largest difference seen as a late source latency
+on the ``tx_clk`` and ``rx_clk`` ports, on top of their 0.10 ns margin.
+Only paths into the transmit and receive domains pay for it, mostly the
+Gray pointer synchronizers and the inputs of those domains. The
+constraints that sign-off reads keep the three ports together. The
+figures follow the top's trees and are measured again from flat timing
+when those change.
 
 Our scripts measure insertion, skew, utilization, the
 Gray-bus bounds and the rx latency on flat timing over both levels.

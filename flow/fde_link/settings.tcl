@@ -72,12 +72,12 @@ set clock_cluster_diameter 60
 set clock_max_skew 0.25   ;# ns, leaves the top 0.55 ns of the 0.8 ns across the hierarchy
 set clock_leads {}   ;# pin pattern and lead in ns
 set scan_mux_delays {}   ;# pin pattern and cell
-# In shift mode the top's trees bring scan_clk to the tx_clk and rx_clk pins up to 0.31 and
+# In shift mode the top's trees bring scan_clk to the tx_clk and rx_clk pins up to 0.44 and
 # 0.35 ns later than to core_clk at the fast corner, where the partition alone clocks its three
 # ports together (plan, Clock structure). The shift-mode hold repairs take these as late source
 # latencies of the ports, so that paths from core_clk into tx_clk and rx_clk keep their margin
 # over both levels.
-set shift_port_lateness {tx_clk 0.31 rx_clk 0.35}   ;# port and ns
+set shift_port_lateness {tx_clk 0.45 rx_clk 0.35}   ;# port and ns
 set hold_margin 0.10   ;# ns, the SRAM inputs need it at the fast corner
 
 # ROUTING REPAIR
