@@ -752,10 +752,14 @@ adds the 1,632 um height of the south leg to the L.
 Partitions
 ~~~~~~~~~~
 
-A partition is 1,500 x 782.46 um. Its 24,300 synthesized cells, with scan,
-ties, diodes and repair, fill 64.7% of its rows at placement, inside the
-57 to 65% band around the 62% target. Its two SRAMs stand side by side
-along the south long side with their pins facing north. The SerDes pins
+A partition is 1,500 x 782.46 um. Its 25,000 synthesized cells (release
+2.2, at high synthesis effort), with scan, ties and repair, fill 64.7% of
+its rows at placement, inside the 57 to 65% band around the 62% target.
+The rows reach the die on the west, south and east sides and stop one row
+short of the north side, where the SerDes pins on Metal4 would short to
+the supply vias of a row at the edge. Its two SRAMs stand side by side
+along the south long side with their pins facing north, with a halo of
+5 um over the pin edge and 10 um at the ends. The SerDes pins
 are on the west part of the north long side. The 334 core-side pins lie on
 the east short side, 20 to 158 um from its south end beside the SRAMs, in
 this order from the south: uplink ring port, downlink ring port, DFE
@@ -1306,6 +1310,35 @@ tree of its own from the pin to the mux inputs, balanced to the registers
 behind the muxes. Without it a partition saw ``scan_clk`` on ``rx_clk`` about
 1 ns before ``tx_clk``, and shift-mode hold failed across the partition's
 own crossings, which only flat timing shows.
+
+That tree still brings ``scan_clk`` to a partition's ``tx_clk`` and
+``rx_clk`` pins later than to its ``core_clk`` pin. The transmit branch to
+``u_link0`` is the worst case: its last buffer stands under the notch,
+since the lane channel beside the pin has no rows, and drives about 1.8 mm
+of wire (0.41 pF). At the fast corner this gives 0.46 to 0.48 ns of slew at
+the partition's root buffer, and the late arrival behind that buffer comes
+0.32 to 0.44 ns after the early core arrival, where the partition alone,
+with its ports driven together, sees about 0.01 ns. The table gives the
+largest gap over the four partitions beyond what the partition alone sees,
+at the partitions' root buffers, in release 2.2 (r14) and in a build of
+both levels from the scripts of r15, whose top tree moved the transmit
+branch by 0.14 ns.
+
+========================  ===========  ===========  ============
+late pin, early pin       r14          r15          repair takes
+========================  ===========  ===========  ============
+``tx_clk``, ``core_clk``  0.305 ns     0.444 ns     0.45 ns
+``rx_clk``, ``core_clk``  0.342 ns     0.345 ns     0.35 ns
+========================  ===========  ===========  ============
+
+The partition's shift-mode hold repairs (at the clock tree and in the
+post-route ECO) take the largest difference seen as a late source latency
+on the ``tx_clk`` and ``rx_clk`` ports, on top of their 0.10 ns margin.
+Only paths into the transmit and receive domains pay for it, mostly the
+Gray pointer synchronizers and the inputs of those domains. The
+constraints that sign-off reads keep the three ports together. The
+figures follow the top's trees and are measured again from flat timing
+when those change.
 
 Our scripts measure insertion, skew, utilization, the
 Gray-bus bounds and the rx latency on flat timing over both levels.
