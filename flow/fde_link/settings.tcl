@@ -4,17 +4,16 @@ set partitions {}
 set test_clock_ports {}
 
 # FLOORPLAN
-# At CONTEXTS = 12 the placed cells take about 623,000 um2 (496,500 from synthesis, with scan,
-# ties and repair), which needs 1,005,000 um2 of rows at 62%. The box stays at 1,500 x 782.46 um,
+# At CONTEXTS = 12 the placed cells take about 628,000 um2 (500,700 from synthesis, with scan,
+# ties and repair), which needs 1,013,000 um2 of rows at 62%. The box stays at 1,500 x 782.46 um,
 # because a larger one no longer fits the top's legs and channels, so the rows are as large as
-# the box allows. The core reaches the die on three sides and keeps one row free only under the
-# north side, where the SerDes pins on Metal4 would short to the supply vias of a row at the edge
-# (four router violations in r15). With the SRAM band of 1,425.7 x 143.0 um with its halos, the
-# 206 rows hold 963,100 um2. The long side stays as short as the SRAM band allows, because in the
+# the box allows. The core reaches the die on all four sides, and the north row stops short of
+# the SerDes pins (floorplan.tcl). With the SRAM band of 1,425.7 x 143.0 um with its halos, the
+# 207 rows hold 967,900 um2. The long side stays as short as the SRAM band allows, because in the
 # top it sets the height of the north-east leg and so the width that the elbow can have under the
 # area cap.
 set die_area {0 0 1500 782.46}
-set core_area {0 0 1500 778.68}
+set core_area {0 0 1500 782.46}
 set utilization_target 62.0
 set utilization_band {57.0 65.0}
 
@@ -32,6 +31,7 @@ set serdes_order {rx_clk serdes_rx_data serdes_tx_data tx_clk}
 set serdes_pin_start 300.0   ;# from the west end of the north side
 set serdes_pin_pitch 2.88
 set serdes_pin_layer Metal4
+set serdes_row_clearance 5.0   ;# north row kept this far from the first and last SerDes pin
 # The hop frame labels and the transmit offset come last, so that every older core-side pin keeps
 # the place and the layer that the top's routing was built around. Inserted among the dl_* and
 # hop_* pins, the labels moved the pins after them by an odd count, swapping Metal3 and Metal5 for
