@@ -39,6 +39,14 @@ foreach name $srams {
 # Rows under the SRAMs and their halos are cut, so that no cell is placed there.
 cut_rows -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
 
+# The SRAMs stand on the die's south edge, so the core starts there. The row beside them on that
+# edge is taken out, because its rail and the strap vias on it would reach out of the die.
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] <= [$core yMin]} {
+        odb::dbRow_destroy $row
+    }
+}
+
 # PINS
 source $flow_dir/$level/pins.tcl
 

@@ -18,8 +18,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 lassign $strap_topmetal1 topmetal1_width topmetal1_pitch
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+# The core reaches the south edge of the die, and the straps would otherwise run half a rail
+# width past it, so they are drawn to the die's edges.
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch \
-    -spacing [expr {$topmetal1_pitch / 2.0 - $topmetal1_width}] -offset $strap_topmetal1_offset -starts_with POWER
+    -spacing [expr {$topmetal1_pitch / 2.0 - $topmetal1_width}] -offset $strap_topmetal1_offset -starts_with POWER \
+    -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM GRID

@@ -4,15 +4,15 @@ set partitions {}
 set test_clock_ports {}
 
 # FLOORPLAN
-# At CONTEXTS = 12 the placed cells take about 623,000 um2 (496,500 from synthesis, with scan,
-# ties and repair), which needs 1,005,000 um2 of rows at 62%. The box stays at 1,500 x 782.46 um,
+# At CONTEXTS = 12 the placed cells take about 623,800 um2 (496,500 from synthesis, with scan,
+# ties and repair), which needs 1,006,000 um2 of rows at 62%. The box stays at 1,500 x 782.46 um,
 # because a larger one no longer fits the top's legs and channels, so the rows are as large as
-# the box allows. The core reaches the die on three sides and keeps one row free only under the
-# north side, where the SerDes pins on Metal4 would short to the supply vias of a row at the edge
-# (four router violations in r15). With the SRAM band of 1,425.7 x 143.0 um with its halos, the
-# 206 rows hold 963,100 um2. The long side stays as short as the SRAM band allows, because in the
-# top it sets the height of the north-east leg and so the width that the elbow can have under the
-# area cap.
+# the box allows. The core reaches the die on three sides and keeps one row free under the north
+# side, where the SerDes pins on Metal4 would short to the supply vias of a row at the edge (four
+# router violations in r15). With the SRAM band of 1,425.7 x 143.0 um with its halos, the rows
+# hold 962,800 um2. The long side stays as short as the SRAM band allows, because in the top it
+# sets the height of the north-east leg and so the width that the elbow can have under the area
+# cap.
 set die_area {0 0 1500 782.46}
 set core_area {0 0 1500 778.68}
 set utilization_target 62.0
