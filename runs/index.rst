@@ -43,6 +43,9 @@ r13_release, fde_top            48c55ee   release        +0.307    0        +0.0
 r14_release, fde_top, 1st       5e297ba   global route   .         .        .       fails     .           .
 r14_release, fde_link           7132be9   release        +1.230    0        +0.070  0         0           0.69 mm2
 r14_release, fde_top            7132be9   release        +0.059    0        +0.073  0         0           0.23 mm2
+r15_partition_area, fde_link    22e79c1   final, flow    +0.761    0        +0.101  0         0           0.69 mm2
+r15_partition_area, fde_top     22e79c1   final, flow    +0.442    0        +0.099  0         0           0.23 mm2
+r15_partition_area, trial r15a  22e79c1   power grid     .         .        .       .         .           .
 ==============================  ========  =============  ========  =======  ======  ========  ==========  ===========
 
 In r05 to r10 the figures are after detailed routing on extracted wires,
@@ -57,4 +60,6 @@ result. The r11 trials give the flow's slack after the clock tree's repair
 their overflow is the share of the die that the global router found over
 capacity. The first top layout of r14 failed global routing (GRT-0116) with the
 label pins among the partition's older pins; the router does not report a
-share for it here.
+share for it here. The r15 rows give the flow's figures after the ECO of a
+build of both levels (build3 of the record); trial r15a stopped at the
+top's power grid.
