@@ -96,8 +96,8 @@ Changes
   the south edge is taken out and the TopMetal1 straps are drawn to the
   die's edges, because its rail, vias and straps otherwise reached 0.63 um
   out of the die, and the abstract's blockages with them. The box stays
-  1,500 x 782.46 um, so the top is untouched. ``floorplan-fde_link-
-  utilization`` leaves ``signoff/pending``.
+  1,500 x 782.46 um, so the top is untouched. The item
+  ``floorplan-fde_link-utilization`` leaves ``signoff/pending``.
 
 The partition then routes with no router violation, and its rows hold
 64.8%. The cost is setup: the flow's figure after the ECO is +0.761 ns
