@@ -4,16 +4,17 @@ set partitions {}
 set test_clock_ports {}
 
 # FLOORPLAN
-# At CONTEXTS = 12 the placed cells take about 628,000 um2 (500,700 from synthesis, with scan,
-# ties and repair), which needs 1,013,000 um2 of rows at 62%. The box stays at 1,500 x 782.46 um,
+# At CONTEXTS = 12 the placed cells take about 627,600 um2 (500,700 from synthesis, with scan,
+# ties and repair), which needs 1,012,000 um2 of rows at 62%. The box stays at 1,500 x 782.46 um,
 # because a larger one no longer fits the top's legs and channels, so the rows are as large as
-# the box allows. The core reaches the die on all four sides, and the north row stops short of
-# the SerDes pins (floorplan.tcl). With the SRAM band of 1,425.7 x 143.0 um with its halos, the
-# 207 rows hold 967,900 um2. The long side stays as short as the SRAM band allows, because in the
-# top it sets the height of the north-east leg and so the width that the elbow can have under the
-# area cap.
+# the box allows. The core reaches the die on three sides and keeps one row free under the north
+# side, where the SerDes pins on Metal4 would short to the supply vias of a row at the edge (four
+# router violations in r15). With the SRAM band of 1,425.7 x 139.9 um with its halos, the rows
+# hold 968,200 um2. The long side stays as short as the SRAM band allows, because in the top it
+# sets the height of the north-east leg and so the width that the elbow can have under the area
+# cap.
 set die_area {0 0 1500 782.46}
-set core_area {0 0 1500 782.46}
+set core_area {0 0 1500 778.68}
 set utilization_target 62.0
 set utilization_band {57.0 65.0}
 
@@ -22,16 +23,15 @@ set utilization_band {57.0 65.0}
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set sram_orient MX
 set sram_gap 10.0
-# A halo of 5 um over the pin edge routes without a violation and gives 16,000 um2 more rows than
-# the 15 um of release 2.2.
-set macro_halo {10.0 5.0}   ;# x y, kept free of standard cells
+# The SRAMs are 136.97 um tall, so a halo of 2.5 um over the pin edge ends inside the row that
+# the SRAM top already cuts. It routes without a violation and gives a row more than 5 um.
+set macro_halo {10.0 2.5}   ;# x y, kept free of standard cells
 
 # PINS
 set serdes_order {rx_clk serdes_rx_data serdes_tx_data tx_clk}
 set serdes_pin_start 300.0   ;# from the west end of the north side
 set serdes_pin_pitch 2.88
 set serdes_pin_layer Metal4
-set serdes_row_clearance 5.0   ;# north row kept this far from the first and last SerDes pin
 # The hop frame labels and the transmit offset come last, so that every older core-side pin keeps
 # the place and the layer that the top's routing was built around. Inserted among the dl_* and
 # hop_* pins, the labels moved the pins after them by an odd count, swapping Metal3 and Metal5 for
