@@ -152,3 +152,48 @@ hop-bringup: bench-build
 	elif [ $$moved -gt 0 ]; then echo "FAIL bench-hop-bringup"; exit 1; \
 	elif [ $$listed -gt 0 ]; then echo "FAIL bench-hop-bringup: passes, but signoff/pending lists it"; exit 1; \
 	else echo "PASS bench-hop-bringup"; fi
+
+# HOP DELAY AFTER A RE-ARM
+# The four parts of test=hop_rearm side by side: a hop delay kept at later enables after a
+# TMG_CTRL re-arm (1a, 1b) and after a transmit alignment off the core count (3), and a hop-fed
+# context that neither underflows nor misses a sample after a re-arm (2). The target fails unless
+# every part ends in BENCH PASS. Its bad case runs the bench of the RTL of release 2.2 (BENCH_RTL,
+# BENCH_PKG and BENCH_DIR, as make bench-sweeps does), where every part must fail on its own check,
+# so each run raises the error limit.
+HOP_REARM_PARTS := 1a 1b 2 3
+hop_rearm_fault_1a := part 1a: hop delay from link .* moved after
+hop_rearm_fault_1b := part 1b: hop delay from link .* moved after
+hop_rearm_fault_2 := part 2: after the re-arm .* underflowed and carried
+hop_rearm_fault_3 := part 3: hop delay from link .* moved after
+
+.PHONY: hop-rearm hop-rearm-bad
+
+hop-rearm: bench-build
+	@start=$$(date +%s); \
+	$(foreach part,$(HOP_REARM_PARTS),$(BENCH_DIR)/obj/fde_tb +test=hop_rearm +part=$(part) +seed=$(SEED) +period_ns=8 \
+	  > $(BENCH_DIR)/hop_rearm_$(part).log 2>&1 &) \
+	wait; \
+	status=0; \
+	for part in $(HOP_REARM_PARTS); do \
+	  log=$(BENCH_DIR)/hop_rearm_$$part.log; \
+	  result="$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)"; \
+	  printf 'part %-3s %s\n' $$part "$${result:-no verdict}"; \
+	  grep -m 3 ERROR $$log; \
+	  [ "$$result" = "BENCH PASS" ] || status=1; \
+	done; \
+	echo "hop re-arm took $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+hop-rearm-bad: bench-build
+	@status=0; \
+	$(foreach part,$(HOP_REARM_PARTS),$(BENCH_DIR)/obj/fde_tb +test=hop_rearm +part=$(part) +seed=$(SEED) +error_limit=100 \
+	  +period_ns=8 > $(BENCH_DIR)/hop_rearm_bad_$(part).log 2>&1 &) \
+	wait; \
+	for part in $(HOP_REARM_PARTS); do \
+	  log=$(BENCH_DIR)/hop_rearm_bad_$$part.log; \
+	  if grep -q '^BENCH PASS' $$log; then echo "FAIL part $$part of hop_rearm passed the RTL of 2.2"; status=1; fi; \
+	done; \
+	$(foreach part,$(HOP_REARM_PARTS),if grep -m 1 -E "ERROR .*hop_rearm $(hop_rearm_fault_$(part))" \
+	  $(BENCH_DIR)/hop_rearm_bad_$(part).log; then :; \
+	else echo "FAIL part $(part) of hop_rearm on the RTL of 2.2 did not show: $(hop_rearm_fault_$(part))"; status=1; fi;) \
+	exit $$status
