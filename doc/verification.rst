@@ -126,6 +126,10 @@ Bad cases
 ``rtl/`` with patches of ``tests/cases`` taken out again (``patch -R``, in
 reverse name order):
 
+* ``release_2_2_rtl/mends.patch`` out of ``rtl/`` gives the RTL of
+  release 2.2, on which every part of ``test=hop_rearm`` must fail (see
+  Hop delay after a re-arm). Until the patch is written, the copy is
+  ``rtl/`` itself.
 * ``release_2_0_rtl/2_mends.patch`` out of ``rtl/`` gives the RTL of
   release 2.0 with the simulated synchronizer route of
   ``release_2_0_rtl/1_route.patch``. ``make -f tb/bench.mk mends-bad``
@@ -297,18 +301,110 @@ the core-domain outputs during ``core_rst_n`` judged them at the very edge
 at which the reset fell, before they could follow it in the same time step
 (the check 0.01 ns after the fall covers that instant).
 
+Hop delay after a re-arm
+------------------------
+
+``test=hop_rearm`` runs one hop in each of four parts, each from its own
+bring-up. The four links start their hyperframes together, are in sync at
+the strobe of the first pulse and are released together with one
+``RX_DESKEW``, and ``TX_FILL`` is 16. The pulse is placed so that the
+source link keeps the deskew fill of the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 10 6 18
+
+   * - part
+     - source (downlink)
+     - destination (uplink)
+     - ``RX_DESKEW``
+     - fill
+     - move of the timing
+   * - 1a
+     - link 0 context 0, slots 3 to 7, ring 17, ``DL_DELAY`` 10
+     - link 3 context 5, slots 8 to 12, ring 59, ``UL_DELAY`` 5
+     - 4,081
+     - 31
+     - re-arm, 3,701 cycles
+   * - 1b
+     - link 0 context 0, slots 10 to 12, ring 22, ``DL_DELAY`` 20
+     - link 1 context 1, slots 3 to 5, ring 27, ``UL_DELAY`` 7
+     - 2,711
+     - 24
+     - re-arm, 6,378 cycles
+   * - 2
+     - link 1 context 0, slots 7 to 9, ring 19, ``DL_DELAY`` 13
+     - link 3 context 0, slots 9 to 11, ring 24, ``UL_DELAY`` 2
+     - 3,390
+     - 17
+     - re-arm, 4,058 cycles
+   * - 3
+     - as 1a
+     - as 1a
+     - 4,081
+     - 31
+     - ``tx_rst_n``, 3,734 cycles
+
+A re-arm writes ``TMG_CTRL`` with 1 and sends the next pulse the given
+number of core cycles after a strobe of the old count, as the bench places
+strobes (four cycles after the edge that samples the pulse). Part 3 instead
+resets the transmit side alone and sends a pulse that far after a strobe,
+off the core count, so that it aligns transmit timing alone and sets
+``TMG_EVENTS`` bit 0. Once the uplink has restarted, the delay of every
+source slot (from the ``rx_clk`` edge that samples the sample's last bit to
+the launch of the transmit word that ends its slot) is the reference.
+Parts 1a, 1b and 3 then disable and enable the source and the destination
+in turn, six times, each off for 2.0 to 7.5 us with the same register
+value, and every enable must keep the reference to within one word. Each
+source outage must also underflow the destination. Part 2 requires that
+every slot of the destination carry its source sample, one source
+container per basic frame, with ``LINK_EVENTS`` bit 5 still clear after a
+clear: for 25 us before the re-arm, for 25 us after the restart, and for
+10 us after the destination is enabled again.
+
+Whether a hop's start meets a basic-frame step of the mapper depends on
+phases well below a word. The run therefore sets the clock phases itself
+and starts the links on a grid of 2,000 words, which is also 4,069 core
+cycles, and the pulse offsets and start words of the parts put the hop's
+start at such a step. ``+part=1a`` (or ``1b``, ``2``, ``3``) runs one part,
+and the default runs all four in turn. ``make -f tb/bench.mk hop-rearm``
+runs the four parts side by side and fails unless each ends in ``BENCH
+PASS``. The run is not one of the sign-off runs.
+
+On the RTL of release 2.2 every part fails (seed 1, 13 s side by side,
+37 s for the four parts in one run):
+
+====  ==================================================================
+part  first failure
+====  ==================================================================
+1a    3,032.1 ns after the re-arm, 1,990.5 ns after the source was
+      enabled again (-64 words); the delay moved at 4 of 6 enables
+1b    3,585.5 ns after the re-arm, 3,325.1 ns after the destination was
+      enabled again (-16 words), and at all 6 enables
+2     192 of 288 source samples in their slots in the 25 us after the
+      restart, with an underflow, and 78 of 117 after the destination
+      was enabled again; 288 of 288 before the re-arm
+3     1,990.5 ns after the transmit alignment, 2,250.9 ns after the
+      destination was enabled again (+16 words), at 4 of 6 enables
+====  ==================================================================
+
+``make -f tb/bench.mk hop-rearm-bad`` runs the parts on the RTL of
+release 2.2 with ``+error_limit=100`` and requires each part's own
+message (``hop delay from link ... moved after`` in parts 1a, 1b and 3,
+``after the re-arm ... underflowed and carried`` in part 2).
+
 Open
 ----
 
-* No run moves transmit timing off the core count while a hop runs and
-  then restarts the hop, which is where a hop-fed context falls back to
-  starting two basic frames after its count completes. ``test=contexts``
-  meets that state (its hops run after ``tx_rst_n`` alone and a pulse off
-  the core count) and checks only that each hop's delay is fixed within
-  the run.
-* No run forces an underflow restart of a hop-fed context. Its read frame
-  after such a restart follows from the same rule as after an enable,
-  which the re-enable and the bring-up of ``test=uplink_start`` judge.
+* ``test=hop_rearm`` moves the timing of a running hop at one phase per
+  part, each placed at a basic-frame step of the mapper. It does not
+  sweep the re-arm phase or the phases of the clocks.
+* No run forces an underflow restart of a hop-fed context while its
+  source keeps sending. The source outages of ``test=hop_rearm`` underflow
+  the destination, but its count then starts again from the source's
+  start mark. The read frame after an underflow restart follows from the
+  same rule as after an enable, which the re-enable and the bring-up of
+  ``test=uplink_start`` judge.
 * The first read of a hop-fed context lies 1 to 5 basic frames after its
   count completes by the plan's estimate; the runs of the bench give 3.0
   to 3.6 (uplink_start over its 20 start phases, RTL with a probe that is
