@@ -121,7 +121,11 @@ set clock_layers {Metal2 Metal5}
 
 # PLACEMENT
 set placement_scripts {place_banks.tcl}
-set place_density 0.62
+# At 0.62 global placement packed the top's logic and its repair buffers into the strip beside
+# the south-west partitions' core pins, where lane 0 turns north, and detailed routing gave up
+# at 81,711 violations (r16). At 0.50 the logic spread into the bank field and global routing
+# overflowed at its north edge (GRT-0116); 0.58 routed clean.
+set place_density 0.58
 # Wires from the strip above the banks to the south pins and to u_link0's core pins run 1.4 to
 # 1.5 mm, and two of them ended over the slew limit at sign-off behind a single buffer in the
 # outline trials. Placement buffers every wire longer than 700 um.
