@@ -212,7 +212,7 @@ TRACKS Y 2000 DO 182 STEP 4000 LAYER TopMetal2 ;
 COMPONENTS 8 ;
     - core_reg sg13g2_sdfrbpq_1 + PLACED ( 600000 400000 ) N ;
     - out_buf sg13g2_buf_1 + PLACED ( 700000 400000 ) N ;
-    - rx_reg sg13g2_sdfrbpq_1 + PLACED ( 400000 145000 ) N ;
+    - rx_reg sg13g2_sdfrbpq_1 + PLACED ( 400000 142000 ) N ;
     - tie_1 sg13g2_tielo + PLACED ( 20000 700000 ) N ;
     - tie_2 sg13g2_tielo + PLACED ( 30000 700000 ) N ;
     - tie_3 sg13g2_tielo + PLACED ( 40000 700000 ) N ;

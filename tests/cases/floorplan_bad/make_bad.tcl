@@ -18,7 +18,7 @@ place_macro -macro_name u_tx_buf_ram -location {715.2 3.78} -orientation R0 -exa
 # CELLS
 # The rx flop sits in the halo above the first SRAM.
 set block [ord::get_db_block]
-foreach {name x y} {rx_reg 400.0 145.0 core_reg 600.0 400.0 out_buf 700.0 400.0 tie_0 10.0 700.0
+foreach {name x y} {rx_reg 400.0 142.0 core_reg 600.0 400.0 out_buf 700.0 400.0 tie_0 10.0 700.0
                     tie_1 20.0 700.0 tie_2 30.0 700.0 tie_3 40.0 700.0} {
     set inst [$block findInst $name]
     $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
