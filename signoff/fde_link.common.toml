@@ -36,6 +36,16 @@ modes = ["func"]
 input_ns = [0.0, 5.0]
 
 [[timing.port]]
+name = "hf_align"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "tx_offset*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
 name = "cfg_*"
 modes = ["func"]
 input_ns = [0.0, 5.0]
@@ -85,6 +95,16 @@ name = "tmg_*"
 modes = ["shift"]
 input_ns = [0.0, 12.0]
 output_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = "hf_align"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = "tx_offset*"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
 
 [[timing.port]]
 name = "cfg_*"
