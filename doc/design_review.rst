@@ -566,14 +566,14 @@ in the RTL (Plan, section "RTL freeze").
        moves the core count and transmit timing while the links stay
        released, and their labels stay on the old count. A hop from link 0
        to link 3 (``RX_DESKEW`` 4,081, pulse 3,701 cycles after an old
-       strobe) moved by 64 words at a later enable of the source, and one
-       from link 1 to link 3 with ``UL_DELAY`` 2 (pulse 4,064 cycles after
-       an old strobe) underflowed every 3 to 4 basic frames for good. A
-       transmit alignment off the core count did the same.
+       strobe) moved by 64 words at later enables, and one from link 1 to
+       link 3 with ``UL_DELAY`` 2 (pulse about 4,060 cycles after an old
+       strobe) underflowed at every start for good. A transmit alignment
+       off the core count moved a hop by 16 words.
      - high
      - The links take the core count's phase off their labels where it
        aligns again, and give the labels on transmit timing, less an offset
        that the top measures from the answer of transmit timing to each
        frame event. The read frame is the paired label alone.
      - ``make -f tb/bench.mk hop-rearm``
-     - open
+     - passed in RTL simulation

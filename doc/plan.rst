@@ -452,10 +452,10 @@ is 12. The planning estimates are corrected to the measured figures: a
 partition holds about 25,400 cells at first synthesis (not 28,000), the
 top's own logic about 6,300 (not 24,000), and the block about 108,700 cells
 and 2.1 mm2 of cells (not 136,000 and 2.4 mm2). With the mends of releases
-2.1 and 2.2 (RTL freeze) the partition synthesizes to 25,645 cells and the
-top's own logic to 6,685 (run r14), so the estimates stand at 25,600,
-6,700 and about 109,300 cells for the block. At 2 the block is about 42,000 cells, not
-88,000. The design was neither padded nor cut to meet the estimate. The
+2.1 to 2.3 (RTL freeze), and synthesis at high effort, the partition
+synthesizes to 25,212 cells and the top's own logic to 6,920 (run r16), so
+the estimates stand at 25,200, 6,900 and about 107,800 cells for the
+block. At 2 the block is about 42,000 cells, not 88,000. The design was neither padded nor cut to meet the estimate. The
 top's own logic is small because its units (frame timing, register port,
 bank crossbar, DFE port and hop switch) hold little state beyond their
 pipelines.

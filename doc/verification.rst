@@ -388,6 +388,12 @@ part  first failure
       destination was enabled again (+16 words), at 4 of 6 enables
 ====  ==================================================================
 
+On the RTL of release 2.3 every part passes (seed 1, 12 s side by side,
+run r16): the delays after the move are 2,511.3 ns (1a and 3) and
+3,845.9 ns (1b) at every enable, and part 2 carries 288 of 288 source
+samples after the restart and 117 of 117 after the destination is enabled
+again, with ``LINK_EVENTS`` bit 5 clear.
+
 ``make -f tb/bench.mk hop-rearm-bad`` runs the parts on the RTL of
 release 2.2 with ``+error_limit=100`` and requires each part's own
 message (``hop delay from link ... moved after`` in parts 1a, 1b and 3,
