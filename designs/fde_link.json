@@ -95,7 +95,8 @@
       "+test=reset_sweep +verilator+rand+reset+2",
       "+test=uplink_start",
       "+test=rx_arming",
-      "+test=tx_realign"
+      "+test=tx_realign",
+      "+test=hop_rearm +part=3"
     ],
     "instance": "dut.u_link0"
   },
