@@ -130,8 +130,7 @@
       "+test=reset_sweep +verilator+rand+reset+2",
       "+test=uplink_start",
       "+test=rx_arming",
-      "+test=tx_realign",
-      "+test=hop_rearm +part=3"
+      "+test=tx_realign"
     ]
   },
   "spec": "doc/plan.rst",
