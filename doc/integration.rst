@@ -219,23 +219,26 @@ maximum one.
 Known limits
 ------------
 
-Release 2.2 is laid out from RTL that carries the fixes of release 1.1
-and the mends of 2.1 and 2.2 (Plan, section "RTL freeze"), in the 8.19 mm2
+Release 2.3 is laid out from RTL that carries the fixes of release 1.1
+and the mends of 2.1 to 2.3 (Plan, section "RTL freeze"), in the 8.19 mm2
 outline of the fourth outline attempt (Plan, section "Floorplan"). The
 README's table carries the figures of the release runs, and
-``signoff/pending`` lists the first four items below.
+``signoff/pending`` lists the first two items below.
 
-* The top's own cells fill 39.4% of its rows at placement, against the
+* The top's own cells fill 40.5% of its rows at placement, against the
   62% target (Plan, section "Utilization and area"). Rows near 62% overflow
   global routing at the bank field's north edge in every arrangement that
   was tried.
-* The L is 6.699 mm2, within the 7 mm2 allotment, and above the 6.516 mm2
+* The L is 6.699 mm2, within the 7 mm2 allotment, and above the 6.525 mm2
   that the 62% outline of its own macros and channels would take.
-* The partition's cells fill 66.8% of its rows at placement, above the
-  band of 57 to 65%; its box stays 1.174 mm2.
-* Flat timing over both levels reads -0.034 ns of shift-mode hold at the
-  fast corner on a core-to-tx path inside ``u_link0``; each level's own
-  views keep +0.07 ns or more. The functional mode is not touched.
+* The partition's cells fill 64.8% of its rows at placement, inside the
+  band of 57 to 65% with little to spare. Its box stays 1.174 mm2, and its
+  rows reach the die's edge on the west, south and east sides.
+* The partition's shift-mode hold repairs take ``tx_clk`` and ``rx_clk``
+  0.45 and 0.35 ns late against ``core_clk``, the gaps that the top's scan
+  tree gave in the builds of r14 and r15 (Plan, section "Clock
+  structure"). A top with a later transmit branch than that can miss shift
+  hold inside a partition in flat timing, where each level alone passes.
 * After ``core_rst_n`` alone with transmit timing kept, the hop path
   takes the place of transmit timing on the new core count from the word
   count with which transmit timing answers the first frame event. A word

@@ -3,19 +3,19 @@ fde_link,bench_cycles,11436
 fde_link,bench_dfe_msps,245.76
 fde_link,bench_link_word_rate_pct,100
 fde_link,bench_rx_latency_ns,177.05
-fde_link,cell_area_um2,686567
-fde_link,core_area_um2,1.15863e+06
+fde_link,cell_area_um2,697009
+fde_link,core_area_um2,1.16235e+06
 fde_link,die_area_um2,1.17369e+06
 fde_link,excepted_endpoints,266
 fde_link,exceptions,17
-fde_link,hold_slack_ns,0.069847
+fde_link,hold_slack_ns,0.060085
 fde_link,max_delays_ns,6
 fde_link,period_ns,8
-fde_link,power_mw,21.7737
-fde_link,setup_slack_ns,1.23022
-fde_link,synth_cells,25645
-fde_link,timed_endpoints,33015
-fde_link,wire_length_um,2.00627e+06
+fde_link,power_mw,22.1233
+fde_link,setup_slack_ns,0.93144
+fde_link,synth_cells,25212
+fde_link,timed_endpoints,33120
+fde_link,wire_length_um,2.10298e+06
 fde_link-eco,bench_cycles,11436
 fde_link-eco,bench_dfe_msps,245.76
 fde_link-eco,bench_link_word_rate_pct,100
@@ -37,19 +37,19 @@ fde_top,bench_cycles,11436
 fde_top,bench_dfe_msps,245.76
 fde_top,bench_link_word_rate_pct,100
 fde_top,bench_rx_latency_ns,177.05
-fde_top,cell_area_um2,232107
+fde_top,cell_area_um2,240658
 fde_top,core_area_um2,8.06218e+06
 fde_top,die_area_um2,8.19322e+06
-fde_top,excepted_endpoints,220
+fde_top,excepted_endpoints,238
 fde_top,exceptions,15
-fde_top,hold_slack_ns,0.072872
+fde_top,hold_slack_ns,0.106563
 fde_top,max_delays_ns,6
 fde_top,period_ns,8
-fde_top,power_mw,108.349
-fde_top,setup_slack_ns,0.058584
-fde_top,synth_cells,6685
-fde_top,timed_endpoints,11833
-fde_top,wire_length_um,2.42561e+06
+fde_top,power_mw,21.7344
+fde_top,setup_slack_ns,0.252877
+fde_top,synth_cells,6693
+fde_top,timed_endpoints,12160
+fde_top,wire_length_um,2.49118e+06
 fde_top-eco,bench_cycles,11436
 fde_top-eco,bench_dfe_msps,245.76
 fde_top-eco,bench_link_word_rate_pct,100
