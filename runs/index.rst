@@ -46,6 +46,11 @@ r14_release, fde_top            7132be9   release        +0.059    0        +0.0
 r15_partition_area, fde_link    22e79c1   final, flow    +0.761    0        +0.101  0         0           0.69 mm2
 r15_partition_area, fde_top     22e79c1   final, flow    +0.442    0        +0.099  0         0           0.23 mm2
 r15_partition_area, trial r15a  22e79c1   power grid     .         .        .       .         .           .
+r16_release, fde_top at 0.62    abdb506   detail route   -0.236    .        +0.109  .         81,711      0.24 mm2
+r16_release, trial r16a         abdb506   detail route   .         .        .       .         71,103      .
+r16_release, trial r16b         abdb506   detail route   +0.436    0        +0.062  0         0           0.24 mm2
+r16_release, fde_link           a73f1fa   release        +0.931    0        +0.060  0         0           0.70 mm2
+r16_release, fde_top            3a58fc6   release        +0.253    0        +0.107  0         0           0.24 mm2
 ==============================  ========  =============  ========  =======  ======  ========  ==========  ===========
 
 In r05 to r10 the figures are after detailed routing on extracted wires,
@@ -62,4 +67,6 @@ capacity. The first top layout of r14 failed global routing (GRT-0116) with the
 label pins among the partition's older pins; the router does not report a
 share for it here. The r15 rows give the flow's figures after the ECO of a
 build of both levels (build3 of the record); trial r15a stopped at the
-top's power grid.
+top's power grid. The r16 rows before the release give the flow's figures
+after detailed routing, with the router's violations left in the DRC
+column.
