@@ -49,7 +49,7 @@ r15_partition_area, trial r15a  22e79c1   power grid     .         .        .   
 r16_release, fde_top at 0.62    abdb506   detail route   -0.236    .        +0.109  .         81,711      0.24 mm2
 r16_release, trial r16a         abdb506   detail route   .         .        .       .         71,103      .
 r16_release, trial r16b         abdb506   detail route   +0.436    0        +0.062  0         0           0.24 mm2
-r16_release, fde_link           a73f1fa   release        +0.931    0        +0.060  0         0           0.70 mm2
+r16_release, fde_link           93281ff   release        +0.931    0        +0.060  0         0           0.70 mm2
 r16_release, fde_top            3a58fc6   release        +0.253    0        +0.107  0         0           0.24 mm2
 ==============================  ========  =============  ========  =======  ======  ========  ==========  ===========
 
