@@ -184,7 +184,7 @@ of 30 mutants and 15 of 20 control mutants caught. The workload power of
 an estimate; r14's 108.3 mW was not compared line by line with it.
 
 The integration reports were written again from these databases and runs
-(``make reports``), and ``make handoff handoff-check-bad`` delivered both
+(``make reports``, the partition's power from its second release run), and ``make handoff handoff-check-bad`` delivered both
 levels' views with their checks passing and failing on their bad inputs,
 from a tree with uncommitted documents. ``make bench-sweeps`` passed: the
 full reset sweep, ``RTD`` at bit offset 0, the hop sweep (0 of 20 moved),
