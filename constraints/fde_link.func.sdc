@@ -37,7 +37,7 @@ set_output_delay -clock tx_clk -max 7.500 [get_ports serdes_tx_data*]
 # Both sides of the boundary are registered. The top gets 5.0 ns of each 8 ns cycle for its
 # clock-to-output and the route across the elbow, which leaves 2.76 ns here after uncertainty.
 set core [at_mean_arrival core_clk]
-set core_inputs [get_ports {tmg_hf hf_align tx_offset* tmg_dl_slot cfg_* dfe_in_* hop_in_*} -filter "direction == input"]
+set core_inputs [get_ports {tmg_hf hf_align tx_offset* hop_hold tmg_dl_slot cfg_* dfe_in_* hop_in_*} -filter "direction == input"]
 set core_outputs [get_ports {cfg_* link_* dl_* ul_wr_* ul_rd_en ul_rd_addr* dfe_in_* hop_in_*} -filter "direction == output"]
 set_input_delay {*}$core -min 0.000 $core_inputs
 set_input_delay {*}$core -max 5.000 $core_inputs

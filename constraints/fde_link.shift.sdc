@@ -26,7 +26,7 @@ source /opt/signoff/sdc.tcl
 # Every data port is timed on scan_clk. The top gets 12 ns of the 40 ns cycle on each side, its
 # own pin budget of 10 ns plus 2 ns of wiring.
 set shift [at_mean_arrival scan_clk]
-set data_inputs [get_ports {serdes_rx_data* tmg_* hf_align tx_offset* cfg_* ul_rd_data* dfe_in_* hop_in_* scan_in*} -filter "direction == input"]
+set data_inputs [get_ports {serdes_rx_data* tmg_* hf_align tx_offset* hop_hold cfg_* ul_rd_data* dfe_in_* hop_in_* scan_in*} -filter "direction == input"]
 set_input_delay {*}$shift -min 0.000 $data_inputs
 set_input_delay {*}$shift -max 12.000 $data_inputs
 set_output_delay {*}$shift -min 0.000 [all_outputs]

@@ -21,6 +21,7 @@ module fde_link
   input  logic tmg_hf,
   input  logic hf_align,                // with tmg_hf, the core count aligned there
   input  logic [7:0] tx_offset,         // transmit timing on the core count, 1/32 basic frame
+  input  logic hop_hold,                // hop labels may still carry an old offset or core count
   input  logic tmg_dl_slot,
   input  logic tmg_tx_hf,
   input  logic [7:0] tmg_tx_hfn,
@@ -339,6 +340,7 @@ module fde_link
     .hop_ctx         (hop_ctx_q),
     .hop_mark        (hop_mark_q),
     .hop_frame       (hop_frame_q),
+    .hop_hold        (hop_hold),
     .hop_data        (hop_data_q),
     .dfe_in_take     (dfe_in_take),
     .dfe_in_room     (dfe_in_room),

@@ -129,6 +129,7 @@ module fde_top
   logic tmg_hf;
   logic tmg_align;
   logic [7:0] tmg_tx_offset;
+  logic tmg_hop_hold;
   logic tmg_tx_hf;
   logic [7:0] tmg_tx_hfn;
   logic [11:0] tmg_tx_bfn;
@@ -187,6 +188,7 @@ module fde_top
     .tmg_hf        (tmg_hf),
     .hf_align      (tmg_align),
     .tx_offset     (tmg_tx_offset),
+    .hop_hold      (tmg_hop_hold),
     .tmg_dl_slot   (tmg_dl_slot[0]),
     .tmg_tx_hf     (tmg_tx_hf),
     .tmg_tx_hfn    (tmg_tx_hfn),
@@ -245,6 +247,7 @@ module fde_top
     .tmg_hf        (tmg_hf),
     .hf_align      (tmg_align),
     .tx_offset     (tmg_tx_offset),
+    .hop_hold      (tmg_hop_hold),
     .tmg_dl_slot   (tmg_dl_slot[1]),
     .tmg_tx_hf     (tmg_tx_hf),
     .tmg_tx_hfn    (tmg_tx_hfn),
@@ -303,6 +306,7 @@ module fde_top
     .tmg_hf        (tmg_hf),
     .hf_align      (tmg_align),
     .tx_offset     (tmg_tx_offset),
+    .hop_hold      (tmg_hop_hold),
     .tmg_dl_slot   (tmg_dl_slot[2]),
     .tmg_tx_hf     (tmg_tx_hf),
     .tmg_tx_hfn    (tmg_tx_hfn),
@@ -361,6 +365,7 @@ module fde_top
     .tmg_hf        (tmg_hf),
     .hf_align      (tmg_align),
     .tx_offset     (tmg_tx_offset),
+    .hop_hold      (tmg_hop_hold),
     .tmg_dl_slot   (tmg_dl_slot[3]),
     .tmg_tx_hf     (tmg_tx_hf),
     .tmg_tx_hfn    (tmg_tx_hfn),
@@ -436,6 +441,7 @@ module fde_top
     .tmg_hf       (tmg_hf),
     .tmg_align    (tmg_align),
     .tmg_tx_offset(tmg_tx_offset),
+    .tmg_hop_hold (tmg_hop_hold),
     .reg_write    (tmg_write),
     .reg_addr     (cfg_addr),
     .reg_wdata    (cfg_wdata),

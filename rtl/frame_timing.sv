@@ -24,6 +24,7 @@ module frame_timing
   output logic tmg_hf,
   output logic tmg_align,               // with tmg_hf, the core count aligned at this strobe
   output logic [7:0] tmg_tx_offset,     // transmit timing on the core count, 1/32 basic frame, modulo 8
+  output logic tmg_hop_hold,            // the offset or the core count may be moving on the hop path
 
   // REGISTERS
   input  logic reg_write,
@@ -300,6 +301,33 @@ module frame_timing
       tmg_tx_offset <= pulse_phase;
     end else if (answer && pulse_aligned) begin
       tmg_tx_offset <= pulse_phase - {tx_answer_word, 1'b0};
+    end
+  end
+
+  // HOP HOLD
+  // A pulse that can align either count moves the labels of the hop path or the transmit offset
+  // that they are given less. Its answer comes back within about 16 cycles and the hop path takes
+  // about 16 more, so until HOLD_CYCLES after the pulse a label may still carry the old offset or
+  // core count. Hop-fed contexts that have not completed their count take no hop sample then.
+  localparam logic [6:0] HOLD_CYCLES = 7'd64;
+
+  logic [6:0] hold_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_count <= '0;
+    end else if (pulse_edge & (align | ~tx_aligned_sync)) begin
+      hold_count <= HOLD_CYCLES;
+    end else if (hold_count != '0) begin
+      hold_count <= hold_count - 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tmg_hop_hold <= 1'b0;
+    end else begin
+      tmg_hop_hold <= (pulse_edge & (align | ~tx_aligned_sync)) | (hold_count > 7'd1);
     end
   end
 

@@ -21,6 +21,7 @@ module link_ul
   input  logic [CTX_BITS-1:0] hop_ctx,
   input  logic [1:0] hop_mark,                  // 0 first slot of the source container, 1 source restarted
   input  logic [HOP_FRAME_BITS-1:0] hop_frame,  // basic-frame label of the hop sample
+  input  logic hop_hold,                        // from frame timing
   input  logic [SAMPLE_BITS-1:0] hop_data,
   output logic dfe_in_take,
   output logic dfe_in_room,
@@ -109,6 +110,17 @@ module link_ul
   // name it.
   assign hop_target = hop_frame + hop_lead;
 
+  // HOP HOLD INPUT
+  logic hold_q;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      hold_q <= 1'b0;
+    end else begin
+      hold_q <= hop_hold;
+    end
+  end
+
   // CONTEXTS
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_ctx
     tx_ctx #(
@@ -127,6 +139,7 @@ module link_ul
       .hop_ctx    (hop_ctx),
       .hop_mark   (hop_mark),
       .hop_target (hop_target),
+      .hop_hold   (hold_q),
       .hop_data   (hop_data),
       .dfe_owned  (dfe_owned[c]),
       .hop_owned  (hop_owned[c]),

@@ -55,6 +55,7 @@ module rx_buf
   logic [8:0] wgray;                  // rx_clk
   logic [8:0] rgray;                  // core_clk
   logic [8:0] rgray_rx;
+  logic [8:0] wgray_sync;
   logic [8:0] wgray_core;
   logic [8:0] rptr;
   logic read;
@@ -132,7 +133,7 @@ module rx_buf
     .clk  (core_clk),
     .rst_n(core_rst_n),
     .d    (wgray),
-    .q    (wgray_core)
+    .q    (wgray_sync)
   );
 
   sync_gray #(.WIDTH(9)) u_rsync (
@@ -150,6 +151,18 @@ module rx_buf
     .d    (mark_toggle),
     .q    (mark_sync)
   );
+
+  // WRITE POINTER IN CORE
+  // A receive reset clears the write pointer, and the cleared pointer can come out of its
+  // synchronizer an edge before rx_reset_seen does. The core side therefore reads the pointer
+  // one stage later, where rx_reset_seen already stops a read on the cleared value.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      wgray_core <= '0;
+    end else begin
+      wgray_core <= wgray_sync;
+    end
+  end
 
   // MARK CAPTURE
   // A receive reset clears the toggle, and the cleared toggle can arrive an

@@ -21,6 +21,7 @@ module tx_ctx
   input  logic [CTX_BITS-1:0] hop_ctx,
   input  logic [1:0] hop_mark,                  // 0 first slot of the source container, 1 source restarted
   input  logic [HOP_FRAME_BITS-1:0] hop_target, // mapper basic frame of the first read, if this sample completes the count
+  input  logic hop_hold,                        // hop labels may carry an old offset or core count
   input  logic [SAMPLE_BITS-1:0] hop_data,
   output logic dfe_owned,
   output logic hop_owned,
@@ -55,6 +56,7 @@ module tx_ctx
   logic resume;
   logic drain;
   logic rebase;
+  logic held;
   logic accept;
   logic gathered_q;
   logic dfe_hit;
@@ -112,11 +114,14 @@ module tx_ctx
   // A hop-fed ring holds whole source containers, so its count starts at the first slot of one.
   // The first sample after a restart of the source starts the count afresh, as after an enable,
   // because the source's gap would otherwise shorten the delay for good. An underflow drops what
-  // is left, so the count again starts at a container.
+  // is left, so the count again starts at a container. A count that has not completed takes no
+  // hop sample during a hold, since the label that would complete it may be stale, and starts
+  // again at a container after the hold.
   assign resume = run & hop_hit & hop_mark[1];
   assign drain = rd_miss & cfg.to_hop;
-  assign rebase = resume | drain;
-  assign accept = !cfg.to_hop || hop_mark[0] || (gathered_q && !drain);
+  assign held = cfg.to_hop & hop_hold & !aimed_q & !reading_q;
+  assign rebase = resume | drain | held;
+  assign accept = (!cfg.to_hop || hop_mark[0] || (gathered_q && !drain)) && !held;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

@@ -100,7 +100,14 @@ module tx_timing
 
   // ANSWER
   // Every frame event is answered with whether it aligned the count and with the count of the
-  // word after it, modulo 8 basic frames, which an aligning event would have made 0.
+  // word after it, modulo 8 basic frames, which an aligning event would have made 0. An event
+  // within a word of a boundary of 8 basic frames is answered with 0, because its crossing places
+  // it only to a word and a word more or less would move the transmit offset, and with it the
+  // labels of the hop path, at one core reset and not at the next.
+  logic on_grid;
+
+  assign on_grid = (word[6:1] == 6'h3F) | (word[6:0] == 7'd0);
+
   logic answer_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -121,7 +128,7 @@ module tx_timing
   // The held data has no reset, like the frame event's.
   always_ff @(posedge answer_clk) begin
     answer_align <= align;
-    answer_word <= word[6:0] + 7'd1;
+    answer_word <= on_grid ? 7'd0 : word[6:0] + 7'd1;
   end
 
   // HYPERFRAME NUMBERS

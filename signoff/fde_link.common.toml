@@ -46,6 +46,11 @@ modes = ["func"]
 input_ns = [0.0, 5.0]
 
 [[timing.port]]
+name = "hop_hold"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
 name = "cfg_*"
 modes = ["func"]
 input_ns = [0.0, 5.0]
@@ -103,6 +108,11 @@ input_ns = [0.0, 12.0]
 
 [[timing.port]]
 name = "tx_offset*"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = "hop_hold"
 modes = ["shift"]
 input_ns = [0.0, 12.0]
 

@@ -96,6 +96,7 @@ module scan_tb;
     .tmg_hf      (1'b0),
     .hf_align    (1'b0),
     .tx_offset   (8'h0),
+    .hop_hold    (1'b0),
     .tmg_dl_slot (1'b0),
     .tmg_tx_hf   (1'b0),
     .tmg_tx_hfn  (8'h0),

@@ -39,7 +39,7 @@ set serdes_pin_layer Metal4
 set core_pin_order {ul_rd_data ul_* dl_rd_addr dl_rd_dfe dl_rd_en dl_rd_hop dl_rd_hop_ctx
     dl_rd_hop_link dl_rd_hop_mark dl_rd_tag dl_wr_* dfe_* hop_in_ctx hop_in_data hop_in_drop
     hop_in_mark hop_in_valid core_clk tmg_* link_* cfg_* *_rst_n test_mode scan_*
-    dl_rd_hop_frame hop_in_frame hf_align tx_offset}
+    dl_rd_hop_frame hop_in_frame hf_align tx_offset hop_hold}
 set core_pin_start 20.16     ;# from the south end of the east side
 set core_pin_pitch 0.42
 set core_pin_layers {Metal3 Metal5}
