@@ -505,8 +505,14 @@ Hop forwarding
     core count aligned too and 0 for a pulse on the core count. Where only
     the core count aligned (the first pulse after ``core_rst_n`` alone),
     the offset is the answered word count, two 1/32 basic frames a word,
-    behind it. A hop sample carries the label of the sample that the
-    source wrote in the cycle of its read.
+    behind it. An event that transmit timing takes within one word of a
+    boundary of 8 of its basic frames is answered as on that boundary
+    (word count 0), because the crossing places the event only to a word.
+    A pulse on transmit timing thus gives the same offset at every
+    ``core_rst_n``, and only a pulse more than a word off it (``TMG_EVENTS``
+    bit 1) gives an answered count with a word of crossing jitter. A hop
+    sample carries the label of the sample that the source wrote in the
+    cycle of its read.
 
     A hop-fed context takes samples from the first slot of a source
     container on, drops earlier ones without an event, and counts
@@ -524,6 +530,15 @@ Hop forwarding
     underflow a hop-fed context also empties its FIFO and counts again
     from a container start.
 
+    A frame pulse that can align either count (the core count not aligned
+    or re-armed, or transmit timing not aligned) changes the labels or the
+    offset within about 16 core cycles, and labels given before the change
+    are on the hop path for about 16 more. For 64 core cycles from such a
+    pulse, a hop-fed context whose count is not complete takes no hop
+    sample, drops what it has taken, and counts again from the first
+    container start after the hold. No event bit is set. A context whose
+    count is complete, or that reads, is not held.
+
     The basic frame of the first read is a value of the registers, of the
     source's received stream and of the frame events that placed the two
     counts, not of arrival times. With containers of n slots at both ends,
@@ -540,10 +555,10 @@ Hop forwarding
     The delay from link to link is therefore fixed to within one word for
     a given set of registers, a given phase of the source's link partner
     against the frame pulse and given frame events, across enables,
-    underflows, breaks in the source and bring-ups. Where the only
-    measured offset is the answered word count, a word of crossing jitter
-    in that answer can move the delay by one basic frame from one
-    ``core_rst_n`` to the next, and it then stays until the next one.
+    underflows, breaks in the source and bring-ups. This holds across
+    ``core_rst_n`` alone too, while the frame pulse stays within a word of
+    transmit timing, and a drift of ``tx_clk`` against ``core_clk`` then
+    changes the delay by the drift alone.
 
 Register map
 ------------
@@ -724,6 +739,8 @@ port                                  dir    clock      function
 ``tx_offset[7:0]``                    in     core_clk   place of transmit timing on the core count,
                                                         in 1/32 basic frame, modulo 8 basic frames
                                                         (Hop forwarding)
+``hop_hold``                          in     core_clk   hop-fed contexts whose count is not complete
+                                                        take no hop sample (Hop forwarding)
 ``tmg_dl_slot``                       in     core_clk   a downlink read may leave the partition two
                                                         cycles after this input is high
 ``tmg_tx_hf``                         in     tx_clk     transmit hyperframe strobe

@@ -148,10 +148,28 @@ transmit timing running. Both are handled at the labels:
   gives its labels to the hop path less that offset, with the remainders
   compared, so the labels count on transmit timing.
 
-The offset is exact to 1/32 basic frame where transmit timing aligned, and
-to the word of crossing jitter where only the core count aligned, so the
-pairing keeps the margins above. An arrival rule is no longer needed in
-``link_ul``.
+The offset is exact to 1/32 basic frame where transmit timing aligned.
+Where only the core count aligned, transmit timing answers an event within
+a word of a boundary of 8 of its basic frames as on the boundary, so a
+pulse on transmit timing gives the same offset at every core reset, and
+only a pulse off it carries the word of crossing jitter. The pairing keeps
+the margins above, and an arrival rule is no longer needed in ``link_ul``.
+
+Labels and offset still change at different moments. A strobe that aligns
+the core count moves the labels at once, the answer that sets the offset
+comes back about 16 cycles after the pulse, and a label then needs up to
+about 16 cycles to reach an uplink context (rx_demap, the ring port's FIFO,
+the hop queues and three registers). After ``tx_rst_n`` alone the framers
+align at the pulse's own strobe, and a mapper runs on the new transmit
+timing while labels with the old offset are still on their way. A count
+that completed in that window set its first read from a stale label, so
+the hop kept a delay up to three basic frames away from the one that the
+next start gave. Frame timing therefore sends a hold (``hop_hold``) for 64
+cycles from every pulse that can align either count, twice the 32 cycles
+of answer and path, and a hop-fed context whose count is not complete takes
+no hop sample during it and counts again from a container start after it.
+A context that has completed its count keeps its read frame, which the
+same label and offset pair set before the pulse.
 The cost is ring space: the first read comes up to five basic frames after
 the count completes, where an arrival rule waits at most one, so a hop-fed
 ring of n-slot containers keeps ``DELAY`` up to L - 6n. Three bits cross
@@ -320,18 +338,18 @@ step  stage                                          clock     cycles  total (ns
 3     8b/10b decode                                  rx_clk    1       48.83
 4     frame position                                 rx_clk    1       65.10
 5     buffer write with its Gray pointer             rx_clk    1       81.38
-6     two synchronizer stages                        core_clk  2       97.38
-7     read issue                                     core_clk  1       105.38
-8     SRAM read                                      core_clk  1       113.38
-9     demap                                          core_clk  1       121.38
-10    context FIFO                                   core_clk  1       129.38
-11    partition output register                      core_clk  1       137.38
-12    delay-memory write, second of two samples      core_clk  2       153.38
-13    read issue                                     core_clk  1       161.38
-14    read with bank select                          core_clk  1       169.38
-15    DFE output register                            core_clk  1       177.38
-16    wait for the parity slot and in the skid       core_clk  2       193.38
-17    spare                                          core_clk  1       201.38
+6     two synchronizer stages and a settling stage   core_clk  3       105.38
+7     read issue                                     core_clk  1       113.38
+8     SRAM read                                      core_clk  1       121.38
+9     demap                                          core_clk  1       129.38
+10    context FIFO                                   core_clk  1       137.38
+11    partition output register                      core_clk  1       145.38
+12    delay-memory write, second of two samples      core_clk  2       161.38
+13    read issue                                     core_clk  1       169.38
+14    read with bank select                          core_clk  1       177.38
+15    DFE output register                            core_clk  1       185.38
+16    wait for the parity slot and in the skid       core_clk  2       201.38
+17    spare                                          core_clk  0       201.38
 ====  =============================================  ========  ======  ===========
 
 The delay-memory write takes one cycle, and a second one for the second of
@@ -347,7 +365,13 @@ slot.
 The fifth ``rx_clk`` period also carries the Gray write pointer to its first
 synchronizer flop. That takes at most 6.0 ns on the wire plus up to one core
 period of phase, 14.0 ns of the 16.28 ns, which is why the Gray-bus bound is
-also a latency bound. No stage may be added to the crossing.
+also a latency bound.
+
+The settling stage after the two synchronizer flops took the last spare
+cycle. A receive reset clears the write pointer, and the cleared pointer
+can leave its synchronizer an edge before ``rx_reset_seen`` leaves the
+reset's own. Read one stage later, the pointer never shows the cleared
+value before the reset stops the reads. No stage is left for the crossing.
 
 Memories
 --------
@@ -1459,6 +1483,25 @@ tb/bench.mk hop-rearm``):
   start two basic frames after the count completed, taken where the
   pairing fell outside its window, was an arrival rule, and the mapper's
   frame output that it compared with is gone.
+
+The RTL of release 2.4 mends three faults that simulation of release 2.3
+found from the ports (rows 42 to 44):
+
+* ``frame_timing``, ``fde_top``, ``fde_link``, ``link_ul``, ``tx_ctx``: the
+  hop hold after a pulse that can align either count (``hop_hold``, one
+  more partition input). After a transmit alignment off the core count a
+  hop-fed context could complete its count on a label with the old
+  transmit offset, and its delay moved by up to three basic frames at the
+  next start (row 42, ``test=hop_tx_align``).
+* ``tx_timing``: an event within a word of a boundary of 8 basic frames is
+  answered as on it. The word of crossing jitter in the answer moved the
+  transmit offset after ``core_rst_n`` alone, and with it a hop's delay by
+  a basic frame (row 43, ``test=hop_core_reset``).
+* ``rx_buf``: the write pointer is read one stage after its synchronizer.
+  A receive reset showed the cleared pointer an edge before
+  ``rx_reset_seen``, a stale word was read back to back with IQ word 14,
+  and ``rx_demap``'s assertion ``hold_alone`` stopped the simulation (row
+  44, ``test=rx_reset_race``).
 
 Risks
 -----
