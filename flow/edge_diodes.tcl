@@ -56,7 +56,8 @@ if {![llength $partitions]} {
         lappend rows [list [$box yMin] [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
     }
 
-    proc place_on_free_site {inst x y} {
+    # A site farther than reach (in database units, as x distance plus y distance) is refused.
+    proc place_on_free_site {inst x y {reach ""}} {
         global rows row_cells search_y
         set width [[$inst getMaster] getWidth]
         set best {}
@@ -97,7 +98,7 @@ if {![llength $partitions]} {
                 }
             }
         }
-        if {![llength $best]} {
+        if {![llength $best] || ($reach ne "" && [lindex $best 0] > $reach)} {
             return 0
         }
         lassign $best cost spot row_y orient
@@ -110,8 +111,15 @@ if {![llength $partitions]} {
     }
 
     # PARTITION OUTPUTS AT THE TOP
-    # The diode goes just outside the partition's halo, level with the pin.
+    # The diode goes just outside the partition's halo, level with the pin. Where no row lies
+    # within 40 um of that spot, as along the lane channels, it goes beside the top gate on the
+    # net nearest the pin, which it protects directly. A free site on a far row would draw the
+    # net out to the diode and back. In r16 the diodes of the lane-0 and lane-3 transmit nets
+    # stood up to 1.1 mm from their pins, a lane-0 net ran 2.4 to 3.8 mm where 1.3 mm would do,
+    # and sign-off read 3.03 ns of slew at its port buffer.
     lassign [lmap value $macro_halo {expr {round($value * $dbu)}}] halo_x halo_y
+    set pin_reach [expr {round(40.0 * $dbu)}]
+    set gate_diodes 0
     set far_diodes 0
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock] || [lsearch -exact $partitions [[$inst getMaster] getName]] < 0} {
@@ -123,16 +131,22 @@ if {![llength $partitions]} {
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ![$iterm isOutputSignal]} {
                 continue
             }
-            set gates 0
+            lassign [box_center [$iterm getBBox]] pin_x pin_y
+            set nearest {}
             foreach load [$net getITerms] {
                 if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-                    incr gates
+                    lassign [box_center [$load getBBox]] load_x load_y
+                    set distance [expr {abs($load_x - $pin_x) + abs($load_y - $pin_y)}]
+                    if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+                        set nearest [list $distance $load_x $load_y]
+                    }
                 }
             }
-            if {!$gates} {
+            if {![llength $nearest]} {
                 continue
             }
-            lassign [box_center [$iterm getBBox]] x y
+            set x $pin_x
+            set y $pin_y
             set distances [list [expr {$x - [$edge xMin]}] [expr {[$edge xMax] - $x}] \
                 [expr {$y - [$edge yMin]}] [expr {[$edge yMax] - $y}]]
             set side [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
@@ -144,8 +158,13 @@ if {![llength $partitions]} {
             }
             add_edge_diode $net $x $y
             set diode [$block findInst "edge_diode_[expr {$edge_diode_count - 1}]"]
-            set search_y [expr {round(40.0 * $dbu)}]
-            set found [place_on_free_site $diode $x $y]
+            set search_y $pin_reach
+            set found [place_on_free_site $diode $x $y $pin_reach]
+            if {!$found} {
+                incr gate_diodes
+                lassign $nearest distance x y
+                set found [place_on_free_site $diode $x $y $pin_reach]
+            }
             if {!$found} {
                 incr far_diodes
             }
@@ -155,6 +174,7 @@ if {![llength $partitions]} {
             }
         }
     }
-    puts "edge diodes placed beyond 40 um from their pin: $far_diodes"
+    puts "edge diodes beside the nearest top gate, with no row near their pin: $gate_diodes"
+    puts "edge diodes placed beyond 40 um from both their pin and that gate: $far_diodes"
 }
 puts "edge diodes: $edge_diode_count"
