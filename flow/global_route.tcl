@@ -18,9 +18,18 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# DESIGN RULES
+# The edge diodes, the clock tree and the hold buffers come after placement's design repair, and
+# the global routes are the first wires that go round the blocks and along the channels. A level
+# that sets a margin repairs slew and capacitance on them here, while new buffers still find rows
+# near their nets.
+global_route -start_incremental
+if {[info exists route_design_margin]} {
+    repair_design -slew_margin $route_design_margin -cap_margin $route_design_margin
+}
+
 # TIMING REPAIR
 # Setup reads worse on global routes than after extraction, so the margin stays small here.
-global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -46,5 +55,6 @@ report_worst_slack -min -digits 3
 report_tns -min -digits 3
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -violators
 
 checkpoint 5_1_grt

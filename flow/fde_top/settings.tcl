@@ -153,6 +153,11 @@ set hold_margin 0.10   ;# ns, the bank inputs need it at the fast corner
 
 # ROUTING REPAIR
 set route_setup_margin 0.05
+# Sign-off's extraction of the routed top read a median 1.19 times the slew that the global
+# routes gave, and 1.6 times at the 90th percentile (r16, the 1,305 pins over 1 ns whose driver
+# stayed), and 1.0 to 1.6 times their load. The repair at global routing therefore keeps 40% of
+# each limit in hand, and the ECO repairs what is left to 15% on the extraction.
+set route_design_margin 40   ;# percent of each slew and capacitance limit
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10   ;# percent below the antenna ratios
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
