@@ -356,6 +356,18 @@ if {$pass eq "check" || [dict get $record changed]} {
         $level:routing:drc [expr {$violations > 0}] "$violations router violations" \
         $level:routing:unrouted [expr {[llength $unrouted] > 0}] "[llength $unrouted] unrouted nets [lrange $unrouted 0 4]"
 }
+# A functional pass on sign-off's extraction also holds slew and capacitance to their limits, since
+# a pin that the rounds could not mend fails sign-off's electrical check (r16: 3.03 ns at a lane-0
+# port buffer, with no row along its wire for a repeater).
+if {$pass eq "func" && [info exists eco_openroad_parasitics] && $eco_openroad_parasitics} {
+    set slew_over [sta::max_slew_violation_count]
+    set load_over [sta::max_capacitance_violation_count]
+    if {$slew_over + $load_over > 0} {
+        report_check_types -max_slew -max_capacitance -violators
+    }
+    lappend checks $level:electrical:design_rules/$mode [expr {$slew_over + $load_over > 0}] \
+        "$slew_over pins over their slew limit and $load_over over their capacitance limit"
+}
 dict for {check corners} [dict get $record after] {
     dict for {corner slack} $corners {
         lappend checks $level:slack:$check/$mode/$corner_suffix($corner) [expr {$slack < 0}] \
