@@ -919,6 +919,16 @@ channel the north margin takes no buffers, because a buffer over
 The lane wires run up to 1.6 mm, so the partition drives its 40 transmit
 outputs from ``sg13g2_buf_8`` port buffers, which the repairs keep.
 
+Since the lane strips have no rows, a lane wire has cells only at its ends
+and cannot take a repeater. The antenna diode that stands in for a
+partition output's driver therefore goes beside the top's port buffer of a
+lane wire, because the nearest free row can lie 1.1 mm along the channel.
+In r16 the diodes of the lane-0 and lane-3 transmit wires stood on such
+rows, and a lane-0 wire ran out to its diode and back, 2.4 to 3.8 mm in
+all, with 3.03 ns of slew at its port buffer against 2.507 ns. Global
+routing then repairs slew and capacitance once more, with 40% of each limit
+in hand, while new buffers still find rows near their nets.
+
 The DFE port's 146 pins stand on the east edge in two groups, each level
 with the logic of its lane. Lane 0 carries links 0 and 1, whose downlink
 samples leave the lane register in the lower downlink pair channel. Its
