@@ -93,6 +93,23 @@ proc set_routing_adjustments {} {
             set_global_routing_region_adjustment $channel -layer $layer -adjustment $lane_channel_adjustment
         }
     }
+
+    # Over macros of the masters that a level names
+    if {[info exists ::macro_adjustments]} {
+        set block [ord::get_db_block]
+        set dbu [$block getDbUnitsPerMicron]
+        foreach {master layer adjustment} $::macro_adjustments {
+            foreach inst [$block getInsts] {
+                if {[[$inst getMaster] getName] ne $master} {
+                    continue
+                }
+                set box [$inst getBBox]
+                set region [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+                    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+                set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+            }
+        }
+    }
 }
 
 # Violations in the router's reports, and signal nets with pins but no wire.

@@ -124,8 +124,12 @@ set placement_scripts {place_banks.tcl}
 # At 0.62 global placement packed the top's logic and its repair buffers into the strip beside
 # the south-west partitions' core pins, where lane 0 turns north, and detailed routing gave up
 # at 81,711 violations (r16). At 0.50 the logic spread into the bank field and global routing
-# overflowed at its north edge (GRT-0116); 0.58 routed clean.
-set place_density 0.58
+# overflowed at its north edge (GRT-0116); 0.58 routed clean. With the netlist of release 2.4,
+# 0.58 put more logic into the channel between the bank rows and its wires over the banks, and
+# detailed routing gave up at 107,081 violations. Of 0.56, 0.57, 0.58 and 0.60 at global routing,
+# 0.56 left the fewest edges over capacity (8,473 against 9,885 to 10,170) and, with the lower
+# repair margin below, took 518 hold buffers there instead of 1,150 to 2,550 (r17).
+set place_density 0.56
 # Wires from the strip above the banks to the south pins and to u_link0's core pins run 1.4 to
 # 1.5 mm, and two of them ended over the slew limit at sign-off behind a single buffer in the
 # outline trials. Placement buffers every wire longer than 700 um.
@@ -155,9 +159,11 @@ set hold_margin 0.10   ;# ns, the bank inputs need it at the fast corner
 set route_setup_margin 0.05
 # Sign-off's extraction of the routed top read a median 1.19 times the slew that the global
 # routes gave, and 1.6 times at the 90th percentile (r16, the 1,305 pins over 1 ns whose driver
-# stayed), and 1.0 to 1.6 times their load. The repair at global routing therefore keeps 40% of
-# each limit in hand, and the ECO repairs what is left to 15% on the extraction.
-set route_design_margin 40   ;# percent of each slew and capacitance limit
+# stayed), and 1.0 to 1.6 times their load. The repair at global routing keeps 20% of each limit
+# in hand, which covers the median, and the ECO repairs what is left to 15% on the extraction.
+# At 40% the hold repair that follows it added 1,815 buffers at a density of 0.56, against 518
+# at 20%, most of them on the bank inputs where the wires were already short of tracks (r17).
+set route_design_margin 20   ;# percent of each slew and capacitance limit
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10   ;# percent below the antenna ratios
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -184,6 +190,11 @@ set eco_design_margin 15         ;# percent of each slew and capacitance limit
 # Less of Metal2 and Metal3 is offered to the global router, because the cell pins and the
 # detailed router's way into them crowd those layers.
 set routing_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+# Metal5 is the only signal layer over a bank, and the via stacks from its Metal4 supply pins to
+# the TopMetal1 straps stand on it. With the stock adjustment there, detailed routing left 8 to 41
+# Metal5 spacing violations over banks 0 and 7 after every round and asked for fewer wires over
+# the blocks (r17). Global routing takes half of Metal5's tracks over a bank.
+set macro_adjustments {RM_IHPSG13_2P_512x32_c2_bm_bist Metal5 0.5}   ;# master, layer, adjustment
 
 # PICTURE
 set image_width 1000   ;# pixels, enough to show the cells

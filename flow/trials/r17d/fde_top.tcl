@@ -1,0 +1,2 @@
+# Placement at a density of 0.60.
+set place_density 0.60
