@@ -83,22 +83,27 @@ release:
 
 # BENCH SWEEPS
 # The full reset sweep, RTD at bit offset 0 and the hop re-arm runs on the RTL, and the bad cases
-# on earlier RTL, each a copy of rtl/ with patches taken out again (tests/cases/release_2_0_rtl and
-# tests/cases/release_2_2_rtl, README.rst in each):
+# on earlier RTL, each a copy of rtl/ with patches taken out again (tests/cases/release_2_0_rtl,
+# tests/cases/release_2_2_rtl and tests/cases/release_2_3_rtl, README.rst in each):
+# - the RTL of release 2.3, where each part of test=hop_tx_align, test=hop_core_reset and
+#   test=rx_reset_race must fail on its own check;
 # - the RTL of release 2.2, where each part of test=hop_rearm must fail on its own check;
 # - the RTL of release 2.0 with the simulated synchronizer route, where each run that came with a
 #   mend of 2.1 must fail on the fault that it mends;
 # - the RTL of release 2.0 itself;
 # - the frozen RTL of releases 1.0 and 1.1, where the reset sweep and RTD at bit offset 0 must fail.
+RELEASE_23_RTL := build/release_2_3_rtl
 RELEASE_22_RTL := build/release_2_2_rtl
 ROUTED_20_RTL := build/release_2_0_route_rtl
 RELEASE_20_RTL := build/release_2_0_rtl
 FROZEN_RTL := build/frozen_rtl
+MENDS_24 := tests/cases/release_2_3_rtl/mends.patch
 HOP_MENDS := tests/cases/release_2_2_rtl/mends.patch
 MENDS_21 := tests/cases/release_2_0_rtl/2_mends.patch
 ROUTE_21 := tests/cases/release_2_0_rtl/1_route.patch
 FROZEN_RTL_FIXES := $(sort $(wildcard tests/cases/frozen_rtl/*.patch))
 earlier_rtl_files = $(patsubst rtl/%,$(1)/rtl/%,$(filter-out rtl/fde_pkg.sv,$(wildcard rtl/*.sv)))
+RELEASE_23_RTL_FILES := $(call earlier_rtl_files,$(RELEASE_23_RTL))
 RELEASE_22_RTL_FILES := $(call earlier_rtl_files,$(RELEASE_22_RTL))
 ROUTED_20_RTL_FILES := $(call earlier_rtl_files,$(ROUTED_20_RTL))
 RELEASE_20_RTL_FILES := $(call earlier_rtl_files,$(RELEASE_20_RTL))
@@ -109,7 +114,10 @@ take_out = rm -rf $(3) && mkdir -p $(3) && cp -r $(2) $(3)/ && \
 	for patch in $$(echo $(1) | tr ' ' '\n' | sort -r); do \
 	echo "taking out $$patch"; patch -R -p1 --no-backup-if-mismatch -d $(3) < $$patch || exit 1; done
 
-# Without its patch the copy is rtl/ itself, so a mend that lands without one fails hop-rearm-bad.
+# Without its patch a copy is rtl/ itself, so a mend that lands without one fails its bad cases.
+$(RELEASE_23_RTL_FILES) &: $(wildcard rtl/*) $(wildcard $(MENDS_24))
+	$(call take_out,$(wildcard $(MENDS_24)),rtl,$(RELEASE_23_RTL))
+
 $(RELEASE_22_RTL_FILES) &: $(wildcard rtl/*) $(wildcard $(HOP_MENDS))
 	$(call take_out,$(wildcard $(HOP_MENDS)),rtl,$(RELEASE_22_RTL))
 
@@ -123,9 +131,12 @@ $(FROZEN_RTL_FILES) &: $(RELEASE_20_RTL_FILES) $(FROZEN_RTL_FIXES)
 	$(call take_out,$(FROZEN_RTL_FIXES),$(RELEASE_20_RTL)/rtl,$(FROZEN_RTL))
 
 .PHONY: bench-sweeps
-bench-sweeps: $(RELEASE_22_RTL_FILES) $(ROUTED_20_RTL_FILES) $(FROZEN_RTL_FILES)
+bench-sweeps: $(RELEASE_23_RTL_FILES) $(RELEASE_22_RTL_FILES) $(ROUTED_20_RTL_FILES) $(FROZEN_RTL_FILES)
 	status=0; \
-	$(MAKE) -f tb/bench.mk reset-sweep rtd-offset0 hop-bringup hop-rearm BENCH_DIR=build/tb || status=1; \
+	$(MAKE) -f tb/bench.mk reset-sweep rtd-offset0 hop-bringup hop-rearm hop-align hop-core-reset rx-reset-race \
+		BENCH_DIR=build/tb || status=1; \
+	$(MAKE) -f tb/bench.mk hop-align-bad hop-core-reset-bad rx-reset-race-bad BENCH_DIR=build/tb_release_2_3 \
+		BENCH_RTL="$(RELEASE_23_RTL_FILES)" BENCH_PKG=$(RELEASE_23_RTL)/rtl/fde_pkg.sv || status=1; \
 	$(MAKE) -f tb/bench.mk hop-rearm-bad BENCH_DIR=build/tb_release_2_2 \
 		BENCH_RTL="$(RELEASE_22_RTL_FILES)" BENCH_PKG=$(RELEASE_22_RTL)/rtl/fde_pkg.sv || status=1; \
 	$(MAKE) -f tb/bench.mk mends-bad BENCH_DIR=build/tb_release_2_0 \

@@ -577,3 +577,41 @@ in the RTL (Plan, section "RTL freeze").
        frame event. The read frame is the paired label alone.
      - ``make -f tb/bench.mk hop-rearm``
      - passed in RTL simulation
+   * - 42
+     - A transmit alignment off the core count moves a hop at a later
+       start. After ``tx_rst_n`` alone and a pulse 7,982 cycles after a
+       strobe, the framers align at the pulse's strobe and the uplink
+       contexts run on the new transmit timing before the new offset
+       (166, 5 and 6/32 basic frames) reaches the labels. A count that
+       completed on a label with the old offset set its read frame three
+       basic frames away from the one that a re-enable then gave (link 0
+       to link 2, 4,744.2 ns and 5,525.5 ns).
+     - high
+     - Frame timing holds hop-fed contexts whose count is not complete
+       for 64 cycles from every pulse that can align either count, which
+       covers the answer and the hop path.
+     - ``make -f tb/bench.mk hop-align``
+     - passed in RTL simulation
+   * - 43
+     - A core reset alone moves a hop by a basic frame. The first pulse
+       after it sets the transmit offset from the word count that transmit
+       timing answers, and the crossing places that count only to a word.
+       A label within 2/32 of a basic frame of a boundary then moved by a
+       basic frame after a few ns of drift between ``tx_clk`` and
+       ``core_clk`` (-16 words at the second reset).
+     - high
+     - Transmit timing answers an event within a word of a boundary of 8
+       basic frames as on it.
+     - ``make -f tb/bench.mk hop-core-reset``
+     - passed in RTL simulation
+   * - 44
+     - A receive reset in mid-traffic stops the simulation. With
+       ``rx_rst3_n`` falling just before a core edge, the synchronized write
+       pointer shows the cleared value an edge before ``rx_reset_seen``, the
+       buffer reads a stale word back to back with IQ word 14, and
+       ``rx_demap``'s assertion ``hold_alone`` fails.
+     - medium
+     - The core side reads the write pointer one stage after its
+       synchronizer, with the spare latency cycle.
+     - ``make -f tb/bench.mk rx-reset-race``
+     - passed in RTL simulation
