@@ -93,23 +93,23 @@ proc set_routing_adjustments {} {
             set_global_routing_region_adjustment $channel -layer $layer -adjustment $lane_channel_adjustment
         }
     }
+}
 
-    # Over macros of the masters that a level names
-    if {[info exists ::macro_adjustments]} {
-        set block [ord::get_db_block]
-        set dbu [$block getDbUnitsPerMicron]
-        foreach {master layer adjustment} $::macro_adjustments {
-            foreach inst [$block getInsts] {
-                if {[[$inst getMaster] getName] ne $master} {
-                    continue
+# Signal nets named in a router's report.
+proc violation_nets {report} {
+    set names {}
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        if {[string match "*srcs:*" $line]} {
+            foreach word [lrange [split [string trim $line]] 1 end] {
+                if {[string match "net:*" $word]} {
+                    dict set names [string map {\\ {}} [string range $word 4 end]] 1
                 }
-                set box [$inst getBBox]
-                set region [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
-                    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
-                set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
             }
         }
     }
+    close $channel
+    return [dict keys $names]
 }
 
 # Violations in the router's reports, and signal nets with pins but no wire.

@@ -190,11 +190,6 @@ set eco_design_margin 15         ;# percent of each slew and capacitance limit
 # Less of Metal2 and Metal3 is offered to the global router, because the cell pins and the
 # detailed router's way into them crowd those layers.
 set routing_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
-# Metal5 is the only signal layer over a bank, and the via stacks from its Metal4 supply pins to
-# the TopMetal1 straps stand on it. With the stock adjustment there, detailed routing left 8 to 41
-# Metal5 spacing violations over banks 0 and 7 after every round and asked for fewer wires over
-# the blocks (r17). Global routing takes half of Metal5's tracks over a bank.
-set macro_adjustments {RM_IHPSG13_2P_512x32_c2_bm_bist Metal5 0.5}   ;# master, layer, adjustment
 
 # PICTURE
 set image_width 1000   ;# pixels, enough to show the cells
