@@ -69,10 +69,14 @@ run                     covers
                         overflow of a link 4.7 us early, code and disparity errors, hop
                         forwarding at a delay of 200 samples and ``rx_rst1_n`` alone in
                         mid-traffic.
-``test=contexts``       Shortest and longest delays, overlapping and silent contexts,
-                        writes to live contexts, disable and enable in mid-traffic,
-                        ``tx_rst_n`` alone in mid-traffic, and hop forwarding with its
-                        fixed delay, collisions and drops.
+``test=contexts``       ``RX_DESKEW`` of link 0 written in the cycle before the strobe
+                        that starts its count, then ``RX_FILL`` within three words of a
+                        link in the same phase. Shortest and longest delays, overlapping
+                        and silent contexts, writes to live contexts, disable and enable
+                        in mid-traffic, ``tx_rst_n`` alone in mid-traffic, and hop
+                        forwarding with its fixed delay, collisions and drops. Last,
+                        hops into link 0 contexts 5 and 7: a fixed delay of at least the
+                        two programmed delays, and no underflow, overflow or drop.
 ``test=tx_phase``       ``tx_rst_n`` with a realignment at four ``tx_clk`` phases, and
                         ``RTD`` against the pins to within one word on every link, with
                         the comma at bit offsets 1 to 39. ``+rtd_offset=0`` puts every
