@@ -197,3 +197,52 @@ hop-rearm-bad: bench-build
 	  $(BENCH_DIR)/hop_rearm_bad_$(part).log; then :; \
 	else echo "FAIL part $(part) of hop_rearm on the RTL of 2.2 did not show: $(hop_rearm_fault_$(part))"; status=1; fi;) \
 	exit $$status
+
+# HOP DELAY AFTER A TRANSMIT ALIGNMENT AND ACROSS CORE RESETS, RECEIVE RESET NEXT TO A READ
+# test=hop_tx_align (parts a, b and c), test=hop_core_reset and test=rx_reset_race, the parts of a
+# run side by side. A target fails unless every part ends in BENCH PASS. Its bad case runs the
+# bench of the RTL of release 2.3 (BENCH_RTL, BENCH_PKG and BENCH_DIR, as make bench-sweeps does),
+# where every part must fail on its own check, so each part raises the error limit: a hop delay
+# that moves at a later enable after a transmit alignment off the core count, a hop delay that
+# moves across a core reset alone, and the demapper's assertion hold_alone, which stops the run.
+.PHONY: hop-align hop-align-bad hop-core-reset hop-core-reset-bad rx-reset-race rx-reset-race-bad
+
+hop-align hop-align-bad: RUN_TEST := hop_tx_align
+hop-align hop-align-bad: RUN_PARTS := a b c
+hop-align-bad: RUN_FAULT := ERROR .*hop_tx_align part PART: hop delay from link .* moved after
+hop-core-reset hop-core-reset-bad: RUN_TEST := hop_core_reset
+hop-core-reset hop-core-reset-bad: RUN_PARTS := a
+hop-core-reset-bad: RUN_FAULT := ERROR .*hop_core_reset part PART: hop delay from link .* moved after core reset
+rx-reset-race rx-reset-race-bad: RUN_TEST := rx_reset_race
+rx-reset-race rx-reset-race-bad: RUN_PARTS := all
+rx-reset-race-bad: RUN_FAULT := Error: .*Assertion failed in .*hold_alone
+
+hop-align hop-core-reset rx-reset-race: bench-build
+	@start=$$(date +%s); \
+	$(foreach part,$(RUN_PARTS),$(BENCH_DIR)/obj/fde_tb +test=$(RUN_TEST) +part=$(part) +seed=$(SEED) +period_ns=8 \
+	  > $(BENCH_DIR)/$(RUN_TEST)_$(part).log 2>&1 &) \
+	wait; \
+	status=0; \
+	for part in $(RUN_PARTS); do \
+	  log=$(BENCH_DIR)/$(RUN_TEST)_$$part.log; \
+	  result="$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)"; \
+	  printf '%s part %-3s %s\n' $(RUN_TEST) $$part "$${result:-no verdict}"; \
+	  grep -m 3 -E 'ERROR|Error' $$log; \
+	  [ "$$result" = "BENCH PASS" ] || status=1; \
+	done; \
+	echo "$(RUN_TEST) took $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+hop-align-bad hop-core-reset-bad rx-reset-race-bad: bench-build
+	@status=0; \
+	$(foreach part,$(RUN_PARTS),$(BENCH_DIR)/obj/fde_tb +test=$(RUN_TEST) +part=$(part) +seed=$(SEED) +error_limit=100 \
+	  +period_ns=8 > $(BENCH_DIR)/$(RUN_TEST)_bad_$(part).log 2>&1 &) \
+	wait; \
+	for part in $(RUN_PARTS); do \
+	  log=$(BENCH_DIR)/$(RUN_TEST)_bad_$$part.log; \
+	  fault="$$(echo '$(RUN_FAULT)' | sed "s/PART/$$part/")"; \
+	  if grep -q '^BENCH PASS' $$log; then echo "FAIL part $$part of $(RUN_TEST) passed the RTL of 2.3"; status=1; fi; \
+	  if grep -m 1 -E "$$fault" $$log; then :; \
+	  else echo "FAIL part $$part of $(RUN_TEST) on the RTL of 2.3 did not show: $$fault"; status=1; fi; \
+	done; \
+	exit $$status
