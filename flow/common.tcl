@@ -112,6 +112,32 @@ proc violation_nets {report} {
     return [dict keys $names]
 }
 
+# LAST VIOLATIONS
+# Where wires crowd over the top's banks, detailed routing can stop with a few violations that
+# further rounds do not clear (8 at the top in r17, after routing and after each ECO's reroute).
+# The nets in them lose their wires and are routed again around the rest, for up to three rounds.
+proc route_last_violations {report} {
+    global signal_layers clock_layers route_options
+    set block [ord::get_db_block]
+    set round 0
+    while {[router_violations $report] > 0 && $round < 3} {
+        incr round
+        set names [violation_nets $report]
+        set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+        set_routing_adjustments
+        global_route -start_incremental
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        puts "round $round of the last violations: [llength $names] nets routed again"
+        detailed_route -output_drc $report {*}$route_options
+    }
+}
+
 # Violations in the router's reports, and signal nets with pins but no wire.
 proc router_violations {args} {
     set violations 0

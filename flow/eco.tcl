@@ -263,6 +263,7 @@ while {[llength $repairs]} {
         detailed_route -output_drc $drc_report {*}$route_options
         check_antennas
     }
+    route_last_violations $drc_report
 
     # FILL
     filler_placement $fill_cells

@@ -12,27 +12,7 @@ detailed_route -output_drc $out/5_route_drc.rpt {*}$route_options
 # A tool may repair timing once more on extracted wires, routing what it changes.
 hook route
 
-# LAST VIOLATIONS
-# Where wires crowd over the top's banks, detailed routing can stop with a few violations that
-# further rounds do not clear (8 at the top in r17). The nets in them lose their wires and are
-# routed again around the rest, for up to three rounds.
-set round 0
-while {[router_violations $out/5_route_drc.rpt] > 0 && $round < 3} {
-    incr round
-    set names [violation_nets $out/5_route_drc.rpt]
-    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-    set_routing_adjustments
-    global_route -start_incremental
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-    puts "round $round of the last violations: [llength $names] nets routed again"
-    detailed_route -output_drc $out/5_route_drc.rpt {*}$route_options
-}
+route_last_violations $out/5_route_drc.rpt
 
 # CHECKS
 # A router violation, an unrouted net or negative slack stops the flow, unless signoff/pending
