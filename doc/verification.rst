@@ -130,6 +130,10 @@ reverse name order):
   release 2.2, on which every part of ``test=hop_rearm`` must fail (see
   Hop delay after a re-arm). Until the patch is written, the copy is
   ``rtl/`` itself.
+* ``release_2_3_rtl/mends.patch`` out of ``rtl/`` gives the RTL of
+  release 2.3, on which every part of ``test=hop_tx_align``,
+  ``test=hop_core_reset`` and ``test=rx_reset_race`` must fail (see Hop
+  delay after a transmit alignment and across core resets).
 * ``release_2_0_rtl/2_mends.patch`` out of ``rtl/`` gives the RTL of
   release 2.0 with the simulated synchronizer route of
   ``release_2_0_rtl/1_route.patch``. ``make -f tb/bench.mk mends-bad``
@@ -399,12 +403,126 @@ release 2.2 with ``+error_limit=100`` and requires each part's own
 message (``hop delay from link ... moved after`` in parts 1a, 1b and 3,
 ``after the re-arm ... underflowed and carried`` in part 2).
 
+Hop delay after a transmit alignment and across core resets
+------------------------------------------------------------
+
+Three runs cover the hop delay after a transmit alignment off the core
+count, the hop delay across ``core_rst_n`` alone, and a receive reset that
+falls next to a read of the receive buffer. They are not sign-off runs.
+
+``test=hop_tx_align`` brings up one hop per part as ``test=hop_rearm``
+does, with ``TX_FILL`` 93 on the destination link. ``tx_rst_n`` alone is
+then held for 231 ns and falls 865 core cycles before a pulse that comes
+the given number of cycles after a strobe of the core count, so that the
+pulse aligns transmit timing alone (``TMG_EVENTS`` bit 0). Once the uplink
+has restarted, the delay of every source slot is the reference. The
+destination, the source and the destination again are then enabled after
+2.0, 3.1 and 4.2 us off, and every enable must keep the reference to
+within one word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 32 10 6 14
+
+   * - part
+     - source (downlink)
+     - destination (uplink)
+     - ``RX_DESKEW``
+     - fill
+     - pulse
+   * - a
+     - link 0 context 0, slot 1, ring 15, ``DL_DELAY`` 2
+     - link 2 context 3, slot 8, ring 34, ``UL_DELAY`` 1
+     - 5,220
+     - 122
+     - 8,010 cycles
+   * - b
+     - link 2 context 0, slots 6 to 11, ring 5, ``DL_DELAY`` 3
+     - link 3 context 2, slots 6 to 11, ring 43, ``UL_DELAY`` 1
+     - 4,819
+     - 100
+     - 3,071 cycles
+   * - c
+     - link 1 context 0, slots 11 to 15, ring 36, ``DL_DELAY`` 1
+     - link 0 context 7, slots 1 to 5, ring 37, ``UL_DELAY`` 1
+     - 5,761
+     - 100
+     - 2,196 cycles
+
+The delay moves only when the first count after the restart completes on
+a sample that the source read before the new offset reached its labels,
+which depends on where the pulse falls in a basic frame of the source. We
+stepped the pulse over one basic frame (33 offsets) on the RTL of release
+2.3: in each part four offsets in a row moved the delay (a: 8,009 to
+8,012, b: 3,070 to 3,073, c: 2,194 to 2,197), and the offsets of the table
+lie inside those windows.
+
+``test=hop_core_reset`` runs one hop within link 2, from context 0 (slots
+13 and 14, ring 10, ``DL_DELAY`` 8) to context 7 (slots 10 and 11, ring
+146, ``UL_DELAY`` 5), with ``RX_DESKEW`` 6,674 and ``TX_FILL`` 16. Twice,
+``tx_clk`` runs 1 ps per period slow (61 ppm) for 49 us, which moves
+transmit timing about 3 ns later against ``core_clk``, and the hop delay
+is taken. ``core_rst_n`` alone then falls for 49 to 69 ns, the same
+registers and ``RX_DESKEW`` are written, and the next pulse comes a whole
+number of 25,000 core cycles after the first, on the timing that transmit
+timing kept. The delay after each reset must be the one just before it,
+which already holds the drift, to within one word. The word count that
+transmit timing answers moves when a ``tx_clk`` edge passes the
+``core_clk`` edge at which the frame event crosses, so the ``tx_clk``
+phase decides at which reset that happens. The run sets it to 15.5 ns,
+where it is the second reset. A single step of 3 ns met it at phases of 1
+to 3 ns and two steps at 15 and 16 ns.
+
+``test=rx_reset_race`` gives the four links one ``rx_clk`` phase, starts
+them together and runs the eight downlink carriers to the DFE. Each link
+in turn is reset alone for 49 ns, falling 0.25 ns before a ``core_clk``
+edge. A word leaves the receive buffer 81.1 to 113.4 ns after the word
+``RX_FILL`` IQ words later reaches the pins (Interface, section
+"Programming rules and collisions"), so IQ word 14 of a basic frame is
+read at one of about five core edges. Each step places the reset one edge
+before one of them, in a basic frame whose word sits at the same phase
+against ``core_clk``, and two rounds of four steps go from one edge before
+that window to two after it. After each reset ``LINK_STATUS``,
+``RX_FILL`` and ``LINK_EVENTS`` are read, and the far end starts a new
+hyperframe so that the link is released again at the strobe after next.
+Every DFE sample is judged as in every run, so a word that the receive
+side did not write, or a sample from before the reset, fails the run.
+
+``make -f tb/bench.mk hop-align``, ``hop-core-reset`` and
+``rx-reset-race`` run the parts of each run side by side and fail unless
+each ends in ``BENCH PASS``. Their bad cases (``hop-align-bad`` and so on)
+run on the RTL of release 2.3 with ``+error_limit=100`` and require each
+part's own message:
+
+====================  ==================================================  ==========================
+run                   on the RTL of release 2.3 (seed 1)                  after the mends
+====================  ==================================================  ==========================
+``hop_tx_align`` a    4,985.3 ns after the alignment, 5,506.1 ns after    5,506.1 ns at every enable
+                      the destination was enabled again (+32 words)
+``hop_tx_align`` b    4,122.6 ns, then 4,383.0 ns (+16 words)             4,383.0 ns at every enable
+``hop_tx_align`` c    5,074.3 ns, then 4,293.1 ns (-48 words)             4,293.1 ns at every enable
+``hop_core_reset``    3,729.3 ns before the second reset, after 6.0 ns    the delay before each reset
+                      of drift, 3,468.9 ns after it (-16 words)           at both resets
+``rx_reset_race``     stops 24.25 ns after ``rx_rst3_n`` fell (step 2):   all eight steps, no error
+                      ``hold_alone`` failed in ``rx_demap`` of link 3
+====================  ==================================================  ==========================
+
 Open
 ----
 
 * ``test=hop_rearm`` moves the timing of a running hop at one phase per
   part, each placed at a basic-frame step of the mapper. It does not
   sweep the re-arm phase or the phases of the clocks.
+* ``test=hop_tx_align`` and ``test=hop_core_reset`` meet their faults at
+  one pulse offset per part and one ``tx_clk`` phase, found by stepping
+  them on the RTL of release 2.3. The runs do not sweep them. The first
+  case of ``test=hop_tx_align`` ran beside three other hops where it was
+  found, and the run leaves them out.
+* ``test=rx_reset_race`` places its resets from the interface's 81.1 ns,
+  not from the buffer's read edges, and on the RTL of release 2.3 only
+  one of its eight steps meets the fault. Its bad case matches the
+  simulator's report of the failed assertion, since the run stops there
+  and the bench prints nothing of its own.
 * No run forces an underflow restart of a hop-fed context while its
   source keeps sending. The source outages of ``test=hop_rearm`` underflow
   the destination, but its count then starts again from the source's
