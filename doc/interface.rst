@@ -658,8 +658,8 @@ Programming rules and collisions
   After an enable, the first downlink sample of a context is that of the
   first slot of its container, from the first IQ word that completes that
   slot and leaves the receive buffer at the access edge or later. A word
-  leaves the buffer 81.1 to 113.4 ns (4 ``rx_clk`` plus 2 ``core_clk``
-  cycles to 5 ``rx_clk`` plus 4 ``core_clk`` cycles) after the ``rx_clk``
+  leaves the buffer 89.1 to 121.4 ns (4 ``rx_clk`` plus 3 ``core_clk``
+  cycles to 5 ``rx_clk`` plus 5 ``core_clk`` cycles) after the ``rx_clk``
   edge that samples the last bit of the IQ word ``RX_FILL`` IQ words after
   it.
 * A context whose ``DELAY`` is 0 or not below its ring length, whose slot

@@ -480,10 +480,10 @@ to 3 ns and two steps at 15 and 16 ns.
 ``test=rx_reset_race`` gives the four links one ``rx_clk`` phase, starts
 them together and runs the eight downlink carriers to the DFE. Each link
 in turn is reset alone for 49 ns, falling 0.25 ns before a ``core_clk``
-edge. A word leaves the receive buffer 81.1 to 113.4 ns after the word
-``RX_FILL`` IQ words later reaches the pins (Interface, section
-"Programming rules and collisions"), so IQ word 14 of a basic frame is
-read at one of about five core edges. Each step places the reset one edge
+edge. A word left the receive buffer of release 2.3 81.1 to 113.4 ns
+after the word ``RX_FILL`` IQ words later reached the pins, one core cycle
+earlier than now (Interface, section "Programming rules and collisions"),
+so IQ word 14 of a basic frame is read at one of about five core edges. Each step places the reset one edge
 before one of them, in a basic frame whose word sits at the same phase
 against ``core_clk``, and two rounds of four steps go from one edge before
 that window to two after it. After each reset ``LINK_STATUS``,
@@ -522,7 +522,7 @@ Open
   them on the RTL of release 2.3. The runs do not sweep them. The first
   case of ``test=hop_tx_align`` ran beside three other hops where it was
   found, and the run leaves them out.
-* ``test=rx_reset_race`` places its resets from the interface's 81.1 ns,
+* ``test=rx_reset_race`` places its resets from release 2.3's 81.1 ns,
   not from the buffer's read edges, and on the RTL of release 2.3 only
   one of its eight steps meets the fault. Its bad case matches the
   simulator's report of the failed assertion, since the run stops there
