@@ -139,9 +139,9 @@ bench-sweeps: $(RELEASE_23_RTL_FILES) $(RELEASE_22_RTL_FILES) $(ROUTED_20_RTL_FI
 		BENCH_RTL="$(RELEASE_23_RTL_FILES)" BENCH_PKG=$(RELEASE_23_RTL)/rtl/fde_pkg.sv || status=1; \
 	$(MAKE) -f tb/bench.mk hop-rearm-bad BENCH_DIR=build/tb_release_2_2 \
 		BENCH_RTL="$(RELEASE_22_RTL_FILES)" BENCH_PKG=$(RELEASE_22_RTL)/rtl/fde_pkg.sv || status=1; \
-	$(MAKE) -f tb/bench.mk mends-bad BENCH_DIR=build/tb_release_2_0 \
+	$(MAKE) -f tb/bench.mk mends-bad BENCH_DIR=build/tb_release_2_0 BENCH_DEFINES= \
 		BENCH_RTL="$(ROUTED_20_RTL_FILES)" BENCH_PKG=$(ROUTED_20_RTL)/rtl/fde_pkg.sv || status=1; \
-	$(MAKE) -f tb/bench.mk reset-sweep-bad rtd-offset0-bad BENCH_DIR=build/tb_frozen \
+	$(MAKE) -f tb/bench.mk reset-sweep-bad rtd-offset0-bad BENCH_DIR=build/tb_frozen BENCH_DEFINES= \
 		BENCH_RTL="$(FROZEN_RTL_FILES)" BENCH_PKG=$(FROZEN_RTL)/rtl/fde_pkg.sv || status=1; \
 	exit $$status
 

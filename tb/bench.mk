@@ -31,9 +31,11 @@ $(BENCH_DIR)/files.txt: FORCE
 	@echo $(BENCH_FILES) | cmp -s - $@ || echo $(BENCH_FILES) > $@
 
 # The build options follow those of sign-off, so that run times compare, and add the runs of the
-# sweeps (BENCH_SWEEPS), which the sign-off bench leaves out.
+# sweeps (BENCH_SWEEPS), which the sign-off bench leaves out. A bench that runs none of them can
+# leave them out too (BENCH_DEFINES empty), which saves most of its build time.
+BENCH_DEFINES ?= -DBENCH_SWEEPS
 $(BENCH_DIR)/obj/fde_tb: $(BENCH_FILES) tb/fde_tb_tests.svh $(BENCH_DIR)/files.txt
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DBENCH_SWEEPS -Itb \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL $(BENCH_DEFINES) -Itb \
 	  --x-assign unique --output-groups $(BENCH_THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 	  --top-module fde_tb --Mdir $(BENCH_DIR)/obj -o fde_tb -j $(BENCH_THREADS) $(BENCH_FILES) \
 	  > $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; false)
