@@ -219,8 +219,8 @@ maximum one.
 Known limits
 ------------
 
-Release 2.3 is laid out from RTL that carries the fixes of release 1.1
-and the mends of 2.1 to 2.3 (Plan, section "RTL freeze"), in the 8.19 mm2
+Release 2.4 is laid out from RTL that carries the fixes of release 1.1
+and the mends of 2.1 to 2.4 (Plan, section "RTL freeze"), in the 8.19 mm2
 outline of the fourth outline attempt (Plan, section "Floorplan"). The
 README's table carries the figures of the release runs, and
 ``signoff/pending`` lists the first two items below.
@@ -231,7 +231,7 @@ README's table carries the figures of the release runs, and
   was tried.
 * The L is 6.699 mm2, within the 7 mm2 allotment, and above the 6.525 mm2
   that the 62% outline of its own macros and channels would take.
-* The partition's cells fill 64.8% of its rows at placement, inside the
+* The partition's cells fill 64.9% of its rows at placement, inside the
   band of 57 to 65% with little to spare. Its box stays 1.174 mm2, and its
   rows reach the die's edge on the west, south and east sides.
 * The partition's shift-mode hold repairs take ``tx_clk`` and ``rx_clk``
@@ -239,26 +239,33 @@ README's table carries the figures of the release runs, and
   tree gave in the builds of r14 and r15 (Plan, section "Clock
   structure"). A top with a later transmit branch than that can miss shift
   hold inside a partition in flat timing, where each level alone passes.
-* After ``core_rst_n`` alone with transmit timing kept, the hop path
-  takes the place of transmit timing on the new core count from the word
-  count with which transmit timing answers the first frame event. A word
-  of crossing jitter in that answer can give a hop a delay one basic frame
-  away from the one it had before the reset. The delay then stays fixed
-  until the next such reset (Interface, section "Hop forwarding").
+* After ``core_rst_n`` alone, a frame pulse more than a word off
+  transmit timing places transmit timing on the new core count from the
+  word count of its answer, with a word of crossing jitter, so a hop can
+  take a delay one basic frame away from the one it had before the reset.
+  A pulse on transmit timing keeps the delay (Interface, section "Hop
+  forwarding").
+* For 64 core cycles after a frame pulse that can align either count,
+  hop-fed contexts whose count is not complete take no hop sample, so a
+  hop enabled then starts one or more containers later, with the same
+  delay.
 * Against 2.0 the partition has two hop mark pins each way
   (``dl_rd_hop_mark[1:0]``, ``hop_in_mark[1:0]``, from 2.1) and three hop
   frame label pins each way (``dl_rd_hop_frame[2:0]``,
   ``hop_in_frame[2:0]``, from 2.2), all joined inside the top. From 2.3 it
   also takes the core count's align strobe and the transmit offset
-  (``hf_align``, ``tx_offset[7:0]``) from the top's frame timing. The label
-  and offset pins stand at the north end of the partition's core-side
-  pins, above the scan pins.
+  (``hf_align``, ``tx_offset[7:0]``), and from 2.4 the hop hold
+  (``hop_hold``), from the top's frame timing. The label, offset and hold
+  pins stand at the north end of the partition's core-side pins, above the
+  scan pins.
 * The bounding box is 8.193 mm2, within the specification's 8.2 mm2, and
   the notch 18.2% of it.
 * Against release 1.0, a link whose comma lies at bit offset 0 takes one
   ``rx_clk`` more from the pins to the aligned word, as every other bit
-  offset already did: the bench's rx latency reads 177.05 ns against the
-  201.38 ns limit.
+  offset already did. From 2.4 the receive buffer reads its write pointer
+  one core cycle later, so that a receive reset stops the read first: the
+  bench's rx latency reads 185.37 ns against the 201.38 ns limit, and no
+  spare cycle is left.
 * The SPEF corners are the nominal extraction scaled, because the kit gives
   no corner rules. They are the corners that sign-off times.
 * The Liberty models cover the functional mode only, with wire parasitics

@@ -476,9 +476,9 @@ is 12. The planning estimates are corrected to the measured figures: a
 partition holds about 25,400 cells at first synthesis (not 28,000), the
 top's own logic about 6,300 (not 24,000), and the block about 108,700 cells
 and 2.1 mm2 of cells (not 136,000 and 2.4 mm2). With the mends of releases
-2.1 to 2.3 (RTL freeze), and synthesis at high effort, the partition
-synthesizes to 25,212 cells and the top's own logic to 6,920 (run r16), so
-the estimates stand at 25,200, 6,900 and about 107,800 cells for the
+2.1 to 2.4 (RTL freeze), and synthesis at high effort, the partition
+synthesizes to 25,348 cells and the top's own logic to 6,702 (run r17), so
+the estimates stand at 25,350, 6,700 and about 108,100 cells for the
 block. At 2 the block is about 42,000 cells, not 88,000. The design was neither padded nor cut to meet the estimate. The
 top's own logic is small because its units (frame timing, register port,
 bank crossbar, DFE port and hop switch) hold little state beyond their
@@ -1494,8 +1494,8 @@ tb/bench.mk hop-rearm``):
   pairing fell outside its window, was an arrival rule, and the mapper's
   frame output that it compared with is gone.
 
-The RTL of release 2.4 mends three faults that simulation of release 2.3
-found from the ports (rows 42 to 44):
+The RTL of release 2.4, commit ``572fbe9``, mends three faults that
+simulation of release 2.3 found from the ports (rows 42 to 44):
 
 * ``frame_timing``, ``fde_top``, ``fde_link``, ``link_ul``, ``tx_ctx``: the
   hop hold after a pulse that can align either count (``hop_hold``, one
