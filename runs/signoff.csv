@@ -2,20 +2,20 @@ name,figure,value
 fde_link,bench_cycles,11436
 fde_link,bench_dfe_msps,245.76
 fde_link,bench_link_word_rate_pct,100
-fde_link,bench_rx_latency_ns,177.05
-fde_link,cell_area_um2,697009
+fde_link,bench_rx_latency_ns,185.37
+fde_link,cell_area_um2,692529
 fde_link,core_area_um2,1.16235e+06
 fde_link,die_area_um2,1.17369e+06
 fde_link,excepted_endpoints,266
 fde_link,exceptions,17
-fde_link,hold_slack_ns,0.060085
+fde_link,hold_slack_ns,0.061995
 fde_link,max_delays_ns,6
 fde_link,period_ns,8
-fde_link,power_mw,22.1233
-fde_link,setup_slack_ns,0.93144
-fde_link,synth_cells,25212
-fde_link,timed_endpoints,33120
-fde_link,wire_length_um,2.10298e+06
+fde_link,power_mw,22.1547
+fde_link,setup_slack_ns,0.803991
+fde_link,synth_cells,25346
+fde_link,timed_endpoints,33170
+fde_link,wire_length_um,2.10356e+06
 fde_link-eco,bench_cycles,11436
 fde_link-eco,bench_dfe_msps,245.76
 fde_link-eco,bench_link_word_rate_pct,100
@@ -36,20 +36,20 @@ fde_link-eco,wire_length_um,2.05474e+06
 fde_top,bench_cycles,11436
 fde_top,bench_dfe_msps,245.76
 fde_top,bench_link_word_rate_pct,100
-fde_top,bench_rx_latency_ns,177.05
-fde_top,cell_area_um2,240658
+fde_top,bench_rx_latency_ns,185.37
+fde_top,cell_area_um2,240542
 fde_top,core_area_um2,8.06218e+06
 fde_top,die_area_um2,8.19322e+06
-fde_top,excepted_endpoints,238
+fde_top,excepted_endpoints,236
 fde_top,exceptions,15
-fde_top,hold_slack_ns,0.106563
+fde_top,hold_slack_ns,0.112479
 fde_top,max_delays_ns,6
 fde_top,period_ns,8
-fde_top,power_mw,21.7344
-fde_top,setup_slack_ns,0.252877
-fde_top,synth_cells,6693
-fde_top,timed_endpoints,12160
-fde_top,wire_length_um,2.49118e+06
+fde_top,power_mw,21.9719
+fde_top,setup_slack_ns,0.089688
+fde_top,synth_cells,6690
+fde_top,timed_endpoints,12207
+fde_top,wire_length_um,2.39047e+06
 fde_top-eco,bench_cycles,11436
 fde_top-eco,bench_dfe_msps,245.76
 fde_top-eco,bench_link_word_rate_pct,100
