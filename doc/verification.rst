@@ -550,28 +550,31 @@ Open
   by the other runs and the reset sweep passing.
 * ``RX_DESKEW`` of 16,383 is not simulated. Only 8,349 and 8,350 are run
   above a hyperframe.
-* The twelve runs take 41 s in all under sign-off (the partition's record
-  run of r13), against the 40 s that it asks for, so its gate-level runs
-  and mutants run slower.
+* The twelve runs take 42 s in all under sign-off (the partition's
+  release run of r17), against the 40 s that it asks for, so its
+  gate-level runs and mutants run slower.
 
-The mutant draws below are those of run r13's release runs. The draw
-comes from each expression's text, so the new RTL of 2.1 moved part of it.
-``sync_bit`` is simulated whole in the mutant runs (``[[mutants.keep]]``),
-because its simulated route is a delay that the mutant runs would drop.
+The partition's mutant draw below is that of run r17's release run, and
+the top's that of run r13's. The draw comes from each expression's text,
+so new RTL moves part of it. ``sync_bit`` is simulated whole in the mutant
+runs (``[[mutants.keep]]``), because its simulated route is a delay that
+the mutant runs would drop.
 
-* The partition's release run drew 30 mutants over all modules and 20
-  in control logic; 26 and 16 were caught or proved equivalent. Eight
-  survive and are not counted as caught. From before 2.1:
-  ``u_ul.dfe_in_take`` and ``u_dl.u_port.dl_wr_en`` with their reset taken
-  away, and ``run`` stuck at 1 in the issue condition of ``tx_map``. Read
-  from the RTL (not proved), each flop without a reset loads, while the
-  reset is held, a value that the same reset holds at 0, so one clock edge
-  inside a reset of the minimum length gives it the reset value. In the
-  logic of 2.1: ``tmg_hf`` inverted in the enable of ``rx_buf``'s count
-  gate, the set value of ``tx_ctx``'s ``reading_q`` stuck at 1,
-  ``tx_ctx``'s ``drain`` stuck at 0, ``slot == first_word`` inverted in
-  ``rx_ctx``, and an entry compare of ``tx_ctx``'s FIFO stuck at 1 in its
-  clock gate. No run has been written for them yet.
+* The partition's release run caught 28 of the 30 mutants drawn over all
+  modules and 16 of 20 in control logic. ``test=contexts`` catches three
+  that survived in r16: ``tmg_hf`` inverted in the enable of ``rx_buf``'s
+  count gate, by its write of ``RX_DESKEW`` in the cycle before a strobe,
+  and the set value of ``tx_ctx``'s ``reading_q`` stuck at 1 in context 7
+  and bit 3 of the taken count stuck at 1 in context 5, by its hops into
+  those contexts. Two survive: ``run`` stuck at 1 in the issue condition
+  of ``tx_map``, which issues one slot more in the cycle in which ``run``
+  falls, when the contexts stop in the same edge, and ``u_ul.dfe_in_take``
+  with its reset taken away, which loads 0 in the first edge of a reset
+  and whose only user is cleared by the same reset. Read from the RTL
+  (not proved). The control survivors include ``tx_ctx``'s ``drain`` stuck
+  at 0, ``slot == first_word`` inverted in ``rx_ctx``,
+  ``u_dl.u_port.dl_wr_en`` without reset and an entry compare of
+  ``tx_ctx``'s FIFO stuck at 1 in its clock gate.
 * The top's release run caught all 30 mutants over all modules and 16
   of 20 in control logic. Four survive and are not counted as caught:
   ``k28`` inverted in one symbol decoder of ``u_link1`` and
