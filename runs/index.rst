@@ -51,6 +51,15 @@ r16_release, trial r16a         abdb506   detail route   .         .        .   
 r16_release, trial r16b         abdb506   detail route   +0.436    0        +0.062  0         0           0.24 mm2
 r16_release, fde_link           93281ff   release        +0.931    0        +0.060  0         0           0.70 mm2
 r16_release, fde_top            3a58fc6   release        +0.253    0        +0.107  0         0           0.24 mm2
+r17_release, fde_top at 0.58    0376638   detail route   .         .        .       5%        107,081     .
+r17_release, trial r17a         745026f   global route   +0.098    0        +0.107  5%        .           .
+r17_release, trial r17b         745026f   global route   +0.142    0        +0.101  5%        .           .
+r17_release, trial r17c         745026f   global route   -0.236    -0.841   +0.029  .         .           .
+r17_release, trial r17d         745026f   global route   -2.327    .        -0.133  5%        .           .
+r17_release, trial r17e         745026f   global route   -0.013    .        +0.103  4%        .           .
+r17_release, trial r17f         745026f   global route   -0.224    .        -0.025  4%        .           .
+r17_release, fde_link           5f918e7   release        +0.804    0        +0.062  0         0           0.69 mm2
+r17_release, fde_top            5f918e7   release        +0.090    0        +0.112  0         0           0.24 mm2
 ==============================  ========  =============  ========  =======  ======  ========  ==========  ===========
 
 In r05 to r10 the figures are after detailed routing on extracted wires,
@@ -69,4 +78,6 @@ share for it here. The r15 rows give the flow's figures after the ECO of a
 build of both levels (build3 of the record); trial r15a stopped at the
 top's power grid. The r16 rows before the release give the flow's figures
 after detailed routing, with the router's violations left in the DRC
-column.
+column. The r17 trials give the flow's figures at global routing after its
+repairs, with the share of the die that asked for more tracks than detailed
+routing could fill as their overflow.
