@@ -108,8 +108,9 @@ r17f   0.57     40%     7,953            22, 7, 2,110       -0.224
 =====  =======  ======  ===============  =================  ==========
 
 The release takes r17e (``745026f``). Its detailed routing left 41
-violations, and the timing rounds after it 8, all Metal5 spacing and
-shorts over banks 0 and 7 and in the channel between the bank rows.
+violations, and the timing rounds after it 27 down to 4, all Metal5
+spacing and shorts over banks 0 and 7 and in the channel between the bank
+rows (the router's lines are in ``tools/logs/r17_release.txt``).
 Global routing told to take half of Metal5 over the banks pushed the wires
 into the channels and left 1,476, so that was taken back. Rerouting only
 the nets in the last violations (``9d9e88e``, a procedure of the flow at
@@ -182,15 +183,11 @@ functional and +0.093 ns shift at the fast corner), clocks (``core_clk``
 scan shift, four-state, equivalence of both final netlists, the reports
 and the hand-off with its checks. ``make bench-sweeps`` passed, the new
 runs' bad cases on the RTL of 2.3 included. The bad case of the
-equivalence check did not fail as it must:
-
-::
-
-  [eqcheck] diagnosis: suspect: _19052_ (sg13g2_nor2_1) net _00392_; a change here can mend all
-  [eqcheck] Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the reset, ...
-  equivalence did not fail on a damaged netlist (exit 2)
-
-The damaged NAND2 of r17's netlist sits ahead of registers that the
+equivalence check did not fail as it must: on the partition netlist with
+one NAND2 made a NOR2, the prover named that gate as the suspect, found no
+trace from a start with the registers free, and ended inconclusive (exit
+2), not not-equivalent (exit 1); ``tools/logs/r17_release.txt`` has its
+lines. The damaged NAND2 of r17's netlist sits ahead of registers that the
 prover could not relate without a reset; it is listed as
 ``equiv-final-bad``.
 
