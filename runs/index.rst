@@ -60,6 +60,7 @@ r17_release, trial r17e         745026f   global route   -0.013    .        +0.1
 r17_release, trial r17f         745026f   global route   -0.224    .        -0.025  4%        .           .
 r17_release, fde_link           5f918e7   release        +0.804    0        +0.062  0         0           0.69 mm2
 r17_release, fde_top            5f918e7   release        +0.090    0        +0.112  0         0           0.24 mm2
+r17_release, fde_top, 2nd run   5f918e7   release        +0.090    0        +0.112  0         0           0.24 mm2
 ==============================  ========  =============  ========  =======  ======  ========  ==========  ===========
 
 In r05 to r10 the figures are after detailed routing on extracted wires,

@@ -169,7 +169,15 @@ save time, and the top's was done before that run had judged the
 partition. It then counted the partitions as their Liberty views state
 (21.97 mW), where the release run counts each at the 22.15 mW of its own
 run (110.59 mW). ``make release`` records the top after the partition's
-release run. The miss is listed in ``signoff/pending`` (``fde_top:record``).
+release run. A record run of the power alone then wrote 110.59 mW, and a
+second release run of the top, on the same databases, passed every check:
+
+::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS fde_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+so the top signs off, and ``fde_top:record`` left ``signoff/pending``.
 The rest: setup +0.090 ns and hold +0.112 ns (both modes), 29 of 30
 mutants and 15 of 20 in control logic, coverage 99.45% of lines and
 98.37% of branches, IR drop 0.335% (VDD) and 0.314% (VSS) over both

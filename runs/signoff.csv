@@ -45,7 +45,7 @@ fde_top,exceptions,15
 fde_top,hold_slack_ns,0.112479
 fde_top,max_delays_ns,6
 fde_top,period_ns,8
-fde_top,power_mw,21.9719
+fde_top,power_mw,110.591
 fde_top,setup_slack_ns,0.089688
 fde_top,synth_cells,6690
 fde_top,timed_endpoints,12207
