@@ -74,17 +74,41 @@ $(foreach level,fde_link fde_top,$(eval $(call equiv_final_rule,$(level))))
 .PHONY: equiv-final equiv-final-bad
 equiv-final: $(EQUIV_OUT)/fde_link/final/equiv.json $(EQUIV_OUT)/fde_top/final/equiv.json
 
-# The proof must fail, with exit 1, on a copy of a final netlist in which one NAND2 has become a
-# NOR2.
+# The proof must fail on a copy of a final netlist in which one NAND2 has become a NOR2, and the
+# checker must lay the failure on that gate. Its manual allows a real fault to end without an
+# answer (exit 2), where no run from a start that it can reach shows the difference in its budget;
+# the proof rule above fails on that as on exit 1. So the case passes on NOT-EQUIVALENT (exit 1),
+# or on INCONCLUSIVE (exit 2), when a diagnosis line names the damaged instance, as a NOR2, among
+# the suspects. Any other exit, or no suspect at that gate, fails it. The verdict is read by
+# equiv_bad_verdict.sh, whose own bad cases run in equiv-bad-verdict-bad.
 EQUIV_BAD_LEVEL ?= fde_link
 
 equiv-final-bad: $(EQUIV_OUT)/$(EQUIV_BAD_LEVEL)/reference.v $(EQUIV_OUT)/$(EQUIV_BAD_LEVEL)/final/netlist.v
 	mkdir -p $(EQUIV_OUT)/$(EQUIV_BAD_LEVEL)/bad
-	awk '!done && /sg13g2_nand2_1 / { sub(/sg13g2_nand2_1/, "sg13g2_nor2_1"); done = 1 } { print }' \
-		$(EQUIV_OUT)/$(EQUIV_BAD_LEVEL)/final/netlist.v > $(EQUIV_OUT)/$(EQUIV_BAD_LEVEL)/bad/netlist.v
+	awk '!done && /sg13g2_nand2_1 / { sub(/sg13g2_nand2_1/, "sg13g2_nor2_1"); print $$2 > "/dev/stderr"; done = 1 } { print }' \
+		$(EQUIV_OUT)/$(EQUIV_BAD_LEVEL)/final/netlist.v > $(EQUIV_OUT)/$(EQUIV_BAD_LEVEL)/bad/netlist.v \
+		2> $(EQUIV_OUT)/$(EQUIV_BAD_LEVEL)/bad/damaged.txt
+	test -s $(EQUIV_OUT)/$(EQUIV_BAD_LEVEL)/bad/damaged.txt || { echo "no NAND2 to damage"; exit 1; }
 	rm -rf $(EQUIV_OUT)/$(EQUIV_BAD_LEVEL)/stages
 	$(if $(wildcard $(SYNTH_DIR_$(EQUIV_BAD_LEVEL))/synth_stages),cp -r $(SYNTH_DIR_$(EQUIV_BAD_LEVEL))/synth_stages $(EQUIV_OUT)/$(EQUIV_BAD_LEVEL)/stages)
 	$(call equiv_job,$(EQUIV_BAD_LEVEL),$(EQUIV_BAD_LEVEL)/bad)
 	cd $$(realpath $(EQUIV_OUT)) && { $(EQCHECK) --config $(EQUIV_BAD_LEVEL)/bad/job.yaml > $(EQUIV_BAD_LEVEL)/bad/equiv.out 2>&1; status=$$?; } ; \
-		grep -m1 Verdict $(EQUIV_BAD_LEVEL)/bad/equiv.out; \
-		if [ $$status -ne 1 ]; then echo "equivalence did not fail on a damaged netlist (exit $$status)"; exit 1; fi
+		echo $$status > $(EQUIV_BAD_LEVEL)/bad/status.txt
+	tools/equiv_bad_verdict.sh $(EQUIV_OUT)/$(EQUIV_BAD_LEVEL)/bad/equiv.out \
+		$$(cat $(EQUIV_OUT)/$(EQUIV_BAD_LEVEL)/bad/status.txt) $$(cat $(EQUIV_OUT)/$(EQUIV_BAD_LEVEL)/bad/damaged.txt)
+
+# The verdict reader must refuse a pass, a missing verdict, a suspect other than the damaged
+# gate, and an answer that names the damaged gate but with another exit. Each case is a copy of
+# the checker's verdict lines from tools/tests/equiv_bad_verdict, with the instance or exit
+# changed.
+.PHONY: equiv-bad-verdict-bad
+equiv-bad-verdict-bad:
+	tools/equiv_bad_verdict.sh tools/tests/equiv_bad_verdict/inconclusive.out 2 _19052_
+	tools/equiv_bad_verdict.sh tools/tests/equiv_bad_verdict/not_equivalent.out 1 _18929_
+	for args in "inconclusive.out 2 _19053_" "inconclusive.out 0 _19052_" "inconclusive.out 5 _19052_" \
+		"not_equivalent.out 0 _18929_" "not_equivalent.out 1 _19052_" "equivalent.out 0 _19052_" "equivalent.out 2 _19052_" \
+		"empty.out 2 _19052_"; do \
+		set -- $$args; \
+		if tools/equiv_bad_verdict.sh tools/tests/equiv_bad_verdict/$$1 $$2 $$3 > /dev/null; then \
+			echo "verdict reader passed $$args"; exit 1; fi; done
+	echo "verdict reader refused its eight bad cases"
