@@ -24,14 +24,14 @@ all: place
 # CONTINUOUS INTEGRATION
 # The bench with its coverage and mutants at both levels, the flow at full size, the early
 # sign-off of each placed level, the floorplan check with its run on a bad layout, the scan and
-# four-state simulations, and the equivalence of each level's last netlist to the RTL. The
-# routing stage stops on a router violation, an unrouted net or negative slack that
-# signoff/pending does not list. A level that has not yet routed goes as far as its clock trees,
+# four-state simulations, and the equivalence of each level's last netlist to the RTL, each with
+# its bad case. The routing stage stops on a router violation, an unrouted net or negative slack
+# that signoff/pending does not list. A level that has not yet routed goes as far as its clock trees,
 # and its last netlist is taken from there.
 SIGNOFF := signoff
 CI_OUT := build/ci
 CI_TARGETS += tools-present ci-bench ci-layout check-floorplan-bad check-floorplan ci-early \
-	four-state four-state-bad scan-sim scan-sim-bad equiv-final equiv-final-bad
+	four-state four-state-bad scan-sim scan-sim-bad equiv-final equiv-final-bad equiv-bad-verdict-bad
 ci: $(CI_TARGETS)
 
 .PHONY: ci-bench ci-layout ci-early
@@ -52,7 +52,7 @@ ci-early: ci-layout
 # earlier one fails, and the target fails if any did. The integration reports read the sign-off
 # runs, so they come after them.
 SIGNOFF_CHECKS := check-floorplan check-floorplan-bad check-flat check-flat-bad scan-sim scan-sim-bad \
-	four-state four-state-bad equiv-final equiv-final-bad reports reports-bad
+	four-state four-state-bad equiv-final equiv-final-bad equiv-bad-verdict-bad reports reports-bad
 RELEASE_CONFIGS := signoff/fde_link.toml signoff/fde_top.toml
 RECORD_CHECKS := bench,size,placement,routing,power,slack,constrained,exceptions
 .PHONY: signoff release
