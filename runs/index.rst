@@ -61,6 +61,8 @@ r17_release, trial r17f         745026f   global route   -0.224    .        -0.0
 r17_release, fde_link           5f918e7   release        +0.804    0        +0.062  0         0           0.69 mm2
 r17_release, fde_top            5f918e7   release        +0.090    0        +0.112  0         0           0.24 mm2
 r17_release, fde_top, 2nd run   5f918e7   release        +0.090    0        +0.112  0         0           0.24 mm2
+r18_ci, fde_link                e76ac34   CI, route      +0.805    0        +0.046  0         0           .
+r18_ci, fde_top                 e76ac34   CI, route      +0.042    0        +0.086  0         0           .
 ==============================  ========  =============  ========  =======  ======  ========  ==========  ===========
 
 In r05 to r10 the figures are after detailed routing on extracted wires,
@@ -81,4 +83,5 @@ top's power grid. The r16 rows before the release give the flow's figures
 after detailed routing, with the router's violations left in the DRC
 column. The r17 trials give the flow's figures at global routing after its
 repairs, with the share of the die that asked for more tracks than detailed
-routing could fill as their overflow.
+routing could fill as their overflow. The r18 rows give the flow's figures after detailed
+routing in CI, hold at the fast corner.
